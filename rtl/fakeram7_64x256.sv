@@ -1,0 +1,29 @@
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // an unknown address or write enable corrupts the whole array, as in the kit's other models
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (int word = 0; word < 64; word++)
+          memory[word] <= 'x;
+      end
+      else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
