@@ -1,0 +1,148 @@
+import numpy as np
+import pytest
+
+from channel import Channel, default_table, frame, random_codeword, sense_reads
+from gen_code import build_table, check_table, load_table
+from gen_tables import check as check_generated_tables
+from sre_model import (CELLS, Beat, Code, Config, Decoder, check_node_sequential, check_schedule, estimate,
+                       hard_decision, ingest, run_job, to_natural, to_words)
+
+
+@pytest.fixture(scope="module")
+def code():
+    return Code()
+
+
+def test_committed_table_is_the_generated_one():
+    assert (load_table() == build_table()).all()
+
+
+def test_code_table_rules_hold():
+    assert check_table(load_table()) == []
+
+
+def test_bank_rule_break_is_caught():
+    table = load_table()
+    table[5, [0, 2]] = table[5, [2, 0]]
+    assert any("bank rule" in failure for failure in check_table(table))
+
+
+def test_residue_break_is_caught():
+    table = load_table()
+    table[7, 3, 1] = (table[7, 3, 1] + 1) % 256
+    assert any("residues" in failure for failure in check_table(table))
+
+
+def test_four_cycle_is_caught():
+    table = load_table()
+    rows = [set(table[r, :, 0].tolist()) for r in range(16)]
+    r, s = 3, 9
+    first, second = sorted(rows[r] & rows[s] - set(range(112, 128)))[:2]
+    shift = {(q, b): table[q, j, 1] for q in (r, s) for j, b in enumerate(table[q, :, 0])}
+    j = list(table[s, :, 0]).index(second)
+    table[s, j, 1] = (shift[(s, first)] - shift[(r, first)] + shift[(r, second)]) % 256
+    assert any("4-cycle" in failure for failure in check_table(table))
+
+
+def test_schedule_has_no_stall_or_bank_conflict(code):
+    assert check_schedule(code) == ([], [])
+
+
+def test_schedule_check_sees_a_stall():
+    # give a column of two consecutive block rows shift residues that meet across the row boundary
+    table = load_table()
+    for r in range(15):
+        for j2, column in enumerate(table[r + 1, :, 0]):
+            positions = list(table[r, :, 0])
+            if column < 112 and column in positions and positions.index(column) >= j2 - 10:
+                j1 = positions.index(column)
+                table[r + 1, j2, 1] = (table[r, j1, 1] + 3) % 256
+                stalls, _ = check_schedule(Code(table))
+                assert stalls
+                return
+    pytest.fail("no column to break")
+
+
+def test_generated_tables_match_exact_values():
+    assert check_generated_tables() == []
+
+
+def test_encoding_gives_zero_syndrome(code):
+    word = random_codeword(code, np.random.default_rng(1))
+    assert not code.syndrome(word).any()
+    assert word.any()
+
+
+def test_word_order_round_trip():
+    natural = np.arange(CELLS)
+    assert (to_natural(to_words(natural)) == natural).all()
+
+
+def test_check_node_matches_the_sequential_rule(code):
+    rng = np.random.default_rng(2)
+    decoder = Decoder(code, 1)
+    decoder.load(rng.integers(-31, 32, CELLS))
+    decoder.iterate()
+    for g in (0, 17, 63):
+        posterior = decoder.posterior[code.column[g][:, None], code.residue[g][:, None], code.element[g]]
+        old = decoder.message(g, decoder.edge_sign[g])
+        decoder.row_group(g)
+        q = posterior - old
+        for lane in (0, 5, 63):
+            expected = check_node_sequential(np.minimum(np.abs(q[:, lane]), 15), (q[:, lane] < 0).astype(int))
+            record = (decoder.min1[g, lane], decoder.min2[g, lane], decoder.index[g, lane],
+                      int(decoder.product[g, lane]))
+            assert record == expected
+
+
+def test_decoder_corrects_a_lightly_noisy_word(code):
+    rng = np.random.default_rng(3)
+    word = random_codeword(code, rng)
+    channel = Channel(0.27, 7)
+    bins = sum(read.astype(np.int64) for read in sense_reads(word, channel, rng))
+    llr = np.array(default_table(channel))[bins]
+    assert (hard_decision(llr) != word).sum() > 0
+    decoder = Decoder(code, 1)
+    decoder.load(llr)
+    for _ in range(5):
+        if decoder.iterate().converged:
+            break
+    assert (hard_decision(decoder.posterior_natural()) == word).all()
+
+
+def test_estimate_edges():
+    bins = np.array([0, 0, 1, 1, 2, 2, 3])
+    posterior = np.array([20, 31, -31, -20, 0, 0, 5])
+    table, counts, sums = estimate(bins, posterior, [1, 2, 3, 4, 5, 6, 7, -8])
+    assert counts[4:] == [0, 0, 0, 0]
+    assert table[4:] == [5, 6, 7, -8]
+    assert table[0] == 15 and table[1] == -15
+    assert table[2] == 0
+    assert sums[3] == 1 and table[3] == 5
+
+
+def test_config_round_trip():
+    config = Config(True, 7, 5, 3, 9, 2, 1, 2, 17, [15, -15, 0, 1, -1, 3, -3, 7], [-16 + 1] * 8)
+    assert Config.from_writes(config.writes()) == config
+
+
+def test_table_write_of_minus_16_stores_minus_15():
+    assert Config.from_writes([(0x040, 0xFFFF_FFF0)]).table_a[0] == -15
+
+
+def test_ingest_errors_and_drops():
+    config = Config(False, 1, 0, 0)
+    bits = np.zeros(CELLS, dtype=np.uint8)
+    beats = frame(bits, 0)
+    result = ingest(config, [beats[5], beats[6]] + beats)
+    assert result.error == 0 and result.dropped == 2
+    bad = list(beats)
+    bad[10] = Beat(bad[10].data, bad[10].user, 1)
+    assert ingest(config, bad).error == 1
+    assert ingest(config, frame(bits, 1)).error == 2
+    assert ingest(config, frame(bits, 3)).error == 2
+
+
+def test_config_error():
+    outcome = run_job(Config(True, 1, 1, 0), [])
+    assert outcome.error == 3 and outcome.result == 0x31 and not outcome.frames
