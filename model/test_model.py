@@ -146,3 +146,14 @@ def test_ingest_errors_and_drops():
 def test_config_error():
     outcome = run_job(Config(True, 1, 1, 0), [])
     assert outcome.error == 3 and outcome.result == 0x31 and not outcome.frames
+
+
+def test_committed_cases_match_the_model(code):
+    from gen_cases import CASES, CASES_DIR
+    from sre_model import beat_word, info_words, read_case, read_hex_lines
+    for case, _ in CASES:
+        prefix = CASES_DIR / case.name
+        config, beats = read_case(prefix)
+        outcome = run_job(config, beats, code)
+        assert [beat_word(beat) for beat in outcome.output_beats()] == read_hex_lines(f"{prefix}.out")
+        assert info_words(outcome) == read_hex_lines(f"{prefix}.info")
