@@ -19,7 +19,7 @@ class Channel:
     drift: float = 0.0
 
     def thresholds(self):
-        # ascending, centred on the nominal read level
+        # ascending, around the nominal read level
         return [(i - (self.reads - 1) / 2) * self.spacing for i in range(self.reads)]
 
 
@@ -27,8 +27,8 @@ def random_codeword(code, rng):
     return code.encode(rng.integers(0, 2, INFO_COLUMNS * CIRCULANT, dtype=np.uint8))
 
 
+# failing and good members of a stripe whose XOR is zero
 def stripe_members(code, rng, two_members, good):
-    """Failing members and good members of a stripe whose XOR is zero."""
     failing = [random_codeword(code, rng) for _ in range(2 if two_members else 1)]
     goods = [random_codeword(code, rng) for _ in range(max(good - 1, 0))]
     if good:
@@ -39,8 +39,8 @@ def stripe_members(code, rng, two_members, good):
     return failing, goods
 
 
+# a read is 1 where the voltage is below its threshold
 def sense_reads(bits, channel, rng):
-    """One read per threshold: 1 where the cell's voltage is below the threshold."""
     levels = np.where(bits == 1, LEVEL_ONE, LEVEL_ZERO + channel.drift)
     voltage = levels + channel.sigma * rng.standard_normal(CELLS)
     return [(voltage < t).astype(np.uint8) for t in channel.thresholds()]
@@ -56,8 +56,8 @@ def region_probability(low, high, mean, sigma):
     return below(high) - below(low)
 
 
+# the table firmware programs for the nominal channel, bin k being below k thresholds
 def default_table(channel):
-    """Table that firmware programs from the nominal channel: bin k lies below k of the thresholds."""
     edges = [-math.inf] + channel.thresholds() + [math.inf]
     table = []
     for k in range(8):
@@ -78,8 +78,8 @@ def default_table(channel):
     return table
 
 
+# TUSER[7:3] carries random bits when rng is given
 def frame(bits, kind, rng=None):
-    """256 beats of one frame; TUSER[7:3] carries random bits when rng is given."""
     beats = []
     for n, data in enumerate(bits_to_beats(bits)):
         user = kind << 1 | int(n == 0)
@@ -90,7 +90,6 @@ def frame(bits, kind, rng=None):
 
 
 def job_frames(reads_a, reads_b, goods, rng, order="interleaved", noise_user=False):
-    """Frames of a job as beats, in the given order."""
     frames = [(KIND_A, r) for r in reads_a] + [(KIND_B, r) for r in reads_b] + [(KIND_GOOD, g) for g in goods]
     if order == "interleaved":
         queues = [[f for f in frames if f[0] == kind] for kind in (KIND_GOOD, KIND_A, KIND_B)]

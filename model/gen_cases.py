@@ -7,7 +7,7 @@ from pathlib import Path
 import numpy as np
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members
-from sre_model import Code, Config, beat_word, describe, info_words, run_job
+from sre_model import Beat, Code, Config, beat_word, describe, info_words, run_job
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -33,6 +33,7 @@ class Case:
     table_a: list = None
     table_b: list = None
     noise_user: bool = False
+    stray_beats: int = 0
 
     @property
     def two_members(self):
@@ -51,7 +52,11 @@ def build(case, code):
                     case.em_rounds, case.offset, case.tag,
                     case.table_a or tables[0], case.table_b or tables[1])
     beats = job_frames(reads[0], reads[1] if case.two_members else [], goods, rng, noise_user=case.noise_user)
-    return config, beats, failing
+
+    # beats before the first frame carry no first-beat mark and are dropped
+    stray = [Beat(int.from_bytes(rng.bytes(16), "little"), int(rng.integers(3)) << 1, 0)
+             for _ in range(case.stray_beats)]
+    return config, stray + beats, failing
 
 
 def delivered(outcome, failing):
@@ -73,6 +78,7 @@ def check_workload(outcome, failing, case, code):
 
 def check_one_member(outcome, failing, case, code):
     assert not case.two_members and outcome.members[0].converged
+    assert outcome.dropped == case.stray_beats > 0
     assert len(outcome.frames) == 1 and all(delivered(outcome, failing))
 
 
@@ -118,7 +124,8 @@ def check_iter_limit(outcome, failing, case, code):
 CASES = [
     (Case("workload", seed=1, sigma=0.3, drift=-0.3, nominal_sigma=0.3, reads_a=7, reads_b=7, good=3,
           max_iter=8, em_after=1, em_rounds=1, offset=1, tag=21, noise_user=True), check_workload),
-    (Case("one_member", seed=12, sigma=0.28, reads_a=3, good=2, max_iter=6, offset=2, tag=3), check_one_member),
+    (Case("one_member", seed=12, sigma=0.28, reads_a=3, good=2, max_iter=6, offset=2, tag=3, stray_beats=3),
+     check_one_member),
     (Case("second_only", seed=21, sigma=0.3, drift=-0.3, nominal_sigma=0.3, reads_a=7, reads_b=7, good=3,
           max_iter=2, em_after=1, em_rounds=1, tag=9), check_second_only),
     (Case("neither", seed=31, sigma=0.7, reads_a=4, reads_b=5, good=4, max_iter=2, offset=2, tag=30),

@@ -12,7 +12,7 @@ LEVELS = range(-14, 16)
 
 
 def probability(posterior):
-    # sixteenths of the probability of a 1 bit; -32 never occurs and reads like -31
+    # a posterior of -32 never occurs and is read as -31
     posterior = max(posterior, -31)
     return math.floor(16 / (1 + math.exp(posterior / 2)) + 0.5)
 

@@ -115,8 +115,8 @@ class Code:
         return blocks.reshape(-1)
 
 
+# pending-word stalls and bank conflicts of one iteration
 def check_schedule(code):
-    """Reads that meet a pending write, and cycles whose read and write share a bank, in one iteration."""
     reads = ROW_GROUPS * POSITIONS
     pending = {}
     stalls = []
@@ -134,8 +134,8 @@ def check_schedule(code):
     return stalls, conflicts
 
 
+# check-node update of one lane in column order
 def check_node_sequential(magnitudes, signs):
-    """The check-node update in column order, as the lanes run it; one lane."""
     min1, min2, index, product = 15, 15, 0, 0
     for j, (magnitude, sign) in enumerate(zip(magnitudes, signs)):
         if magnitude < min1:
@@ -227,7 +227,6 @@ class Decoder:
 
 
 def estimate(bins, posterior, old_table):
-    """New LLR table of a member from its bins and posterior, integer compares only."""
     weights = PROBABILITY[np.asarray(posterior) + 32]
     counts = np.bincount(bins, minlength=8)
     sums = np.bincount(bins, weights=weights, minlength=8).astype(np.int64)
@@ -408,7 +407,6 @@ class Outcome:
 
 
 def decode_member(config, code, member, tables, bins, initial, trace):
-    """Decode one member from its first start to convergence or MAX_ITER; returns the decoder."""
     decoder = Decoder(code, config.offset)
     decoder.load(initial())
     while True:
@@ -542,6 +540,9 @@ def describe(outcome):
             lines.append(f"  estimate: table {old} -> {new}, counts {counts}, sums {sums}")
     lines.append(f"RESULT 0x{outcome.result:08x} ITERATIONS {outcome.iterations} "
                  f"DECODE_CYCLES {outcome.decode_cycles} dropped {outcome.dropped}")
+    if outcome.iterations:
+        lines.append(f"cycles per iteration mean {outcome.decode_cycles / outcome.iterations:.0f} "
+                     f"largest {ITERATION_CYCLES}")
     lines.append(f"TABLE_A {outcome.table_a} TABLE_B {outcome.table_b}")
     lines.append(f"frames {[(member, int(converged)) for member, converged, _ in outcome.frames]}, "
                  f"job about {outcome.estimated_cycles} cycles")
