@@ -12,8 +12,8 @@ Conventions
 
 A codeword has 32,768 bits, carried as a frame of 256 beats of 128 bits. Beat ``n`` carries bits ``128n`` to
 ``128n + 127``, with bit ``128n + i`` on ``TDATA[i]``. A transfer takes place on a rising edge of ``clk_core`` where
-``TVALID`` and ``TREADY`` are both high. LLR values are signed, in units of half a natural logarithm, and positive
-values favour a 0 bit. A hard decision is 1 exactly when its LLR is negative.
+``TVALID`` and ``TREADY`` are both high. LLR values are signed, in units of one natural logarithm, and positive values
+favour a 0 bit. A hard decision is 1 exactly when its LLR is negative.
 
 Ports
 -----
@@ -123,7 +123,8 @@ cycles. A beat that arrives while no frame is open and that does not carry the f
 ``TREADY`` high and counted in ``DROPPED``. This lets the engine find the next frame boundary after a reset or an
 error. The ingest phase ends when the job's configured number of frames of each kind has been taken.
 
-A job ends with an error, and ``TREADY`` falls after the offending beat, on any of the following.
+A job ends with an error, and ``TREADY`` falls after the offending beat, on any of the following. Where one beat
+breaks both rules, the code is 2.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +141,8 @@ A job ends with an error, and ``TREADY`` falls after the offending beat, on any 
 Corrected stream
 ----------------
 
-A job that does not end in an error sends exactly one frame for each failing member, member A first. ``TUSER`` is
-the same on every beat of a frame.
+A job that does not end in an error sends exactly one frame for each failing member, member A first.
+``TUSER[7:1]`` is the same on every beat of a frame.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +280,10 @@ and reads return 0.
      - the same for member B
 
 ``RESULT``, ``ITERATIONS`` and ``DECODE_CYCLES`` are cleared by ``CTRL.start`` and hold their values after the job.
-The ``DECODE_CYCLES`` count starts with each iteration's first posterior read and stops with its last write-back, so
-``DECODE_CYCLES / ITERATIONS`` is the mean iteration length. The reset value of every LLR table entry is 0.
+``DECODE_CYCLES`` counts each iteration from its first posterior read to two cycles past its last write-back, where
+convergence is decided, so ``DECODE_CYCLES / ITERATIONS`` is the mean iteration length, 2,092 cycles at 64 lanes.
+``RESULT[15:8]`` counts the estimation rounds of both members. An error job sets ``RESULT.done`` with its error
+code. The reset value of every LLR table entry is 0.
 
 An LLR table entry holds -15 to +15. A write of -16 stores -15. The estimator overwrites the table of the member
 that it rebuilds, so firmware reads the rebuilt tables after the job.
