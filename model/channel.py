@@ -73,7 +73,7 @@ def default_table(channel):
         elif zero <= 0:
             llr = -15
         else:
-            llr = round(2 * math.log(zero / one))
+            llr = round(math.log(zero / one))
         table.append(int(max(-15, min(15, llr))))
     return table
 

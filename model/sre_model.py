@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gen_code import (BLOCK_COLUMNS, BLOCK_ROWS, CIRCULANT, INFO_COLUMNS, POSITIONS,  # noqa: E402
                       load_table)
-from gen_tables import LEVELS, probability, threshold  # noqa: E402
+from gen_tables import MAGNITUDES, probability, threshold  # noqa: E402
 
 CELLS = BLOCK_COLUMNS * CIRCULANT
 BEATS = 256
@@ -49,7 +49,7 @@ TABLE_A = 0x040
 TABLE_B = 0x060
 
 PROBABILITY = np.array([probability(p) for p in range(-32, 32)], dtype=np.int64)
-THRESHOLDS = [threshold(level) for level in LEVELS]
+THRESHOLDS = [threshold(magnitude) for magnitude in MAGNITUDES]
 
 
 def saturate(value, limit):
@@ -236,17 +236,14 @@ def estimate(bins, posterior, old_table):
         y = int(sums[b])
         x = 16 * count - y
         if count == 0:
-            entry = old_table[b]
-        elif y == 0:
-            entry = 15
-        elif x == 0:
-            entry = -15
-        else:
-            entry = -15
-            for level, limit in zip(LEVELS, THRESHOLDS):
-                if 4096 * x >= y * limit:
-                    entry = level
-        table.append(entry)
+            table.append(old_table[b])
+            continue
+        big, small = max(x, y), min(x, y)
+        magnitude = 0
+        for m, limit in zip(MAGNITUDES, THRESHOLDS):
+            if 4096 * big >= small * limit:
+                magnitude = m
+        table.append(magnitude if x >= y else -magnitude)
     return table, counts.tolist(), sums.tolist()
 
 
