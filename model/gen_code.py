@@ -66,8 +66,34 @@ def assign_rows(rng):
     return rows_of
 
 
+def next_row(row):
+    return (row + 1) % BLOCK_ROWS
+
+
+def previous_row(row):
+    return (row - 1) % BLOCK_ROWS
+
+
+# shift residues of a column, stepping by 0 or 1 from each row to the next row that also uses the column
+def chain_residues(rng, rows):
+    residue = {}
+    for first in rows:
+        if previous_row(first) in rows:
+            continue
+        row = first
+        residue[row] = int(rng.integers(4))
+        while next_row(row) in rows:
+            residue[next_row(row)] = (residue[row] + int(rng.integers(2))) % 4
+            row = next_row(row)
+    return residue
+
+
+def shift_difference(r, u, s, v):
+    return (u - v) % CIRCULANT if r < s else (v - u) % CIRCULANT
+
+
+# shift = residue + 4 * step, steps chosen so that no two rows share two columns with equal shift differences
 def assign_shifts(rng, rows_of):
-    # shift = residue + 4 * step, steps chosen so that no two rows share two columns with equal step differences
     used = {pair: set() for pair in combinations(range(BLOCK_ROWS), 2)}
     shift = {}
     for r in range(BLOCK_ROWS - 1):
@@ -77,31 +103,26 @@ def assign_shifts(rng, rows_of):
             shift[(rr, parity_column(r))] = 0
 
     for b in sorted(rows_of, key=lambda b: rng.random()):
-        residue = int(rng.integers(4))
         for attempt in range(200):
-            steps = {}
-            ok = True
+            residue = chain_residues(rng, rows_of[b])
+            chosen = {}
             for r in rows_of[b]:
-                candidates = [u for u in rng.permutation(64)
-                              if all(step_difference(r, u, s, steps[s]) not in used[(min(r, s), max(r, s))]
-                                     for s in steps)]
+                candidates = [residue[r] + 4 * int(u) for u in rng.permutation(CIRCULANT // 4)]
+                candidates = [u for u in candidates
+                              if all(shift_difference(r, u, s, chosen[s]) not in used[(min(r, s), max(r, s))]
+                                     for s in chosen)]
                 if not candidates:
-                    ok = False
                     break
-                steps[r] = int(candidates[0])
-            if ok:
+                chosen[r] = candidates[0]
+            else:
                 break
         else:
             return None
-        for r, s in combinations(sorted(steps), 2):
-            used[(r, s)].add(step_difference(r, steps[r], s, steps[s]))
-        for r in steps:
-            shift[(r, b)] = residue + 4 * steps[r]
+        for r, s in combinations(sorted(chosen), 2):
+            used[(r, s)].add(shift_difference(r, chosen[r], s, chosen[s]))
+        for r in chosen:
+            shift[(r, b)] = chosen[r]
     return shift
-
-
-def step_difference(r, u, s, v):
-    return (u - v) % 64 if r < s else (v - u) % 64
 
 
 def build_table(seed=SEED):
@@ -153,11 +174,11 @@ def check_table(table):
         if np.any(shifts[columns == column] != 0):
             failures.append(f"parity column {column} has a nonzero shift")
 
-    # one shift residue for each column
-    for b in range(BLOCK_COLUMNS):
-        residues = set((shifts[columns == b] % 4).tolist())
-        if len(residues) > 1:
-            failures.append(f"column {b} has shift residues {sorted(residues)}")
+    # shift steps between consecutive rows, row 15 to row 0 included
+    for r in range(BLOCK_ROWS):
+        for b, step in shift_steps(table, r):
+            if step not in (0, 1):
+                failures.append(f"column {b} steps its shift residue by {step} from row {r} to row {next_row(r)}")
 
     # weight of the information columns
     for b in range(INFO_COLUMNS):
@@ -175,7 +196,21 @@ def check_table(table):
             if difference in seen:
                 failures.append(f"rows {r} and {s} close a 4-cycle through columns {seen[difference]} and {b}")
             seen[difference] = b
+
+    # one code, not independent codes on residue classes
+    count = components(table)
+    if count != 1:
+        failures.append(f"the Tanner graph has {count} connected components")
     return failures
+
+
+def shift_steps(table, row=None):
+    if row is None:
+        return [step for r in range(BLOCK_ROWS) for _, step in shift_steps(table, r)]
+    later = next_row(row)
+    shift_row = dict(zip(table[row, :, 0].tolist(), table[row, :, 1].tolist()))
+    shift_later = dict(zip(table[later, :, 0].tolist(), table[later, :, 1].tolist()))
+    return [(b, (shift_later[b] - shift_row[b]) % 4) for b in sorted(set(shift_row) & set(shift_later))]
 
 
 def six_cycles(table):
@@ -196,6 +231,28 @@ def six_cycles(table):
                     if total % CIRCULANT == 0:
                         count += 1
     return count
+
+
+# connected components of the Tanner graph, checks and bits
+def components(table):
+    table = np.asarray(table)
+    checks = BLOCK_ROWS * CIRCULANT
+    parent = list(range(checks + BLOCK_COLUMNS * CIRCULANT))
+
+    def root(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for r in range(BLOCK_ROWS):
+        for b, s in table[r].tolist():
+            for i in range(CIRCULANT):
+                check = root(r * CIRCULANT + i)
+                bit = root(checks + b * CIRCULANT + (i + s) % CIRCULANT)
+                if check != bit:
+                    parent[check] = bit
+    return len({root(node) for node in range(len(parent))})
 
 
 def load_table(path=TABLE_PATH):
@@ -267,6 +324,10 @@ def main():
     info = np.bincount(weights[:INFO_COLUMNS])
     print("information column weights:", {w: int(n) for w, n in enumerate(info) if n})
     print("no 4-cycles, 6-cycles:", six_cycles(table))
+    steps = shift_steps(table)
+    print(f"columns shared by consecutive rows: {len(steps)}, shift step 0: {steps.count(0)}, "
+          f"step 1: {steps.count(1)}")
+    print("connected components of the Tanner graph: 1")
     return 0
 
 

@@ -1,8 +1,14 @@
+import math
+import subprocess
+import sys
+from pathlib import Path
+
 import numpy as np
 import pytest
 
 from channel import Channel, default_table, frame, random_codeword, sense_reads
-from gen_code import build_table, check_table, load_table
+from gen_code import RTL_PATH, build_table, check_table, components, load_table, write_rtl, write_table
+from gen_tables import PROB_PATH, THRESHOLD_PATH, probability, threshold, write_prob, write_threshold
 from gen_tables import check as check_generated_tables
 from sre_model import (CELLS, Beat, Code, Config, Decoder, check_node_sequential, check_schedule, estimate,
                        hard_decision, ingest, run_job, to_natural, to_words)
@@ -27,10 +33,51 @@ def test_bank_rule_break_is_caught():
     assert any("bank rule" in failure for failure in check_table(table))
 
 
-def test_residue_break_is_caught():
+def shared_information_columns(table, row, later):
+    position = dict(zip(table[row, :, 0].tolist(), range(32)))
+    return [(position[b], j) for j, b in enumerate(table[later, :, 0].tolist()) if b in position and b < 112]
+
+
+@pytest.mark.parametrize("row", [6, 15])
+def test_shift_step_break_is_caught(row):
     table = load_table()
-    table[7, 3, 1] = (table[7, 3, 1] + 1) % 256
-    assert any("residues" in failure for failure in check_table(table))
+    later = (row + 1) % 16
+    j_row, j_later = shared_information_columns(table, row, later)[0]
+    table[later, j_later, 1] = (table[row, j_row, 1] + 2 + 4 * 5) % 256
+    failures = check_table(table)
+    assert any(f"from row {row} to row {later}" in failure for failure in failures)
+
+
+def test_graph_is_one_component():
+    assert components(load_table()) == 1
+
+
+def one_residue_per_column(table):
+    # the stricter rule, every shift of a column moved to the residue of its first one
+    table = table.copy()
+    for b in range(128):
+        where = table[:, :, 0] == b
+        residue = table[:, :, 1][where][0] % 4
+        table[:, :, 1][where] = table[:, :, 1][where] - table[:, :, 1][where] % 4 + residue
+    return table
+
+
+def test_split_graph_is_caught(tmp_path):
+    table = one_residue_per_column(load_table())
+    assert components(table) == 4
+    path = tmp_path / "split.txt"
+    write_table(table, path)
+    script = Path(__file__).resolve().parent / "gen_code.py"
+    run = subprocess.run([sys.executable, script, "--check", path], capture_output=True, text=True)
+    assert run.returncode == 1 and "the Tanner graph has 4 connected components" in run.stdout
+
+
+def test_committed_rtl_is_the_generated_one(tmp_path):
+    write_rtl(load_table(), tmp_path / "code.sv")
+    write_prob(tmp_path / "prob.sv")
+    write_threshold(tmp_path / "threshold.sv")
+    for produced, committed in (("code.sv", RTL_PATH), ("prob.sv", PROB_PATH), ("threshold.sv", THRESHOLD_PATH)):
+        assert (tmp_path / produced).read_text() == committed.read_text()
 
 
 def test_four_cycle_is_caught():
@@ -63,8 +110,21 @@ def test_schedule_check_sees_a_stall():
     pytest.fail("no column to break")
 
 
+def test_schedule_check_sees_a_bank_conflict():
+    table = load_table()
+    table[5, [0, 2]] = table[5, [2, 0]]
+    _, conflicts = check_schedule(Code(table))
+    assert conflicts
+
+
 def test_generated_tables_match_exact_values():
     assert check_generated_tables() == []
+
+
+def test_generated_table_errors_are_caught():
+    assert check_generated_tables(probability_of=lambda p: probability(p) + (p == 3)) == ["p(3)"]
+    assert check_generated_tables(threshold_of=lambda m: threshold(m) + (m == 7)) == ["C_7"]
+    assert "threshold wider than 33 bits" in check_generated_tables(threshold_of=lambda m: threshold(m) << 1)
 
 
 def test_encoding_gives_zero_syndrome(code):
@@ -111,14 +171,43 @@ def test_decoder_corrects_a_lightly_noisy_word(code):
 
 
 def test_estimate_edges():
-    bins = np.array([0, 0, 1, 1, 2, 2, 3])
-    posterior = np.array([20, 31, -31, -20, 0, 0, 5])
+    bins = np.array([0, 0, 1, 1, 2, 2, 3, 5])
+    posterior = np.array([20, 31, -31, -20, 0, 0, 2, -2])
     table, counts, sums = estimate(bins, posterior, [1, 2, 3, 4, 5, 6, 7, -8])
-    assert counts[4:] == [0, 0, 0, 0]
-    assert table[4:] == [5, 6, 7, -8]
+    assert counts[4] == counts[6] == counts[7] == 0
+    assert [table[4], table[6], table[7]] == [5, 7, -8]
     assert table[0] == 15 and table[1] == -15
-    assert table[2] == 0
-    assert sums[3] == 1 and table[3] == 5
+    assert sums[2] == 16 and table[2] == 0
+    assert sums[3] == 2 and table[3] == 2
+    assert sums[5] == 14 and table[5] == -2
+
+
+def test_estimate_is_the_rounded_logarithm():
+    rng = np.random.default_rng(4)
+    for _ in range(500):
+        low, high = sorted(rng.integers(-31, 32, 2))
+        posterior = rng.integers(low, high + 1, int(rng.integers(1, 3000)))
+        ones = sum(probability(int(p)) for p in posterior)
+        zeros = 16 * len(posterior) - ones
+        if ones == 0 or zeros == 0:
+            expected = 15 if ones == 0 else -15
+        else:
+            ratio = math.log(zeros / ones)
+            if abs(abs(ratio) % 1 - 0.5) < 1e-6:
+                continue
+            expected = int(math.copysign(min(math.floor(abs(ratio) + 0.5), 15), ratio))
+        table, _, _ = estimate(np.zeros(len(posterior), dtype=np.int64), posterior, [0] * 8)
+        assert table[0] == expected
+
+
+def test_estimate_is_symmetric():
+    rng = np.random.default_rng(5)
+    bins = rng.integers(0, 8, 5000)
+    posterior = np.clip(3 * (4 - bins) + rng.integers(-6, 7, 5000), -31, 31)
+    table, _, _ = estimate(bins, posterior, [0] * 8)
+    mirrored, _, _ = estimate(bins, -posterior, [0] * 8)
+    assert table == [-entry for entry in mirrored]
+    assert len(set(table)) > 4
 
 
 def test_config_round_trip():
