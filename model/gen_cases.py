@@ -83,6 +83,7 @@ def check_one_member(outcome, failing, case, code):
 
 
 def check_second_only(outcome, failing, case, code):
+    assert len(outcome.members) == 2
     a, b = outcome.members
     assert not a.converged and a.iterations == case.max_iter and b.converged
     assert len(outcome.frames) == 2 and all(delivered(outcome, failing))
@@ -100,8 +101,10 @@ def check_em_edges(outcome, failing, case, code):
     assert estimates
     old, new, counts, sums = estimates[0]
     empty = [b for b in range(8) if counts[b] == 0]
-    certain = [b for b in range(8) if counts[b] and sums[b] in (0, 16 * counts[b])]
-    assert empty and certain
+    zeros = [b for b in range(8) if counts[b] and sums[b] == 0]
+    ones = [b for b in range(8) if counts[b] and sums[b] == 16 * counts[b]]
+    certain = zeros + ones
+    assert empty and zeros and ones
     assert all(new[b] == old[b] for b in empty) and any(old[b] != 0 for b in empty)
     assert all(new[b] == (15 if sums[b] == 0 else -15) for b in certain)
     assert any(new[b] != old[b] for b in certain)
@@ -122,18 +125,18 @@ def check_iter_limit(outcome, failing, case, code):
 
 # bin 7 of em_edges is empty with six reads, and its nonzero entry must survive the estimation
 CASES = [
-    (Case("workload", seed=1, sigma=0.3, drift=-0.3, nominal_sigma=0.3, reads_a=7, reads_b=7, good=3,
-          max_iter=8, em_after=1, em_rounds=1, offset=1, tag=21, noise_user=True), check_workload),
-    (Case("one_member", seed=12, sigma=0.28, reads_a=3, good=2, max_iter=6, offset=2, tag=3, stray_beats=3),
+    (Case("workload", seed=1, sigma=0.45, drift=-0.45, nominal_sigma=0.8, reads_a=7, reads_b=7, good=3,
+          max_iter=16, em_after=4, em_rounds=1, offset=1, tag=21, noise_user=True), check_workload),
+    (Case("one_member", seed=12, sigma=0.45, reads_a=3, good=2, max_iter=10, offset=2, tag=3, stray_beats=3),
      check_one_member),
-    (Case("second_only", seed=21, sigma=0.3, drift=-0.3, nominal_sigma=0.3, reads_a=7, reads_b=7, good=3,
-          max_iter=2, em_after=1, em_rounds=1, tag=9), check_second_only),
-    (Case("neither", seed=31, sigma=0.7, reads_a=4, reads_b=5, good=4, max_iter=2, offset=2, tag=30),
+    (Case("second_only", seed=21, sigma=0.55, drift=-0.3, nominal_sigma=0.8, reads_a=7, reads_b=7, good=3,
+          max_iter=8, tag=9), check_second_only),
+    (Case("neither", seed=31, sigma=0.7, reads_a=4, reads_b=5, good=4, max_iter=4, offset=2, tag=30),
      check_neither),
-    (Case("em_edges", seed=41, sigma=0.3, reads_a=6, max_iter=4, em_after=1, em_rounds=1, tag=12,
-          table_a=[13, 15, 11, 0, -11, -15, -12, -9]), check_em_edges),
-    (Case("flip_last", seed=1290, sigma=0.36, reads_a=7, max_iter=2, offset=2, tag=7), check_flip_last),
-    (Case("iter_limit", seed=61, sigma=0.45, reads_a=7, max_iter=3, tag=1), check_iter_limit),
+    (Case("em_edges", seed=41, sigma=0.35, reads_a=6, max_iter=10, em_after=2, em_rounds=1, tag=12,
+          table_a=[13, 3, 1, 0, -1, -3, -12, -9]), check_em_edges),
+    (Case("flip_last", seed=1326, sigma=0.36, reads_a=7, max_iter=3, offset=1, tag=7), check_flip_last),
+    (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
 ]
 
 

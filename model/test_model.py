@@ -246,3 +246,27 @@ def test_committed_cases_match_the_model(code):
         outcome = run_job(config, beats, code)
         assert [beat_word(beat) for beat in outcome.output_beats()] == read_hex_lines(f"{prefix}.out")
         assert info_words(outcome) == read_hex_lines(f"{prefix}.info")
+
+
+@pytest.mark.parametrize("name, wrong_check", [("iter_limit", "flip_last"), ("one_member", "em_edges"),
+                                               ("workload", "second_only"), ("iter_limit", "one_member")])
+def test_case_checks_reject_another_case(code, name, wrong_check):
+    from gen_cases import CASES, build
+    cases = {case.name: (case, check) for case, check in CASES}
+    case, _ = cases[name]
+    _, check = cases[wrong_check]
+    config, beats, failing = build(case, code)
+    with pytest.raises(AssertionError):
+        check(run_job(config, beats, code), failing, case, code)
+
+
+def test_case_comparison_sees_a_changed_beat(tmp_path):
+    from gen_cases import CASES_DIR
+    for suffix in (".cfg", ".in", ".out", ".info"):
+        lines = (CASES_DIR / f"iter_limit{suffix}").read_text().splitlines()
+        if suffix == ".out":
+            lines[5] = f"{int(lines[5], 16) ^ 1 << 40:035x}"
+        (tmp_path / f"iter_limit{suffix}").write_text("\n".join(lines) + "\n")
+    script = Path(__file__).resolve().parent / "sre_model.py"
+    run = subprocess.run([sys.executable, script, tmp_path / "iter_limit"], capture_output=True, text=True)
+    assert run.returncode == 1 and "output beats differ" in run.stdout
