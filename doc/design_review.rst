@@ -97,6 +97,12 @@ and the test or run that covers it. The failing cases are written out below the 
      - Exactly one frame per failing member. When neither converges, ``hd(B)`` and its XOR with the stripe are
        sent with the converged flag clear.
      - bench case ``neither``
+   * - C5
+     - A 6-bit posterior saturates below the sum of the messages that built it, and nearly decoded frames collapse
+     - serious
+     - LLRs in units of one natural logarithm, and the check-node input capped at 12, so that messages stay well
+       below the posterior's limit
+     - the model's stability test (``model/test_model.py``), and every bench case compared bit for bit with the model
 
 Failing cases
 -------------
@@ -151,3 +157,9 @@ C3. ``rst_core_n`` is asserted alone after 100 beats of a good member's frame. T
 
 C4. Member A reaches its limit, its extrinsic is stored, and B also reaches its limit. One reading of the plan sends
 no frame, another sends two frames with the flag clear, so a host built for one reading hangs on the other.
+
+C5. One member at noise 0.35 with offset 1 and a check-node input of up to 15: after the second iteration nearly
+every posterior is at 31 and every message at 14, although a bit of column weight 4 holds about 70 of evidence. One
+weak bit lowers ``min1`` of its checks, the other 31 bits of each check drop from 31 to about 18, their ``Q`` in the
+next row is about 4, and the error spreads over the graph. 12 of 100 such frames ended with more than 2,000 wrong
+bits.
