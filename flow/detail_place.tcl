@@ -1,0 +1,31 @@
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(OUT)/stitched.odb
+source [file dirname [info script]]/constraints.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# repair
+# scan_en reaches every scan flip-flop and clock gate, and gets its buffer tree here
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing in functional mode, ideal clocks
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(OUT)/placed_setup.txt
+report_wns -digits 1
+report_tns -digits 1
+report_design_area
+report_cell_usage
+
+write_db $::env(OUT)/placed.odb
+write_def $::env(OUT)/placed.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(OUT)/placed.v
