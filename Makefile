@@ -1,0 +1,140 @@
+THREADS ?= 8
+DESIGN ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW := build/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+# sources from the design description; the macro models serve simulation only
+TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN) 2>/dev/null)
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+SYNTH_SOURCES = $(filter-out %/fakeram7_64x256.sv,$(RTL))
+CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
+STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
+
+.PHONY: all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+	early eq ci clean FORCE
+
+all: place
+
+# a stage's stamp changes only with the content of its inputs, so an unchanged stage keeps its database
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(FLOW)/synth/sre.v $(FLOW)/synth/units.txt
+
+$(FLOW)/synth.stamp: $(DESIGN) $(SYNTH_SOURCES) tools/synth.tcl constraints/sre_func.sdc FORCE
+	$(stamp)
+
+$(FLOW)/synth/sre.v: $(FLOW)/synth.stamp
+	rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
+	$(call synthesize,$(FLOW)/synth,constraints/sre_func.sdc,$(TOP),$(SYNTH_SOURCES)) \
+		> $(FLOW)/synth/synth.log 2>&1 || (tail -20 $(FLOW)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(FLOW)/synth/synth.log
+
+$(FLOW)/synth/units.txt: $(FLOW)/synth/sre.v scripts/count_cells.py
+	python3 scripts/count_cells.py $< $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --depth 2 > $@
+	head -30 $@
+
+# layout stages
+floorplan: $(FLOW)/floorplan.odb
+grid: $(FLOW)/grid.odb
+scan: $(FLOW)/scan.odb
+global: $(FLOW)/global.odb
+stitch: $(FLOW)/stitched.odb
+place: $(FLOW)/placed.odb
+
+$(FLOW)/floorplan.stamp: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth/sre.v FORCE
+	$(stamp)
+$(FLOW)/grid.stamp: flow/grid.tcl $(FLOW_COMMON) $(FLOW)/floorplan.odb FORCE
+	$(stamp)
+$(FLOW)/scan.stamp: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW)/grid.odb FORCE
+	$(stamp)
+$(FLOW)/global.stamp: flow/global_place.tcl $(FLOW_COMMON) $(FLOW)/scan.odb FORCE
+	$(stamp)
+$(FLOW)/stitched.stamp: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW)/global.odb FORCE
+	$(stamp)
+$(FLOW)/placed.stamp: flow/detail_place.tcl $(FLOW_COMMON) $(FLOW)/stitched.odb FORCE
+	$(stamp)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(STAGE_ENV) NETLIST=$(FLOW)/synth/sre.v $(call layout,flow/floorplan.tcl) > $(FLOW)/floorplan.log 2>&1 \
+		|| (tail -20 $(FLOW)/floorplan.log; exit 1)
+	grep "^floorplan:" $(FLOW)/floorplan.log
+
+$(FLOW)/grid.odb: $(FLOW)/grid.stamp
+	$(STAGE_ENV) $(call layout,flow/grid.tcl) > $(FLOW)/grid.log 2>&1 || (tail -20 $(FLOW)/grid.log; exit 1)
+
+$(FLOW)/scan.odb: $(FLOW)/scan.stamp
+	$(STAGE_ENV) $(call layout,flow/scan_swap.tcl) > $(FLOW)/scan.log 2>&1 || (tail -20 $(FLOW)/scan.log; exit 1)
+	grep "^scan swap:" $(FLOW)/scan.log
+
+$(FLOW)/global.odb: $(FLOW)/global.stamp
+	$(STAGE_ENV) $(call layout,flow/global_place.tcl) > $(FLOW)/global.log 2>&1 \
+		|| (tail -20 $(FLOW)/global.log; exit 1)
+
+$(FLOW)/stitched.odb: $(FLOW)/stitched.stamp
+	$(STAGE_ENV) $(call layout,flow/scan_stitch.tcl) > $(FLOW)/stitch.log 2>&1 \
+		|| (tail -20 $(FLOW)/stitch.log; exit 1)
+	grep "^scan stitch: chain" $(FLOW)/stitch.log
+
+$(FLOW)/placed.odb: $(FLOW)/placed.stamp
+	$(STAGE_ENV) $(call layout,flow/detail_place.tcl) > $(FLOW)/place.log 2>&1 \
+		|| (tail -20 $(FLOW)/place.log; exit 1)
+	grep -E "^(wns|tns|Design area|placed:)" $(FLOW)/place.log
+
+$(FLOW)/floorplan.def: $(FLOW)/floorplan.odb
+$(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/placed.odb
+
+# layout picture; openroad reads the DEF
+picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+		|| (tail -20 $(FLOW)/picture.log; exit 1)
+
+# floorplan and scan targets on the placed design, and the same check seen to fail on a bad case
+check-floorplan: $(FLOW)/placed.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/placed.def --flow flow
+
+check-floorplan-fails:
+	@mkdir -p $(FLOW); case=tests/cases/floorplan_bad; \
+	python3 scripts/check_floorplan.py --floorplan $$case/layout.def --placed $$case/layout.def \
+		--flow $$case/flow > $(FLOW)/check_bad.txt 2>&1 && { echo "the check passed a bad case"; exit 1; }; \
+	while read -r line; do \
+		grep -qF "$$line" $(FLOW)/check_bad.txt || { echo "missing from the check's report: $$line"; exit 1; }; \
+	done < $$case/expected.txt; \
+	echo "the check fails the bad case as expected"
+
+# sign-off's early checks on the placed layout
+early: $(FLOW)/placed.def
+	signoff run signoff/sre.toml --early $(FLOW)/placed.def --out $(FLOW)/early -j $(THREADS)
+
+# equivalence of the placed netlist with the RTL, scan held off and its outputs set aside
+eq: $(FLOW)/placed.v
+	rm -rf $(FLOW)/eq && mkdir -p $(FLOW)/eq/in
+	$(call reference,$(FLOW)/eq/in/ref.v,$(TOP),$(SLOW_LIBS),$(SYNTH_SOURCES)) > $(FLOW)/eq/ref.log 2>&1 \
+		|| (tail -20 $(FLOW)/eq/ref.log; exit 1)
+	python3 scripts/remove_outputs.py $(FLOW)/placed.v scan_out > $(FLOW)/eq/in/net.v
+	cp -r $(FLOW)/synth/stages $(FLOW)/eq/in/stages
+	$(call prove,$(FLOW)/eq,$(SLOW_LIBS)) > $(FLOW)/eq/run.log 2>&1 || (tail -30 $(FLOW)/eq/run.log; exit 1)
+	tail -5 $(FLOW)/eq/run.log
+
+ci: place check-floorplan check-floorplan-fails early eq
+
+clean:
+	rm -rf $(FLOW)
