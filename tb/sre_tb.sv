@@ -205,7 +205,9 @@ module sre_tb;
   logic [43:0]  case_cfg[0:63];
   logic [31:0]  case_info[0:31];
   int           case_cfg_count = 0;
+  int           case_stray = 0;
   string        case_name = "";
+  string        short_case = "one_member";
 
   // register shadow, irq state and engine state as the bench knows them
   logic [31:0] shadow[0:31];
@@ -220,6 +222,8 @@ module sre_tb;
     int total;
     finishing = 1'b1;
     total = total_errors();
+    $display("checked %0d corrected beats in %0d frames, %0d read-stream beats, %0d register accesses, %0d core cycles",
+             u_monitor.beats, u_monitor.frames, u_source.taken, u_lite.served, cycle);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -466,6 +470,13 @@ module sre_tb;
       while (case_cfg_count < 64 && case_cfg[case_cfg_count] != '1)
         case_cfg_count++;
       case_name = name;
+      case_stray = 0;
+      for (int i = 0, position = 0; i < case_info[0]; i++) begin
+        if (position == 0 && !case_in[i][128])
+          case_stray++;
+        else
+          position = (position + 1) % 256;
+      end
       if (case_info[0] > 8192 || case_info[1] > 512 || case_info[1] % 256 != 0) begin
         fail($sformatf("test case %s has %0d input and %0d output beats", name, case_info[0], case_info[1]));
         finish_run();
@@ -633,7 +644,7 @@ module sre_tb;
       end
       read_check(STATUS, 32'h0, 32'h0001_0071);
       read_check(IRQ_STATUS, 32'h1);
-      read_check(DROPPED, job_dropped);
+      read_check(DROPPED, job_dropped + case_stray);
       check_irq_level("at the end of the job");
 
       // frame flags: member order, one converged flag, the job's tag
@@ -669,23 +680,25 @@ module sre_tb;
       finish_case(poll, 1'b1, job_cycles);
     endtask
 
-    // two-member case with the fewest iterations, for the abort during output
-    function string cheapest_two_member_case();
-      string names[5];
+    // the shortest case with one or two members, for jobs that a test interrupts or repeats
+    function string cheapest_case(input int members);
+      string names[7];
       string best;
       logic [31:0] info[0:31];
+      longint cost;
       longint best_cost;
-      names = '{"second_only", "flip_last", "em_edges", "neither", "workload"};
-      best = "second_only";
+      names = '{"one_member", "second_only", "neither", "em_edges", "flip_last", "iter_limit", "workload"};
+      best = members == 1 ? "one_member" : "second_only";
       best_cost = -1;
       foreach (names[i]) begin
         if (file_exists({case_dir, names[i], ".info"})) begin
           foreach (info[j])
             info[j] = '0;
           $readmemh({case_dir, names[i], ".info"}, info);
-          if (info[1] == 512 && (best_cost < 0 || longint'(info[3]) < best_cost)) begin
+          cost = 2100 * longint'(info[3]) + 2 * longint'(info[0]);
+          if (info[1] == 256 * members && (best_cost < 0 || cost < best_cost)) begin
             best = names[i];
-            best_cost = longint'(info[3]);
+            best_cost = cost;
           end
         end
       end
@@ -830,10 +843,14 @@ module sre_tb;
       end
     endtask
 
-    // beats still to come in the frame that the stream was in when the job stopped
-    task keep_frame_rest(input longint taken_in_job);
+    // beats still to come in the frame that the stream was in when the job stopped, from the case's first beats
+    task keep_frame_rest(input longint case_beats);
       int position;
-      position = int'(taken_in_job % 256);
+      position = 0;
+      for (longint i = 0; i < case_beats; i++) begin
+        if (position != 0 || case_in[i][128])
+          position = (position + 1) % 256;
+      end
       u_source.keep(position == 0 ? 0 : 256 - position);
     endtask
 
@@ -1121,7 +1138,7 @@ module sre_tb;
       push_frame(0, FAULT_EARLY_LAST, beat);
       error_job(32'h004, 0, 1, beat + 1);
       leftover = 255 - beat;
-      run_case("one_member", 10, 70, 1'b0, 1'b1, leftover, job_cycles);
+      run_case(short_case, 10, 70, 1'b0, 1'b1, leftover, job_cycles);
       leftover = 1;
 
       // TLAST low on beat 255
@@ -1162,7 +1179,7 @@ module sre_tb;
       // core reset, then a job that discards the rest of the frame
       pulse_resets($urandom_range(8, 16), 0);
       shadow_reset();
-      run_case("one_member", 10, 70, 1'b0, 1'b0, leftover, job_cycles);
+      run_case(short_case, 10, 70, 1'b0, 1'b0, leftover, job_cycles);
     endtask
 
     // aborts while idle, in ingest, in decode and during output, and starts that meet a running job
@@ -1197,7 +1214,7 @@ module sre_tb;
       u_source.clear();
 
       // abort in ingest
-      load_case("one_member");
+      load_case(short_case);
       apply_case_config();
       u_source.gap_percent = 20;
       push_case_input(1'b0);
@@ -1214,7 +1231,7 @@ module sre_tb;
       clear_irq();
 
       // start while busy, abort in decode
-      start_case("one_member", 0, 100, 1'b0, int'(u_source.beats.size()));
+      start_case(short_case, 0, 100, 1'b0, int'(u_source.beats.size()));
       wait_phase(3, job_limit(2));
       write_reg(CTRL, 32'h1);
       read_check(STATUS, 32'h0001_0001, 32'h0001_0001);
@@ -1229,7 +1246,7 @@ module sre_tb;
       clear_irq();
 
       // abort during output: the frame in flight is completed and no other is sent
-      name = cheapest_two_member_case();
+      name = cheapest_case(2);
       start_case(name, 0, 60, 1'b0, 0);
       read_check(STATUS, 32'h0000_0001, 32'h0001_0001);
       count = $urandom_range(1, 200);
@@ -1251,7 +1268,7 @@ module sre_tb;
       clear_irq();
 
       // start and abort together while busy
-      load_case("one_member");
+      load_case(short_case);
       apply_case_config();
       push_case_input(1'b0);
       taken = u_source.taken;
@@ -1267,7 +1284,7 @@ module sre_tb;
       clear_irq();
 
       // the next job works
-      run_case("one_member", 0, 80, 1'b0, 1'b0, int'(u_source.beats.size()), job_cycles);
+      run_case(short_case, 0, 80, 1'b0, 1'b0, int'(u_source.beats.size()), job_cycles);
     endtask
 
     // core reset alone in each phase of a job
@@ -1288,7 +1305,7 @@ module sre_tb;
       u_lite.random_timing = 1'b1;
 
       // in ingest, with a register read in flight
-      load_case("one_member");
+      load_case(short_case);
       apply_case_config();
       shadow_write(IRQ_ENABLE, 32'h3, 4'hf);
       u_source.gap_percent = 15;
@@ -1341,7 +1358,7 @@ module sre_tb;
       shadow_check(JOB_TAG);
 
       // in decode
-      start_case("one_member", 0, 100, 1'b0, int'(u_source.beats.size()));
+      start_case(short_case, 0, 100, 1'b0, int'(u_source.beats.size()));
       beats = u_monitor.beats;
       wait_phase(3, job_limit(2));
       core_wait($urandom_range(0, 400));
@@ -1356,7 +1373,7 @@ module sre_tb;
       read_check(STATUS, 32'h0);
 
       // during output
-      start_case("one_member", 0, 70, 1'b0, 0);
+      start_case(short_case, 0, 70, 1'b0, 0);
       count = $urandom_range(1, 250);
       wait_corrected(job_beats_before + count, job_limit(4));
       pulse_resets($urandom_range(8, 20), 0);
@@ -1370,7 +1387,7 @@ module sre_tb;
       read_check(IRQ_STATUS, 32'h0);
 
       // the next job works
-      run_case("one_member", 10, 80, 1'b0, 1'b0, 0, job_cycles);
+      run_case(short_case, 10, 80, 1'b0, 1'b0, 0, job_cycles);
 
       // a pending interrupt is cleared by the core reset, and irq follows within one AXI4-Lite cycle
       config_error_job(32'h000);
@@ -1404,7 +1421,7 @@ module sre_tb;
       u_lite.random_timing = 1'b1;
 
       // in ingest, with a read in flight, then an access in the first cycle after
-      start_case("one_member", 20, 70, 1'b0, 0);
+      start_case(short_case, 20, 70, 1'b0, 0);
       count = $urandom_range(1, case_info[0] > 600 ? 600 : case_info[0] - 1);
       wait_taken(job_taken_before + count, 8 * count + 1000);
       fork
@@ -1463,7 +1480,7 @@ module sre_tb;
       clear_irq();
 
       // the next job works
-      run_case("one_member", 0, 100, 1'b0, 1'b0, 0, job_cycles);
+      run_case(short_case, 0, 100, 1'b0, 1'b0, 0, job_cycles);
     endtask
 
     // random register traffic and partial jobs, the state that the minimum-length resets start from
@@ -1646,7 +1663,7 @@ module sre_tb;
       end
       u_source.clear();
       clear_irq();
-      run_case("one_member", 10, 80, 1'b0, 1'b0, 0, job_cycles);
+      run_case(short_case, 10, 80, 1'b0, 1'b0, 0, job_cycles);
     endtask
 
   endclass
@@ -1671,7 +1688,8 @@ module sre_tb;
     u_source.skew = skew;
     u_monitor.skew = skew;
     u_reset_check.core_period = core_period;
-    $display("test %s seed %0d core period %0t", test_name, seed, core_period);
+    short_case = steps.cheapest_case(1);
+    $display("test %s seed %0d core period %0t, short case %s", test_name, seed, core_period, short_case);
 
     // clocks with aligned rising edges
     fork
