@@ -32,6 +32,14 @@ module sre_dec (
   logic         read_pending;
   logic         core_clk;
   logic         post_clk;
+  logic [3:0]   staging_clk;
+  logic         record_clk;
+  logic         final_clk;
+  logic [1:0]   capture_clk;
+  logic [1:0]   write_clk;
+  logic [3:0]   sign_clk;
+  logic [1:0]   fifo_clk;
+  logic         chk_clk;
 
   logic [1:0]   post_ce;
   logic [1:0]   post_we;
@@ -68,7 +76,6 @@ module sre_dec (
   logic         check_first;
   logic         check_last;
   logic [4:0]   check_position;
-  logic         sign_hold_load;
   logic         flags_clear;
   logic [4:0]   update_position;
   logic [2:0]   new_sign_select;
@@ -89,7 +96,8 @@ module sre_dec (
   logic [7:0]   chk_addr;
   logic         chk_word_load;
   logic [1:0]   chk_word;
-  logic [127:0] chk_write [2];
+  logic [13:0]  chk_write [2][8];
+  logic [127:0] chk_word_out [2];
   logic [127:0] chk_read [2];
 
   logic [3:0]   sign_ce;
@@ -133,6 +141,71 @@ module sre_dec (
     .gated_clk   (post_clk)
   );
 
+  // register groups that load together are gated by their load
+  for (genvar word = 0; word < 4; word++) begin : staging_gates
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (staging_load[word] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk[word])
+    );
+  end
+
+  sre_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (record_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  sre_clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      ((check_valid && check_last) || reset),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  for (genvar bank = 0; bank < 2; bank++) begin : bank_gates
+    sre_clock_gate u_gate_capture (
+      .clk         (clk),
+      .enable      (post_capture[bank] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[bank])
+    );
+
+    sre_clock_gate u_gate_write (
+      .clk         (clk),
+      .enable      (post_load_valid || post_write[bank] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[bank])
+    );
+  end
+
+  for (genvar macro = 0; macro < 4; macro++) begin : sign_gates
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sign_capture[macro] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (sign_clk[macro])
+    );
+  end
+
+  for (genvar macro = 0; macro < 2; macro++) begin : fifo_gates
+    sre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_capture[macro] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[macro])
+    );
+  end
+
+  sre_clock_gate u_gate_chk (
+    .clk         (clk),
+    .enable      (chk_word_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (chk_clk)
+  );
+
   // schedule and control
   sre_dec_ctrl u_ctrl (
     .clk                (clk),
@@ -169,7 +242,6 @@ module sre_dec (
     .check_first        (check_first),
     .check_last         (check_last),
     .check_position     (check_position),
-    .sign_hold_load     (sign_hold_load),
     .flags_clear        (flags_clear),
     .update_position    (update_position),
     .new_sign_select    (new_sign_select),
@@ -206,19 +278,14 @@ module sre_dec (
     end
   endfunction
 
-  always_ff @(posedge post_clk) begin
-    for (int macro = 0; macro < 3; macro++) begin
-      if (post_load_valid) begin
-        write_even[macro] <= planes(post_load_even, macro);
-        write_odd[macro] <= planes(post_load_odd, macro);
-      end
-      else begin
-        if (post_write[0])
-          write_even[macro] <= reverse_out[macro];
-        if (post_write[1])
-          write_odd[macro] <= reverse_out[macro];
-      end
-    end
+  always_ff @(posedge write_clk[0]) begin
+    for (int macro = 0; macro < 3; macro++)
+      write_even[macro] <= post_load_valid ? planes(post_load_even, macro) : reverse_out[macro];
+  end
+
+  always_ff @(posedge write_clk[1]) begin
+    for (int macro = 0; macro < 3; macro++)
+      write_odd[macro] <= post_load_valid ? planes(post_load_odd, macro) : reverse_out[macro];
   end
 
   sre_sram_256x128 u_post_e0 (
@@ -276,13 +343,12 @@ module sre_dec (
   );
 
   // capture, for the forward shifters and the front's unload
-  always_ff @(posedge post_clk) begin
-    for (int macro = 0; macro < 3; macro++) begin
-      if (post_capture[0])
-        capture_even[macro] <= read_even[macro];
-      if (post_capture[1])
-        capture_odd[macro] <= read_odd[macro];
-    end
+  always_ff @(posedge capture_clk[0]) begin
+    capture_even <= read_even;
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    capture_odd <= read_odd;
   end
 
   always_comb begin
@@ -369,12 +435,16 @@ module sre_dec (
 
   // Check records: macro m, address 4 g + w holds lanes 32 m + 8 w to 32 m + 8 w + 7, 16 bits each, with
   // the top two bits spare.
-  always_ff @(posedge core_clk) begin
-    if (chk_word_load) begin
-      for (int macro = 0; macro < 2; macro++)
-        for (int slot = 0; slot < 8; slot++)
-          chk_write[macro][16*slot +: 16] <= {2'b00, lane_record[32*macro + 8*chk_word + slot]};
-    end
+  always_ff @(posedge chk_clk) begin
+    for (int macro = 0; macro < 2; macro++)
+      for (int slot = 0; slot < 8; slot++)
+        chk_write[macro][slot] <= lane_record[32*macro + 8*chk_word + slot];
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++)
+      for (int slot = 0; slot < 8; slot++)
+        chk_word_out[macro][16*slot +: 16] = {2'b00, chk_write[macro][slot]};
   end
 
   sre_sram_256x128 u_chk0 (
@@ -382,7 +452,7 @@ module sre_dec (
     .ce    (chk_ce),
     .we    (chk_we),
     .addr  (chk_addr),
-    .wdata (chk_write[0]),
+    .wdata (chk_word_out[0]),
     .rdata (chk_read[0])
   );
 
@@ -391,7 +461,7 @@ module sre_dec (
     .ce    (chk_ce),
     .we    (chk_we),
     .addr  (chk_addr),
-    .wdata (chk_write[1]),
+    .wdata (chk_word_out[1]),
     .rdata (chk_read[1])
   );
 
@@ -432,11 +502,14 @@ module sre_dec (
     .rdata (sign_read[3])
   );
 
-  always_ff @(posedge core_clk) begin
-    for (int macro = 0; macro < 4; macro++) begin
-      if (sign_capture[macro])
-        sign_word[macro] <= sign_read[macro];
+  for (genvar macro = 0; macro < 4; macro++) begin : sign_captures
+    logic [127:0] word;
+
+    always_ff @(posedge sign_clk[macro]) begin
+      word <= sign_read[macro];
     end
+
+    assign sign_word[macro] = word;
   end
 
   // variable-to-check FIFO, lane l's |Q| bits 3 to 0 at 4 l
@@ -458,19 +531,24 @@ module sre_dec (
     .rdata (fifo_read[1])
   );
 
-  always_ff @(posedge core_clk) begin
-    for (int macro = 0; macro < 2; macro++) begin
-      if (fifo_capture[macro])
-        fifo_entry[macro] <= fifo_read[macro];
+  for (genvar macro = 0; macro < 2; macro++) begin : fifo_captures
+    logic [255:0] entry;
+
+    always_ff @(posedge fifo_clk[macro]) begin
+      entry <= fifo_read[macro];
     end
+
+    assign fifo_entry[macro] = entry;
   end
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     sre_dec_lane u_lane (
       .clk             (core_clk),
+      .staging_clk     (staging_clk[(lane >> 3) & 3]),
+      .record_clk      (record_clk),
+      .final_clk       (final_clk),
       .reset           (reset),
-      .staging_load    (staging_load[(lane >> 3) & 3]),
       .staging_record  (chk_read[lane >> 5][16*(lane & 7) +: 14]),
       .record_load     (record_load),
       .fresh           (fresh),
@@ -484,7 +562,6 @@ module sre_dec (
       .check_first     (check_first),
       .check_last      (check_last),
       .check_position  (check_position),
-      .sign_hold_load  (sign_hold_load),
       .flags_clear     (flags_clear),
       .update_position (update_position),
       .new_sign_select (new_sign_select),

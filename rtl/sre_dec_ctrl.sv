@@ -43,7 +43,6 @@ module sre_dec_ctrl (
   output logic        check_first,
   output logic        check_last,
   output logic [4:0]  check_position,
-  output logic        sign_hold_load,
   output logic        flags_clear,
   output logic [4:0]  update_position,
   output logic [2:0]  new_sign_select,
@@ -96,7 +95,10 @@ module sre_dec_ctrl (
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [11:0] timeline;
+  logic [11:0] timeline_next;
+  logic [8:0]  code_entry;
   logic        period_end;
   logic [7:0]  remaining;
   logic        failure_seen;
@@ -127,7 +129,7 @@ module sre_dec_ctrl (
   logic        early_valid [EARLY_LAST+1];
   logic [10:0] early_position [EARLY_LAST+1];
   logic        late_valid [LATE_STAGE:LATE_LAST];
-  logic [10:0] late_position [LATE_STAGE:LATE_LAST];
+  logic [10:0] late_position [LATE_STAGE:LATE_LAST-1];
   logic [11:0] late_head;
 
   logic [1:0]  read_request;
@@ -154,39 +156,49 @@ module sre_dec_ctrl (
   assign period_end = (timeline == 12'(PERIOD - 1));
 
   // call and iteration sequence
+  always_comb begin
+    state_next = state;
+    timeline_next = timeline;
+    case (state)
+      IDLE: begin
+        if (dec_start) begin
+          state_next = PREAMBLE;
+          timeline_next = 12'(PREAMBLE_START);
+        end
+      end
+      PREAMBLE: begin
+        if (period_end) begin
+          state_next = ITERATE;
+          timeline_next = '0;
+        end
+        else begin
+          timeline_next = timeline + 12'd1;
+        end
+      end
+      default: begin
+        if (period_end) begin
+          if (last_iteration)
+            state_next = IDLE;
+          timeline_next = '0;
+        end
+        else begin
+          timeline_next = timeline + 12'd1;
+        end
+      end
+    endcase
+  end
+
+  // the code table has a register of its own in front, loaded with the next position
   always_ff @(posedge clk) begin
     if (flush) begin
       state <= IDLE;
       timeline <= '0;
+      code_entry <= '0;
     end
     else begin
-      case (state)
-        IDLE: begin
-          if (dec_start) begin
-            state <= PREAMBLE;
-            timeline <= 12'(PREAMBLE_START);
-          end
-        end
-        PREAMBLE: begin
-          if (period_end) begin
-            state <= ITERATE;
-            timeline <= '0;
-          end
-          else begin
-            timeline <= timeline + 12'd1;
-          end
-        end
-        default: begin
-          if (period_end) begin
-            if (last_iteration)
-              state <= IDLE;
-            timeline <= '0;
-          end
-          else begin
-            timeline <= timeline + 12'd1;
-          end
-        end
-      endcase
+      state <= state_next;
+      timeline <= timeline_next;
+      code_entry <= {timeline_next[10:7], timeline_next[4:0]};
     end
   end
 
@@ -264,7 +276,7 @@ module sre_dec_ctrl (
   assign head_valid = state == ITERATE && timeline < 12'(POSITIONS);
 
   sre_dec_code u_code (
-    .entry  ({timeline[10:7], timeline[4:0]}),
+    .entry  (code_entry),
     .column (code_column),
     .shift  (code_shift)
   );
@@ -361,12 +373,12 @@ module sre_dec_ctrl (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = LATE_STAGE; stage <= LATE_LAST; stage++)
+      for (int stage = LATE_STAGE; stage < LATE_LAST; stage++)
         late_position[stage] <= '0;
     end
     else begin
       late_position[LATE_STAGE] <= late_head[10:0];
-      for (int stage = LATE_STAGE + 1; stage <= LATE_LAST; stage++)
+      for (int stage = LATE_STAGE + 1; stage < LATE_LAST; stage++)
         late_position[stage] <= late_position[stage-1];
     end
   end
@@ -408,13 +420,11 @@ module sre_dec_ctrl (
     if (flush) begin
       record_load <= 1'b0;
       check_valid <= 1'b0;
-      sign_hold_load <= 1'b0;
       update_valid <= 1'b0;
     end
     else begin
       record_load <= early_valid[1] && early_position[1][4:0] == 5'd0;
       check_valid <= early_valid[4];
-      sign_hold_load <= early_valid[4] && !early_position[4][0];
       update_valid <= late_valid[37];
     end
   end
@@ -431,14 +441,14 @@ module sre_dec_ctrl (
       fifo_select <= 1'b0;
     end
     else begin
-      old_position <= early_position[2][4:0];
+      old_position <= early_position[1][4:0];
       old_sign_select <= {early_position[2][6:5], early_position[2][0]};
       check_position <= early_position[4][4:0];
       check_first <= early_position[4][4:0] == 5'd0;
       check_last <= early_position[4][4:0] == 5'd31;
-      update_position <= late_position[36][4:0];
+      update_position <= late_position[35][4:0];
       new_sign_select <= {late_position[36][6:5], late_position[36][0]};
-      fifo_select <= late_position[37][0];
+      fifo_select <= late_position[36][0];
     end
   end
 

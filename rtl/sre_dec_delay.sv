@@ -9,12 +9,14 @@ module sre_dec_delay #(
 
   logic [WIDTH-1:0] stage [DEPTH];
 
+  // Every stage stores the complement of the one before, so that the kit's flip-flops, which have only an
+  // inverted output, chain without an inverter between them.
   always_ff @(posedge clk) begin
-    stage[0] <= data_in;
+    stage[0] <= ~data_in;
     for (int index = 1; index < DEPTH; index++)
-      stage[index] <= stage[index-1];
+      stage[index] <= ~stage[index-1];
   end
 
-  assign data_out = stage[DEPTH-1];
+  assign data_out = (DEPTH % 2 == 1) ? ~stage[DEPTH-1] : stage[DEPTH-1];
 
 endmodule

@@ -1,9 +1,11 @@
 module sre_dec_lane (
   input  logic        clk,
+  input  logic        staging_clk,
+  input  logic        record_clk,
+  input  logic        final_clk,
   input  logic        reset,
 
   // record of the row group to come, from the check-message memory
-  input  logic        staging_load,
   input  logic [13:0] staging_record,
   input  logic        record_load,
 
@@ -22,7 +24,6 @@ module sre_dec_lane (
   input  logic        check_first,
   input  logic        check_last,
   input  logic [4:0]  check_position,
-  input  logic        sign_hold_load,
   input  logic        flags_clear,
 
   // new message and posterior
@@ -57,6 +58,7 @@ module sre_dec_lane (
   record_t running_next;
   record_t final_record;
 
+  logic       old_second;
   logic [3:0] old_minimum;
   logic [3:0] old_magnitude;
   logic       old_sign;
@@ -73,29 +75,41 @@ module sre_dec_lane (
   logic       parity;
   logic       parity_next;
 
+  logic       new_second;
+  logic       fifo_choice;
   logic [3:0] new_minimum;
   logic [3:0] new_magnitude;
-  logic [3:0] message_magnitude;
-  logic       message_relative;
+  logic signed [4:0] message_term;
   logic       message_q_sign;
 
   logic [2:0] delayed;
   logic [5:0] late_magnitude;
   logic signed [7:0] late_sum;
-  logic signed [7:0] late_value;
+  logic [5:0] clipped_sum;
   logic [5:0] saturated;
+  logic       decision_new;
 
-  // next record
+  // next record, each register on a clock gated by its load
+  always_ff @(posedge staging_clk) begin
+    staging <= staging_record;
+  end
+
+  always_ff @(posedge record_clk) begin
+    old_record <= staging;
+  end
+
+  // The column's choice of min2 is made a cycle ahead, against the record that the column will use. A row
+  // group's first column meets its record as that record is loaded.
   always_ff @(posedge clk) begin
-    if (staging_load)
-      staging <= staging_record;
     if (record_load)
-      old_record <= staging;
+      old_second <= staging.index == 5'd0;
+    else
+      old_second <= old_position == old_record.index;
   end
 
   // old message, zero in the first iteration of a fresh start
   always_comb begin
-    old_minimum = (old_position == old_record.index) ? old_record.second : old_record.first;
+    old_minimum = old_second ? old_record.second : old_record.first;
     old_magnitude = (old_minimum > 4'(offset)) ? old_minimum - 4'(offset) : 4'd0;
     old_sign = sign_words[old_sign_select] ^ old_record.sign_product;
   end
@@ -139,28 +153,37 @@ module sre_dec_lane (
     parity_next = (check_first ? 1'b0 : parity) ^ hard_decision;
   end
 
+  // A row group's columns follow each other without a gap and its first column starts afresh, so the
+  // running record needs no load enable. The pair's first sign is one cycle old when the second is written.
   always_ff @(posedge clk) begin
-    if (check_valid) begin
-      running <= running_next;
-      parity <= parity_next;
-    end
-    if (check_valid && check_last)
-      final_record <= running_next;
-    if (sign_hold_load)
-      sign_even <= q_sign;
+    running <= running_next;
+    parity <= parity_next;
+    sign_even <= q_sign;
+  end
+
+  always_ff @(posedge final_clk) begin
+    final_record <= running_next;
   end
 
   assign record = final_record;
 
-  // new message
+  // new message, its choice of min2 also made a cycle ahead
+  always_ff @(posedge clk) begin
+    if (check_valid && check_last)
+      new_second <= running_next.index == 5'd0;
+    else
+      new_second <= update_position == final_record.index;
+    fifo_choice <= fifo_select;
+  end
+
   always_comb begin
-    new_minimum = (update_position == final_record.index) ? final_record.second : final_record.first;
+    new_minimum = new_second ? final_record.second : final_record.first;
     new_magnitude = (new_minimum > 4'(offset)) ? new_minimum - 4'(offset) : 4'd0;
   end
 
+  // R_new relative to the sign of Q, whose sign product with the other columns is sp
   always_ff @(posedge clk) begin
-    message_magnitude <= new_magnitude;
-    message_relative <= final_record.sign_product;
+    message_term <= final_record.sign_product ? -5'(new_magnitude) : 5'(new_magnitude);
     message_q_sign <= sign_words[new_sign_select];
   end
 
@@ -174,20 +197,14 @@ module sre_dec_lane (
     .data_out (delayed)
   );
 
-  // new posterior, from the unsaturated Q
+  // New posterior from the unsaturated Q, as sgn(Q) (|Q| + (-1)^sp |R_new|). The sum is at least -15, so
+  // only its upper end is clipped before the sign is applied.
   always_comb begin
-    late_magnitude = {delayed[2:1], fifo_select ? fifo_words[7:4] : fifo_words[3:0]};
-    if (message_relative)
-      late_sum = 8'(late_magnitude) - 8'(message_magnitude);
-    else
-      late_sum = 8'(late_magnitude) + 8'(message_magnitude);
-    late_value = message_q_sign ? -late_sum : late_sum;
-    if (late_value > 8'sd31)
-      saturated = 6'd31;
-    else if (late_value < -8'sd31)
-      saturated = 6'(-31);
-    else
-      saturated = late_value[5:0];
+    late_magnitude = {delayed[2:1], fifo_choice ? fifo_words[7:4] : fifo_words[3:0]};
+    late_sum = signed'({2'b00, late_magnitude}) + 8'(message_term);
+    clipped_sum = (late_sum > 8'sd31) ? 6'd31 : late_sum[5:0];
+    saturated = message_q_sign ? -clipped_sum : clipped_sum;
+    decision_new = late_sum != 8'sd0 && (message_q_sign ^ late_sum[7]);
   end
 
   always_ff @(posedge clk) begin
@@ -203,7 +220,7 @@ module sre_dec_lane (
     else begin
       if (check_valid && check_last && parity_next)
         parity_failed <= 1'b1;
-      if (update_valid && saturated[5] != delayed[0])
+      if (update_valid && decision_new != delayed[0])
         changed <= 1'b1;
     end
   end

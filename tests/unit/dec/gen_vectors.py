@@ -8,7 +8,8 @@ from pathlib import Path
 import numpy as np
 
 ROOT = Path(__file__).resolve().parents[3]
-sys.path.insert(0, str(ROOT / "model"))
+MODEL = Path(sys.argv[sys.argv.index("--model") + 1]) if "--model" in sys.argv else ROOT / "model"
+sys.path.insert(0, str(MODEL))
 
 from gen_cases import Case, build  # noqa: E402
 from sre_model import LANES, Code, Decoder, ingest  # noqa: E402
@@ -64,6 +65,7 @@ def write_words(path, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("directory")
+    parser.add_argument("--model", help="folder of the reference model, model/ by default")
     args = parser.parse_args()
     directory = Path(args.directory)
     directory.mkdir(parents=True, exist_ok=True)

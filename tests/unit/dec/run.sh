@@ -1,11 +1,11 @@
 #!/bin/sh
-# decoder unit bench: vectors from the reference model, then a Verilator run
+# decoder unit bench: vectors from the reference model (MODEL=folder for another copy), then a Verilator run
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/dec/unit
 mkdir -p "$out"
 
-python3 "$root/tests/unit/dec/gen_vectors.py" "$out/vectors"
+python3 "$root/tests/unit/dec/gen_vectors.py" "$out/vectors" ${MODEL:+--model "$MODEL"}
 
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique -j 8 \
