@@ -271,6 +271,12 @@ module sre_em_tb;
       run_case(index);
     end
 
+    repeat (SEARCH_LIMIT) @(negedge clk);
+    if (done_pulses != int'(case_count[0])) begin
+      $display("BENCH FAIL %0d em_done pulses for %0d cases", done_pulses, case_count[0]);
+      failures++;
+    end
+
     $display("FIGURE em_search_cycles %0d", longest_search);
     if (failures == 0) begin
       $display("BENCH PASS");
