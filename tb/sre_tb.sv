@@ -596,6 +596,9 @@ module sre_tb;
       read_reg(STATUS, status);
       if (case_info[0] > 0 && !(status[0] && status[6:4] == 1 && !status[16]))
         fail($sformatf("STATUS 0x%08h right after the start, want busy in ingest", status));
+      read_check(RESULT, 32'h0);
+      read_check(ITERATIONS, 32'h0);
+      read_check(DECODE_CYCLES, 32'h0);
       seen_phase = 1;
       seen_output = 1'b0;
       seen_member_b = 1'b0;
@@ -1086,6 +1089,28 @@ module sre_tb;
       pending = 2'b00;
       check_value("IRQ_STATUS read in the cycle of its clear", value, 32'h0);
 
+      // MAX_ITER 0 is taken as 1, without estimation; the frame's data is not known, only its form
+      load_case(short_case);
+      apply_case_config();
+      shadow_write(DEC_CFG, shadow[DEC_CFG >> 2] & 32'h0300_0000, 4'hf);
+      shadow_write(IRQ_ENABLE, 32'h3, 4'hf);
+      for (int i = 0; i < case_info[0]; i++)
+        u_source.beats.push_back(case_in[i]);
+      for (int i = 0; i < 256; i++)
+        u_monitor.expected.push_back({i == 255, shadow[JOB_TAG >> 2][4:0], 1'b0, 1'b0, i == 0, 128'b0});
+      u_monitor.check_data = 1'b0;
+      write_reg(CTRL, 32'h1);
+      engine_busy = 1'b1;
+      wait_idle(int'(job_limit(2)));
+      pending = 2'b01;
+      u_monitor.check_data = 1'b1;
+      read_check(ITERATIONS, 32'h1);
+      read_check(RESULT, 32'h0001_0001, 32'h00ff_ff73);
+      if (u_monitor.expected.size() != 0)
+        fail($sformatf("MAX_ITER 0: %0d corrected beats missing", u_monitor.expected.size()));
+      u_monitor.expected.delete();
+      clear_irq();
+
       // Hardware sets IRQ_STATUS.done in the cycle of a write of one to it. The error beat is moved a core cycle
       // at a time across the clearing write, so that the two meet in one cycle somewhere in the sweep.
       u_lite.random_timing = 1'b0;
@@ -1183,6 +1208,20 @@ module sre_tb;
     endtask
 
     // aborts while idle, in ingest, in decode and during output, and starts that meet a running job
+    // a whole job taken in, then aborted when STATUS first shows the phase
+    task abort_in_phase(input string name, input int phase);
+      start_case(name, 0, 100, 1'b0, int'(u_source.beats.size()));
+      wait_phase(phase, job_limit(2));
+      abort_job($sformatf("in phase %0d", phase), 64 + 4);
+      if (u_source.taken != job_taken_before + job_dropped + case_info[0])
+        fail($sformatf("phase %0d: the read stream did not take the whole job", phase));
+      if (u_monitor.beats != job_beats_before)
+        fail($sformatf("a job aborted in phase %0d sent corrected beats", phase));
+      u_monitor.expected.delete();
+      read_check(STATUS, 32'h0, 32'h0001_0071);
+      clear_irq();
+    endtask
+
     task test_abort();
       logic [31:0] result_before;
       longint taken;
@@ -1225,9 +1264,11 @@ module sre_tb;
       count = $urandom_range(1, case_info[0] > 600 ? 600 : case_info[0] - 1);
       wait_taken(taken + count, 8 * count + 1000);
       abort_job("in ingest", 64 + 4);
+      beats = u_source.taken;
       core_wait(32);
-      taken = u_source.taken - taken;
-      keep_frame_rest(taken);
+      if (u_source.taken != beats)
+        fail("the read stream took beats after the abort ended the job");
+      keep_frame_rest(beats - taken);
       clear_irq();
 
       // start while busy, abort in decode
@@ -1279,9 +1320,17 @@ module sre_tb;
       wait_idle(200);
       pending = 2'b11;
       read_check(RESULT, 32'h41, 32'h0000_0071);
+      beats = u_source.taken;
       core_wait(32);
-      keep_frame_rest(u_source.taken - taken);
+      if (u_source.taken != beats)
+        fail("the read stream took beats after the abort ended the job");
+      keep_frame_rest(beats - taken);
       clear_irq();
+
+      // in the initialize, estimate and extrinsic phases
+      abort_in_phase(short_case, 2);
+      abort_in_phase("em_edges", 4);
+      abort_in_phase(cheapest_case(2), 5);
 
       // the next job works
       run_case(short_case, 0, 80, 1'b0, 1'b0, int'(u_source.beats.size()), job_cycles);

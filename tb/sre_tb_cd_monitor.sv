@@ -10,6 +10,7 @@ module sre_tb_cd_monitor (
 
   realtime      skew = 0.1ns;
   int           ready_percent = 100;
+  bit           check_data = 1;
   int           errors = 0;
   int           mismatches = 0;
   longint       beats = 0;
@@ -56,6 +57,8 @@ module sre_tb_cd_monitor (
         end
         else begin
           want = expected.pop_front();
+          if (!check_data)
+            want[127:0] = tdata;
           if (beat != want) begin
             mismatches++;
             if (mismatches <= 4)
