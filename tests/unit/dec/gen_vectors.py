@@ -24,6 +24,12 @@ SETS = [
 ]
 
 
+# An iteration that satisfies every check but changes a hard decision must not count as converged. The first
+# channel seed from here that shows one is added as the last set.
+FLIP_SEEDS = range(1260, 1400)
+FLIP_OFFSET = 2
+FLIP_ITERATIONS = 4
+
 # Each call loads a set (or none, to go on with the stored messages), starts the decoder with its fresh flag,
 # iteration limit and offset, and may abort it after a number of cycles.
 CALLS = [
@@ -44,6 +50,21 @@ def initial_posterior(case, code):
     config, beats, _ = build(case, code)
     received = ingest(config, beats)
     return np.asarray(config.table_a, dtype=np.int64)[received.bins_a]
+
+
+def flip_set(code):
+    for seed in FLIP_SEEDS:
+        case = Case("flip", seed=seed, sigma=0.36, reads_a=7)
+        natural = initial_posterior(case, code)
+        decoder = Decoder(code, FLIP_OFFSET)
+        decoder.load(natural)
+        for iteration in range(1, FLIP_ITERATIONS + 1):
+            stats = decoder.iterate()
+            if stats.converged:
+                break
+            if stats.unsatisfied == 0:
+                return natural, iteration
+    raise SystemExit("no channel seed gives an iteration with all checks satisfied and a changed decision")
 
 
 def bank_words(posterior, bank):
@@ -72,6 +93,9 @@ def main():
 
     code = Code()
     initial = [initial_posterior(case, code) for case in SETS]
+    natural, iteration = flip_set(code)
+    initial.append(natural)
+    calls_run = CALLS + [dict(load=len(SETS), fresh=1, limit=iteration, offset=FLIP_OFFSET)]
     decoder = Decoder(code, 1)
     for index, natural in enumerate(initial):
         words = Decoder(code, 1)
@@ -80,7 +104,7 @@ def main():
             write_words(directory / f"load_{index}_{name}.hex", bank_words(words.posterior, bank))
 
     calls = []
-    for number, call in enumerate(CALLS):
+    for number, call in enumerate(calls_run):
         if call["load"] != NONE:
             decoder.load(initial[call["load"]])
         decoder.fresh = decoder.fresh or bool(call["fresh"])
@@ -105,7 +129,7 @@ def main():
         calls += [call["load"], call["fresh"], call["limit"], call["offset"], abort, iterations, int(converged)]
 
     (directory / "calls.hex").write_text("\n".join(f"{value:x}" for value in calls) + "\n")
-    (directory / "count.hex").write_text(f"{len(CALLS):x}\n")
+    (directory / "count.hex").write_text(f"{len(calls_run):x}\n")
     return 0
 
 
