@@ -31,7 +31,8 @@ FLIP_OFFSET = 2
 FLIP_ITERATIONS = 4
 
 # Each call loads a set (or none, to go on with the stored messages), starts the decoder with its fresh flag,
-# iteration limit and offset, and may abort it after a number of cycles.
+# iteration limit and offset, and may stop it after a number of cycles by dec_abort or, with reset, by a reset
+# of the minimum length.
 CALLS = [
     dict(load=0, fresh=1, limit=2, offset=2),
     dict(load=NONE, fresh=0, limit=4, offset=2),
@@ -41,6 +42,7 @@ CALLS = [
     dict(load=2, fresh=1, limit=8, offset=0),
     dict(load=2, fresh=1, limit=3, offset=1, abort=3000),
     dict(load=NONE, fresh=1, limit=1, offset=1, abort=20),
+    dict(load=1, fresh=1, limit=2, offset=1, abort=2500, reset=1),
     dict(load=0, fresh=1, limit=1, offset=0),
     dict(load=NONE, fresh=0, limit=2, offset=3),
 ]
@@ -126,7 +128,8 @@ def main():
             decoder.fresh = True
         print(f"call {number}: {call}, iterations {iterations}, converged {converged}, "
               f"unsatisfied/changed {' '.join(stats)}")
-        calls += [call["load"], call["fresh"], call["limit"], call["offset"], abort, iterations, int(converged)]
+        calls += [call["load"], call["fresh"], call["limit"], call["offset"], abort, call.get("reset", 0), iterations,
+                  int(converged)]
 
     (directory / "calls.hex").write_text("\n".join(f"{value:x}" for value in calls) + "\n")
     (directory / "count.hex").write_text(f"{len(calls_run):x}\n")

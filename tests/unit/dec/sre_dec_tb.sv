@@ -4,7 +4,8 @@ module sre_dec_tb;
 
   localparam int PERIOD = 2092;
   localparam int READ_TO_WRITE = 42;
-  localparam int FIELDS = 7;
+  localparam int FIELDS = 8;
+  localparam int RESET_CYCLES = 8;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
@@ -68,6 +69,10 @@ module sre_dec_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!reset) begin
+      if ($isunknown({dec_done, dec_converged, dec_iteration, dec_active})) begin
+        $display("unknown sequencer output at cycle %0d", cycle);
+        errors <= errors + 1;
+      end
       if (dec_active)
         active_cycles <= active_cycles + 1;
       if (dec_iteration)
@@ -187,6 +192,7 @@ module sre_dec_tb;
     int limit;
     int offset;
     int abort_after;
+    int by_reset;
     int iterations;
     int converged;
     int waited;
@@ -195,8 +201,9 @@ module sre_dec_tb;
     limit = int'(calls[FIELDS*number + 2]);
     offset = int'(calls[FIELDS*number + 3]);
     abort_after = int'(calls[FIELDS*number + 4]);
-    iterations = int'(calls[FIELDS*number + 5]);
-    converged = int'(calls[FIELDS*number + 6]);
+    by_reset = int'(calls[FIELDS*number + 5]);
+    iterations = int'(calls[FIELDS*number + 6]);
+    converged = int'(calls[FIELDS*number + 7]);
     if (set != 'hff)
       load(set);
 
@@ -218,15 +225,23 @@ module sre_dec_tb;
 
     if (abort_after != 0) begin
       step(abort_after);
-      dec_abort = 1'b1;
-      @(negedge clk);
-      dec_abort = 1'b0;
+      if (by_reset != 0) begin
+        reset = 1'b1;
+        step(RESET_CYCLES);
+        reset = 1'b0;
+      end
+      else begin
+        dec_abort = 1'b1;
+        @(negedge clk);
+        dec_abort = 1'b0;
+      end
       step(4);
       if (dut.busy || dec_active || done_pulses != 0) begin
         $display("call %0d: the decoder is still running after the abort", number);
         errors++;
       end
-      $display("call %0d: aborted after %0d cycles, %0d reads, %0d writes", number, abort_after, reads, writes);
+      $display("call %0d: stopped by %0s after %0d cycles, %0d reads, %0d writes", number,
+               by_reset != 0 ? "reset" : "dec_abort", abort_after, reads, writes);
       step(PERIOD);
       if (done_pulses != 0 || dec_active) begin
         $display("call %0d: the decoder went on after the abort", number);
