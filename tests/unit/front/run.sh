@@ -1,0 +1,31 @@
+#!/bin/sh
+# Runs the unit bench of the front store. The macro and clock-gate wrappers are replaced by
+# behavioural models of the same names, found in MODELS (default build/front/sim).
+set -e
+cd "$(dirname "$0")/../../.."
+models=${MODELS:-build/front/sim}
+out=build/front/bench
+mkdir -p build/front
+for model in sre_sram_256x128 sre_clock_gate; do
+  if [ ! -f "$models/$model.sv" ]; then
+    echo "missing behavioural model $models/$model.sv" >&2
+    exit 1
+  fi
+done
+
+verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --top-module sre_front_tb --Mdir "$out" -o sre_front_tb \
+  tests/unit/front/sre_front_tb.sv rtl/sre_front.sv rtl/sre_ingest.sv rtl/sre_front_sweep.sv \
+  rtl/sre_llr_map.sv rtl/sre_stripe.sv rtl/sre_xpose_buffer.sv rtl/sre_out.sv \
+  "$models/sre_sram_256x128.sv" "$models/sre_clock_gate.sv" > "$out.log" 2>&1
+
+status=0
+for case in workload one_member; do
+  python3 tests/unit/front/front_expect.py "$case" build/front/case
+done
+for run in "" "+case=workload" "+case=one_member"; do
+  result=$("$out/sre_front_tb" +verilator+rand+reset+2 $run 2>&1 | tail -n 20)
+  echo "$result" | grep -E "^(case|load|output|BENCH)"
+  echo "$result" | grep -q "^BENCH PASS" || status=1
+done
+exit $status
