@@ -51,6 +51,7 @@ module sre_dec_lane (
   } record_t;
 
   localparam record_t RECORD_START = '{sign_product: 1'b0, index: 5'd0, second: 4'd15, first: 4'd15};
+  localparam logic [5:0] CHECK_LIMIT = 6'd15;
 
   record_t staging;
   record_t old_record;
@@ -138,7 +139,7 @@ module sre_dec_lane (
 
   // check-node update
   always_comb begin
-    clipped = (q_magnitude[5:4] != 2'b00) ? 4'd15 : q_magnitude[3:0];
+    clipped = (q_magnitude > CHECK_LIMIT) ? CHECK_LIMIT[3:0] : q_magnitude[3:0];
     base = check_first ? RECORD_START : running;
     running_next = base;
     if (clipped < base.first) begin
