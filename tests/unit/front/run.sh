@@ -13,11 +13,12 @@ for model in sre_sram_256x128 sre_clock_gate; do
   fi
 done
 
+sources="tests/unit/front/sre_front_tb.sv rtl/sre_front.sv rtl/sre_ingest.sv rtl/sre_front_sweep.sv
+  rtl/sre_llr_map.sv rtl/sre_stripe.sv rtl/sre_xpose_buffer.sv rtl/sre_out.sv
+  $models/sre_sram_256x128.sv $models/sre_clock_gate.sv"
 verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique --top-module sre_front_tb --Mdir "$out" -o sre_front_tb \
-  tests/unit/front/sre_front_tb.sv rtl/sre_front.sv rtl/sre_ingest.sv rtl/sre_front_sweep.sv \
-  rtl/sre_llr_map.sv rtl/sre_stripe.sv rtl/sre_xpose_buffer.sv rtl/sre_out.sv \
-  "$models/sre_sram_256x128.sv" "$models/sre_clock_gate.sv" > "$out.log" 2>&1
+  $sources > "$out.log" 2>&1
 
 status=0
 for case in workload one_member; do
@@ -28,4 +29,9 @@ for run in "" "+case=workload" "+case=one_member"; do
   echo "$result" | grep -E "^(case|load|output|BENCH)"
   echo "$result" | grep -q "^BENCH PASS" || status=1
 done
+
+# four states from an unknown start: no unknown may reach a control output after reset
+result=$(poppy sim $sources --top sre_front_tb --threads 4 2>&1 | tail -n 20)
+echo "$result" | grep -E "^(ERROR|BENCH)" | sed 's/^/four states: /'
+echo "$result" | grep -q "^BENCH PASS" || status=1
 exit $status

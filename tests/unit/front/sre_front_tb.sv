@@ -238,6 +238,14 @@ module sre_front_tb;
     signal = 1'b0;
   endtask
 
+  // no unknown on a control output once reset has acted
+  always @(posedge clk) begin
+    if (!reset && $isunknown({rd_tready, cd_tvalid, cd_tlast, cd_tuser, ingest_done, ingest_error, ingest_error_code,
+                              ingest_dropped, load_done, unload_done, frame_done, post_load_valid, post_load_addr,
+                              post_read_valid, post_read_addr, em_valid}))
+      fail("unknown on a control output");
+  end
+
   // ingest monitors
   int dropped_seen;
   int done_seen;
@@ -291,9 +299,18 @@ module sre_front_tb;
     end
   endtask
 
-  task automatic wait_for(ref logic signal, input int limit, input string what);
+  function automatic logic event_seen(input int which);
+    case (which)
+      0: return ingest_done;
+      1: return load_done;
+      2: return unload_done;
+      default: return frame_done;
+    endcase
+  endfunction
+
+  task automatic wait_for(input int which, input int limit, input string what);
     int count = 0;
-    while (!signal) begin
+    while (event_seen(which) !== 1'b1) begin
       @(posedge clk);
       count++;
       if (count > limit) begin
@@ -328,7 +345,7 @@ module sre_front_tb;
     load_mode = 2'(mode);
     start_cycle = int'(cycle);
     pulse(load_start);
-    wait_for(load_done, 2000, "load_done");
+    wait_for(1, 2000, "load_done");
     done_cycle = int'(cycle);
     if (loads_seen != 256) fail($sformatf("load wrote %0d words", loads_seen));
     $display("load member %0d mode %0d: %0d cycles from start to done", member, mode, done_cycle - start_cycle);
@@ -418,8 +435,8 @@ module sre_front_tb;
     start_cycle = int'(cycle);
     pulse(unload_start);
     fork
-      wait_for(unload_done, 8000, "unload_done");
-      wait_for(frame_done, 8000, "frame_done");
+      wait_for(2, 8000, "unload_done");
+      wait_for(3, 8000, "frame_done");
     join
     $display("output frame, back-pressure %0d: %0d cycles", pressure, int'(cycle) - start_cycle);
     if (stream_beats != 256) fail($sformatf("output frame had %0d beats", stream_beats));
@@ -434,7 +451,7 @@ module sre_front_tb;
       ext_a[c] = sat(post[c] - flip(stripe[c], tab_b[bins_b[c]]), 15);
     end
     pulse(unload_start);
-    wait_for(unload_done, 2000, "unload_done");
+    wait_for(2, 2000, "unload_done");
   endtask
 
   // estimator feed
@@ -461,7 +478,7 @@ module sre_front_tb;
     unload_mode = 2'd2;
     unload_member = member;
     pulse(unload_start);
-    wait_for(unload_done, 2000, "unload_done");
+    wait_for(2, 2000, "unload_done");
     if (em_beats != 256) fail($sformatf("estimator saw %0d beats", em_beats));
   endtask
 
@@ -485,7 +502,7 @@ module sre_front_tb;
       send_frame(kinds[k], counts[kinds[k]]);
       counts[kinds[k]]++;
     end
-    wait_for(ingest_done, 100, "ingest_done");
+    wait_for(0, 100, "ingest_done");
     if (dropped_seen - dropped_before != garbage) fail($sformatf("dropped %0d, expected %0d", dropped_seen - dropped_before, garbage));
     repeat (4) @(negedge clk);
     if (rd_tready) fail("read stream ready after ingest");
@@ -562,7 +579,7 @@ module sre_front_tb;
         end
       end
     join_none
-    wait_for(ingest_done, 40000, "ingest_done");
+    wait_for(0, 40000, "ingest_done");
     disable feed;
     rd_tvalid = 1'b0;
     if (error_seen != 0) fail("ingest error on a case");
@@ -570,7 +587,7 @@ module sre_front_tb;
     load_member = 1'b0;
     load_mode = cfg_two_members ? 2'd1 : 2'd0;
     pulse(load_start);
-    wait_for(load_done, 2000, "load_done");
+    wait_for(1, 2000, "load_done");
     for (int address = 0; address < 256; address++) begin
       if (bank_even[address] !== case_post[address] || bank_odd[address] !== case_post[256 + address]) begin
         mismatches++;
