@@ -715,6 +715,7 @@ module sre_tb;
     localparam int FAULT_NO_LAST = 2;
     localparam int FAULT_MARK = 3;
     localparam int FAULT_KIND = 4;
+    localparam int FAULT_BOTH = 5;
 
     function logic [139:0] make_beat(input int kind, input int beat, input bit first, input bit last);
       return {3'b0, last, 5'b0, 2'(kind), first, $urandom(), $urandom(), $urandom(), $urandom()};
@@ -730,6 +731,10 @@ module sre_tb;
             FAULT_NO_LAST: word[136] = 1'b0;
             FAULT_MARK: word[128] = 1'b1;
             FAULT_KIND: word[130:129] = 2'(kind ^ 1);
+            FAULT_BOTH: begin
+              word[136] = 1'b1;
+              word[130:129] = 2'(kind ^ 1);
+            end
             default: ;
           endcase
         end
@@ -1191,6 +1196,12 @@ module sre_tb;
       leftover = 255 - beat;
       beat = $urandom_range(1, 254);
       push_frame(0, FAULT_KIND, beat);
+      error_job(32'h113, leftover, 2, beat + 1);
+      leftover = 255 - beat;
+
+      // one beat that breaks both rules gives code 2
+      beat = $urandom_range(1, 254);
+      push_frame(0, FAULT_BOTH, beat);
       error_job(32'h113, leftover, 2, beat + 1);
       leftover = 255 - beat;
 
