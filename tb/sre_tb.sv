@@ -914,7 +914,7 @@ module sre_tb;
       void'($value$plusargs("cases=%s", list));
       first = 0;
       for (int i = 0; i <= list.len(); i++) begin
-        if (i == list.len() || list.getc(i) == ",") begin
+        if (i == list.len() || list.getc(i) == ":" || list.getc(i) == ",") begin
           if (i > first)
             names.push_back(list.substr(first, i - 1));
           first = i + 1;
