@@ -51,7 +51,7 @@ module sre_dec_lane (
   } record_t;
 
   localparam record_t RECORD_START = '{sign_product: 1'b0, index: 5'd0, second: 4'd15, first: 4'd15};
-  localparam logic [5:0] CHECK_LIMIT = 6'd15;
+  localparam logic [5:0] CHECK_LIMIT = 6'd12;
 
   record_t staging;
   record_t old_record;
