@@ -748,6 +748,18 @@ module ctl_tb;
     end
     if (irq)
       fail("irq high after reset");
+    if ($isunknown({awready, wready, arready, bvalid, rvalid, bresp, rresp, rdata, irq, request, request_write,
+                    request_address, request_wdata, request_wstrb, acknowledge, response_error, response_rdata,
+                    interrupt_pending, ctrl_start, ctrl_abort, cfg_two_members, cfg_reads_a, cfg_reads_b, cfg_good,
+                    cfg_max_iter, cfg_em_after, cfg_em_rounds, cfg_offset, cfg_job_tag, table_a, table_b}))
+      fail("unknown output of the front end or the register file after reset");
+    if ($isunknown({status_busy, status_phase, status_member, status_start_ignored, result_done, result_converged,
+                    result_a_converged, result_error, result_rounds, result_iterations, iterations, decode_cycles,
+                    irq_done_set, irq_error_set, job_start, table_write, ingest_start, ingest_abort, load_start,
+                    load_member, load_mode, unload_start, unload_mode, unload_member, out_xor, sweep_abort,
+                    frame_start, frame_member, frame_converged, frame_tag, dec_start, dec_fresh, dec_iter_limit,
+                    dec_offset, dec_abort, em_clear, em_finish, em_member}))
+      fail("unknown output of the sequencer after reset");
   endtask
 
   task automatic test_register_access();
