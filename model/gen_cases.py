@@ -115,6 +115,8 @@ def check_flip_last(outcome, failing, case, code):
     final = last.stats[-1]
     assert last.iterations == case.max_iter and not last.converged
     assert final.unsatisfied == 0 and final.changed > 0
+    wrong = int((outcome.frames[-1][2] != failing[-1]).sum())
+    assert wrong <= final.changed, "the decode collapsed"
 
 
 def check_iter_limit(outcome, failing, case, code):
@@ -135,7 +137,7 @@ CASES = [
      check_neither),
     (Case("em_edges", seed=41, sigma=0.35, reads_a=6, max_iter=10, em_after=2, em_rounds=1, tag=12,
           table_a=[13, 3, 1, 0, -1, -3, -12, -9]), check_em_edges),
-    (Case("flip_last", seed=1326, sigma=0.36, reads_a=7, max_iter=3, offset=1, tag=7), check_flip_last),
+    (Case("flip_last", seed=385, sigma=0.45, reads_a=3, max_iter=6, offset=1, tag=7), check_flip_last),
     (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
 ]
 

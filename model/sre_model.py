@@ -21,6 +21,8 @@ READ_TO_WRITE = 42
 ITERATION_GAP = 2
 ITERATION_CYCLES = ROW_GROUPS * POSITIONS + READ_TO_WRITE + ITERATION_GAP
 SWEEP_CYCLES = 512
+CHECK_INPUT_LIMIT = 12
+RECORD_START = 15
 
 KIND_A = 0
 KIND_B = 1
@@ -136,7 +138,7 @@ def check_schedule(code):
 
 # check-node update of one lane in column order
 def check_node_sequential(magnitudes, signs):
-    min1, min2, index, product = 15, 15, 0, 0
+    min1, min2, index, product = RECORD_START, RECORD_START, 0, 0
     for j, (magnitude, sign) in enumerate(zip(magnitudes, signs)):
         if magnitude < min1:
             min2, min1, index = min1, magnitude, j
@@ -157,9 +159,10 @@ class IterationStats:
 
 
 class Decoder:
-    def __init__(self, code, offset):
+    def __init__(self, code, offset, limit=CHECK_INPUT_LIMIT):
         self.code = code
         self.offset = offset
+        self.limit = limit
         self.posterior = np.zeros((BLOCK_COLUMNS, 4, LANES), dtype=np.int64)
         self.min1 = np.zeros((ROW_GROUPS, LANES), dtype=np.int64)
         self.min2 = np.zeros((ROW_GROUPS, LANES), dtype=np.int64)
@@ -196,11 +199,11 @@ class Decoder:
             old = self.message(g, self.edge_sign[g])
         q = posterior - old
         sign = q < 0
-        clipped = np.minimum(np.abs(q), 15)
+        clipped = np.minimum(np.abs(q), self.limit)
         index = np.argmin(clipped, axis=0)
         min1 = clipped[index, lanes]
         others = clipped.copy()
-        others[index, lanes] = 15
+        others[index, lanes] = RECORD_START
         min2 = others.min(axis=0)
         self.min1[g] = min1
         self.min2[g] = min2

@@ -10,8 +10,8 @@ from channel import Channel, default_table, frame, random_codeword, sense_reads
 from gen_code import RTL_PATH, build_table, check_table, components, load_table, write_rtl, write_table
 from gen_tables import PROB_PATH, THRESHOLD_PATH, probability, threshold, write_prob, write_threshold
 from gen_tables import check as check_generated_tables
-from sre_model import (CELLS, Beat, Code, Config, Decoder, check_node_sequential, check_schedule, estimate,
-                       hard_decision, ingest, run_job, to_natural, to_words)
+from sre_model import (CELLS, CHECK_INPUT_LIMIT, Beat, Code, Config, Decoder, check_node_sequential,
+                       check_schedule, estimate, hard_decision, ingest, run_job, to_natural, to_words)
 
 
 @pytest.fixture(scope="module")
@@ -149,10 +149,19 @@ def test_check_node_matches_the_sequential_rule(code):
         decoder.row_group(g)
         q = posterior - old
         for lane in (0, 5, 63):
-            expected = check_node_sequential(np.minimum(np.abs(q[:, lane]), 15), (q[:, lane] < 0).astype(int))
+            magnitudes = np.minimum(np.abs(q[:, lane]), CHECK_INPUT_LIMIT)
+            expected = check_node_sequential(magnitudes, (q[:, lane] < 0).astype(int))
             record = (decoder.min1[g, lane], decoder.min2[g, lane], decoder.index[g, lane],
                       int(decoder.product[g, lane]))
             assert record == expected
+
+
+def test_strong_inputs_give_capped_messages(code):
+    decoder = Decoder(code, 1)
+    decoder.load(np.full(CELLS, -31))
+    decoder.iterate()
+    assert (decoder.min1 == CHECK_INPUT_LIMIT).all() and (decoder.min2 == CHECK_INPUT_LIMIT).all()
+    assert (decoder.message(0, decoder.edge_sign[0]) == 1 - CHECK_INPUT_LIMIT).all()
 
 
 def test_decoder_corrects_a_lightly_noisy_word(code):
@@ -168,6 +177,46 @@ def test_decoder_corrects_a_lightly_noisy_word(code):
         if decoder.iterate().converged:
             break
     assert (hard_decision(decoder.posterior_natural()) == word).all()
+
+
+def decode_frame(code, sigma, seed, limit, iterations=20):
+    rng = np.random.default_rng(seed)
+    word = random_codeword(code, rng)
+    channel = Channel(sigma, 7)
+    bins = sum(read.astype(np.int64) for read in sense_reads(word, channel, rng))
+    llr = np.array(default_table(channel))[bins]
+    decoder = Decoder(code, 1, limit)
+    decoder.load(llr)
+    errors = [int((hard_decision(llr) != word).sum())]
+    for _ in range(iterations):
+        converged = decoder.iterate().converged
+        errors.append(int((hard_decision(decoder.posterior_natural()) != word).sum()))
+        if converged:
+            break
+    return converged, errors
+
+
+# a frame collapses when it ends with more wrong decisions than the channel gave it
+def unstable_frames(code, frames, limit=CHECK_INPUT_LIMIT):
+    failures = []
+    for sigma, seed in frames:
+        converged, errors = decode_frame(code, sigma, seed, limit)
+        if not converged or errors[-1] or max(errors) > errors[0]:
+            failures.append((sigma, seed, errors))
+    return failures
+
+
+STABILITY_FRAMES = [(sigma, seed) for sigma in (0.30, 0.35, 0.40, 0.45) for seed in range(3)]
+
+
+def test_noisy_frames_converge_without_collapse(code):
+    assert unstable_frames(code, STABILITY_FRAMES) == []
+
+
+def test_stability_check_sees_a_collapse(code):
+    # with a check-node input of up to 15 this frame nearly converges and then collapses
+    failures = unstable_frames(code, [(0.35, 0)], limit=15)
+    assert failures and max(failures[0][2]) > 2000
 
 
 def test_estimate_edges():
