@@ -380,14 +380,20 @@ module sre_front_tb;
   bit expect_member;
   bit expect_converged;
   logic [4:0] expect_tag;
-  bit stream_pressure;
+  int stream_pressure;
   logic [127:0] held_data;
   logic [7:0] held_user;
   logic held_last;
   logic held_valid;
 
   always @(negedge clk) begin
-    if (!reset) cd_tready = stream_pressure ? ($urandom % 3 != 0) : 1'b1;
+    if (!reset) begin
+      case (stream_pressure)
+        0: cd_tready = 1'b1;
+        1: cd_tready = $urandom % 3 != 0;
+        default: cd_tready = $urandom % 8 == 0;
+      endcase
+    end
   end
 
   always @(posedge clk) begin
@@ -417,7 +423,7 @@ module sre_front_tb;
     end
   end
 
-  task automatic run_output(input bit member, input bit xor_stripe, input bit converged, input bit pressure);
+  task automatic run_output(input bit member, input bit xor_stripe, input bit converged, input int pressure);
     int start_cycle;
     stream_beats = 0;
     expect_xor = xor_stripe;
@@ -435,12 +441,12 @@ module sre_front_tb;
     start_cycle = int'(cycle);
     pulse(unload_start);
     fork
-      wait_for(2, 8000, "unload_done");
-      wait_for(3, 8000, "frame_done");
+      wait_for(2, 20000, "unload_done");
+      wait_for(3, 20000, "frame_done");
     join
     $display("output frame, back-pressure %0d: %0d cycles", pressure, int'(cycle) - start_cycle);
     if (stream_beats != 256) fail($sformatf("output frame had %0d beats", stream_beats));
-    stream_pressure = 1'b0;
+    stream_pressure = 0;
   endtask
 
   // extrinsic write, checked through a load of mode 2
@@ -638,7 +644,7 @@ module sre_front_tb;
     random_tables();
     run_ingest(1'b0, 7, 1, 0, 0);
     run_load(1'b0, 0);
-    run_output(1'b0, 1'b0, 1'b1, 1'b1);
+    run_output(1'b0, 1'b0, 1'b1, 2);
 
     // abort in the middle of a frame, then a fresh job
     cfg_two_members = 1'b0;
