@@ -24,7 +24,6 @@ class Case:
     good: int = 0
     drift: float = 0.0
     spacing: float = 0.25
-    nominal_sigma: float = None
     max_iter: int = 8
     em_after: int = 0
     em_rounds: int = 0
@@ -45,8 +44,7 @@ def build(case, code):
     failing, goods = stripe_members(code, rng, case.two_members, case.good)
     reads = [sense_reads(member, Channel(case.sigma, count, case.spacing, case.drift), rng)
              for member, count in zip(failing, (case.reads_a, case.reads_b))]
-    nominal = case.nominal_sigma or case.sigma
-    tables = [default_table(Channel(nominal, count, case.spacing)) if count else [0] * 8
+    tables = [default_table(Channel(case.sigma, count, case.spacing)) if count else [0] * 8
               for count in (case.reads_a, case.reads_b)]
     config = Config(case.two_members, case.reads_a, case.reads_b, case.good, case.max_iter, case.em_after,
                     case.em_rounds, case.offset, case.tag,
@@ -70,7 +68,7 @@ def check_workload(outcome, failing, case, code):
     assert case.two_members and case.reads_a == 7 and case.reads_b == 7 and case.good >= 3
     assert a.converged and a.rounds == 1 and a.iterations >= 3
     assert len(outcome.frames) == 2 and all(delivered(outcome, failing))
-    assert outcome.estimated_cycles < 150_000
+    assert outcome.estimated_cycles < 60_000
     config, beats, _ = build(case, code)
     config.em_after = 0
     assert not run_job(config, beats, code).members[0].converged, "A converges without estimation"
@@ -125,18 +123,18 @@ def check_iter_limit(outcome, failing, case, code):
     assert outcome.result >> 16 & 0xFF == case.max_iter
 
 
-# bin 7 of em_edges is empty with six reads, and its nonzero entry must survive the estimation
+# em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
-    (Case("workload", seed=1, sigma=0.45, drift=-0.45, nominal_sigma=0.8, reads_a=7, reads_b=7, good=3,
-          max_iter=16, em_after=4, em_rounds=1, offset=1, tag=21, noise_user=True), check_workload),
+    (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
+          max_iter=16, em_after=3, em_rounds=1, offset=1, tag=21, noise_user=True), check_workload),
     (Case("one_member", seed=12, sigma=0.45, reads_a=3, good=2, max_iter=10, offset=2, tag=3, stray_beats=3),
      check_one_member),
-    (Case("second_only", seed=21, sigma=0.55, drift=-0.3, nominal_sigma=0.8, reads_a=7, reads_b=7, good=3,
-          max_iter=8, tag=9), check_second_only),
+    (Case("second_only", seed=21, sigma=0.66, drift=-0.1, reads_a=7, reads_b=7, good=3, max_iter=8, tag=9),
+     check_second_only),
     (Case("neither", seed=31, sigma=0.7, reads_a=4, reads_b=5, good=4, max_iter=4, offset=2, tag=30),
      check_neither),
-    (Case("em_edges", seed=41, sigma=0.35, reads_a=6, max_iter=10, em_after=2, em_rounds=1, tag=12,
-          table_a=[13, 3, 1, 0, -1, -3, -12, -9]), check_em_edges),
+    (Case("em_edges", seed=44, sigma=0.4, reads_a=6, max_iter=10, em_after=2, em_rounds=1, tag=12,
+          table_a=default_table(Channel(0.4, 7))), check_em_edges),
     (Case("flip_last", seed=385, sigma=0.45, reads_a=3, max_iter=6, offset=1, tag=7), check_flip_last),
     (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
 ]
