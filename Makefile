@@ -56,7 +56,7 @@ grid: $(FLOW)/grid.odb
 scan: $(FLOW)/scan.odb
 global: $(FLOW)/global.odb
 stitch: $(FLOW)/stitched.odb
-place: $(FLOW)/placed.odb
+place: $(FLOW)/placed.odb $(FLOW)/synth/units.txt
 
 $(FLOW)/floorplan.stamp: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth/sre.v FORCE
 	$(stamp)

@@ -21,10 +21,22 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(OUT)/placed_setup.txt
-report_wns -digits 1
-report_tns -digits 1
+puts [format "placed: worst setup slack %.1f ps, total negative slack %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max]]
 report_design_area
 report_cell_usage
+
+# threshold mix, taps aside
+set counts [dict create L 0 SL 0 R 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt] && ![string match TAPCELL* $master]} {
+        dict incr counts $vt
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "placed: %d cells, SLVT %.1f%%, LVT %.1f%%" $cells \
+    [expr {100.0 * [dict get $counts SL] / $cells}] [expr {100.0 * [dict get $counts L] / $cells}]]
 
 write_db $::env(OUT)/placed.odb
 write_def $::env(OUT)/placed.def

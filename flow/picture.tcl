@@ -6,11 +6,6 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# cells and macros over the supply mesh, without the routing layers' clutter
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M5 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Instances/Macros" visible true
-save_image -resolution 0.4 $::env(IMAGE)
+# cells and macros, without wires and supply straps; cells show from about 0.25 um a pixel
+save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Layers/M1 true} \
+    -display_option {Nets/* false} -display_option {Instances/Physical/* false} $::env(IMAGE)
