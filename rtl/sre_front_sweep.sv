@@ -49,7 +49,7 @@ module sre_front_sweep (
   // it as four words or beats. Fills start at most every 8 cycles. A load's fill at cycle f writes
   // its row at f + 5 and an unload's at f + 3, and the drain at cycle d reads the column at d + 3.
   // The drains of a pair start once its last row lands by d + 2. An unload fill waits until the
-  // pair before has issued its last drain, since output drains can wait for credits; load drains
+  // pair before has issued its last drain, since output drains can wait for credits. Load drains
   // never wait, so the 8-cycle spacing alone keeps a load fill behind the drains before it.
   logic       active;
   logic       aborted;

@@ -15,9 +15,9 @@ module sre_xpose_buffer (
   output logic [767:0] beat_cells
 );
 
-  // Each row is four blocks of 32 values. A load writes beat k into row k, block c holding its
-  // cells 4j + c; an unload writes word rho into row rho, block c holding lanes 32c to 32c + 31 of
-  // the two banks. Reading block c of every row then gives word c or beat c.
+  // Each row is four blocks of 32 values. A load writes beat k into row k, with its cells 4j + c in
+  // block c. An unload writes word rho into row rho, with lanes 32c to 32c + 31 of the two banks in
+  // block c. Reading block c of every row then gives word c or beat c.
   logic [3:0]   row_clk;
   logic         column_clk;
   logic [767:0] row_next;
