@@ -23,7 +23,8 @@ and the test or run that covers it. The failing cases are written out below the 
      - Posterior bank chosen by residue class stalls every row-group change
      - serious
      - Bank by block-column parity, parity pattern 0, 0, 1, 1 by position, fixed read-to-write distance of 42
-       cycles, and no hazard stalls, because each block column keeps one shift residue modulo 4
+       cycles, and no hazard stalls, because a column's shift steps by 0 or 1 modulo 4 between consecutive block
+       rows
      - RTL assertions in the decoder (no bank conflict, no read of a pending word), code-table rule check in the
        generator, bench figure ``iteration_cycles``
    * - R3
