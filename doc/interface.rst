@@ -180,8 +180,8 @@ stripe XOR.
      - ``hd(B)``
 
 The converged flag is the same on both frames of a job. Where neither member converges both frames are still
-sent, with the flag clear. ``TVALID`` never falls within a frame unless ``TREADY`` is low, and the engine sends
-beats at up to one every two cycles. ``TDATA`` and ``TUSER`` hold while ``TVALID`` is high and ``TREADY`` is low.
+sent, with the flag clear. Once ``TVALID`` is high it stays high, with ``TDATA``, ``TUSER`` and ``TLAST`` held,
+until the beat is taken. The engine may leave idle cycles between beats and sends about one beat every two cycles.
 
 Job sequence
 ------------
