@@ -348,7 +348,9 @@ interfaces is forced low from the moment that the pin falls, until the logic beh
      - The engine, the registers and both streams return to their reset state, and any job is lost without an
        interrupt. ``s_axis_rd_tready``, ``m_axis_cd_tvalid`` fall with the pin. The AXI4-Lite front end keeps
        running. While the core is in reset it holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and completes an
-       accepted transaction with ``SLVERR`` (reads return 0). ``irq`` falls within one AXI4-Lite cycle after the
+       accepted transaction with ``SLVERR`` (reads return 0). The front end sees the core reset when the core's
+       synchronizer asserts it, at most 3 core cycles after the pin falls, and an access that completes in that
+       window is then cleared with the rest of the core. ``irq`` falls within one AXI4-Lite cycle after the
        core reset takes effect, since the pending bits are cleared.
    * - ``s_axil_aresetn`` alone
      - 8 ``s_axil_aclk`` cycles

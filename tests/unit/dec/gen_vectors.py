@@ -26,9 +26,9 @@ SETS = [
 
 # An iteration that satisfies every check but changes a hard decision must not count as converged. The first
 # channel seed from here that shows one is added as the last set.
-FLIP_SEEDS = range(1260, 1400)
-FLIP_OFFSET = 2
-FLIP_ITERATIONS = 4
+FLIP_SEEDS = range(380, 400)
+FLIP_OFFSET = 1
+FLIP_ITERATIONS = 8
 
 # Each call loads a set (or none, to go on with the stored messages), starts the decoder with its fresh flag,
 # iteration limit and offset, and may stop it after a number of cycles by dec_abort or, with reset, by a reset
@@ -56,7 +56,7 @@ def initial_posterior(case, code):
 
 def flip_set(code):
     for seed in FLIP_SEEDS:
-        case = Case("flip", seed=seed, sigma=0.36, reads_a=7)
+        case = Case("flip", seed=seed, sigma=0.45, reads_a=3)
         natural = initial_posterior(case, code)
         decoder = Decoder(code, FLIP_OFFSET)
         decoder.load(natural)
