@@ -18,4 +18,5 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 
 cd "$root"
 "$out/obj/sim" +vectors="$out/vectors" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" | tee "$out/sim.log"
-tail -n 1 "$out/sim.log" | grep -q "^BENCH PASS"
+grep -q "^BENCH PASS" "$out/sim.log"
+! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$out/sim.log"
