@@ -68,8 +68,8 @@ set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# each reset pin is asynchronous and reaches only its own synchronizer, whose flip-flops assert with the pin;
-# the bound keeps the pin's wire to them within one cycle of its clock, and hold does not apply to an asynchronous pin
+# each reset pin is asynchronous and reaches only the flip-flops of its own synchronizer, which assert with it.
+# The bound keeps the pin's wire to them within one cycle of its clock, and hold does not apply to an asynchronous pin.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $lite_period -from [get_ports s_axil_aresetn]

@@ -42,7 +42,7 @@ set_output_delay {*}$shift -max $port_budget [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
 
 # resets
-# each reset pin is asynchronous and reaches only its own synchronizer, whose flip-flops assert with the pin;
-# the bound keeps the pin's wire to them within one shift cycle, and hold does not apply to an asynchronous pin
+# each reset pin is asynchronous and reaches only the flip-flops of its own synchronizer, which assert with it.
+# The bound keeps the pin's wire to them within one shift cycle, and hold does not apply to an asynchronous pin.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_core_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_core_n s_axil_aresetn}]

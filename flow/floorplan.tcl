@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# macro rows, west to east; each pair faces a shared pin channel, the first macro mirrored
+# macro pairs by row, west to east
+# the first macro of each pair is mirrored, so that the pin edges of both face the channel between them
 set north_pairs {
     {u_bin_a0 u_bin_b0} {u_bin_a1 u_bin_b1} {u_bin_a2 u_bin_b2}
     {u_post_e0 u_post_o0} {u_post_e1 u_post_o1} {u_post_e2 u_post_o2}
@@ -70,8 +71,8 @@ foreach pair $north_pairs {
 }
 
 # outline
-# the core is 1.6 times as wide as high and holds the cells and macros at 62%; it only grows if the
-# north row would leave channels narrower than the least
+# the core holds the cells and macros at 62% in a 1.6:1 rectangle, and grows only where the north row
+# would otherwise leave channels narrower than the least
 set utilization 0.62
 set aspect 1.6
 set site_width 0.054

@@ -10,9 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 strap places
-# a pair stands in every pin channel and over every macro, whose M4 supply pins it picks up; the logic band and
-# the east end get more wherever two pairs would stand over 30 um apart. A pair keeps 2 um off every macro edge,
-# where it would cover the signal pins of the other row.
+# a pair stands in every pin channel and over every macro, whose M4 supply pins it picks up, and more pairs
+# fill the band and the east end wherever two would stand over 30 um apart. A pair keeps 2 um off every macro
+# edge, where it would cover the signal pins of the macro in the other row.
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]

@@ -6,6 +6,6 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# cells and macros, without wires and supply straps; cells show from about 0.25 um a pixel
+# cells and macros without wires or straps, at a scale where the cells still show
 save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Layers/M1 true} \
     -display_option {Nets/* false} -display_option {Instances/Physical/* false} $::env(IMAGE)

@@ -140,7 +140,7 @@ proc remove_dead_driver {net} {
 }
 
 # stitch
-# the scan output ports were tied low in synthesis; the constant and its port buffer go once a port is rewired
+# the RTL ties the scan outputs low, and that constant and its port buffer go once a port is rewired
 set index 0
 foreach chain $chains {
     lassign $chain middle domain flops

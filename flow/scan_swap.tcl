@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # scan flip-flops
-# every plain flip-flop becomes the scan flip-flop of its size and threshold, under its own name, with the scan
-# input left for the stitch after global placement; the scan twin has more pins, so the cell is made anew.
+# every plain flip-flop becomes the scan flip-flop of its size and threshold under its own name, and its scan
+# input waits for the stitch after global placement. The scan twin has more pins, so the cell is made anew.
 # The reset synchronizers' asynchronous flip-flops have no scan twin and stay.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
