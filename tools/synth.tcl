@@ -20,8 +20,9 @@ flow_source $platform/setRC.tcl
 
 # barred cells
 # the stock bars on the smallest sizes ease routing, DFFHQx4 has no scan twin, and scan flip-flops come
-# from the scan step; the HB delay cells stay free for hold repair
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*]
+# from the scan step; the HB delay cells stay free for hold repair. The full adder cell is barred too: its
+# slow sum output left the estimator's adder trees 31 ps short after placement, and 11 ps over without it.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* FAx1*]
 unset_dont_use [list HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*]
 
 # registers as written, storing the RTL's polarity, so that sign-off pairs them with the RTL
