@@ -6,9 +6,10 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 
 # barred cells
-# the stock bars on the smallest sizes ease routing, DFFHQx4 has no scan twin, and the HB delay cells serve hold
+# the stock bars on the smallest sizes ease routing, DFFHQx4 has no scan twin, the full adder's sum output is
+# slow, and the HB delay cells serve hold
 set barred {}
-foreach cell [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* DFFASRHQN*}] {
+foreach cell [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* FAx1* ICG* DFFASRHQN*}] {
     if {![string match HB* [get_name $cell]]} {
         lappend barred $cell
     }
