@@ -39,6 +39,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# the RTL's clock gates stay as instantiated, also one whose enable synthesis could prove constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
