@@ -57,8 +57,9 @@ module sre_tb_reset_check (
     if (lite_armed && !s_axil_aresetn && $realtime > lite_fall)
       check_lite();
 
-    // the front end takes no request once the core reset has acted
-    if (core_armed && !rst_core_n && $realtime >= core_fall + 8 * core_period
+    // The front end sees the core reset within 3 core cycles of the pin and drops its ready registers at the next
+    // AXI4-Lite edge, so the values sampled from the sixth core edge on must be low.
+    if (core_armed && !rst_core_n && $realtime >= core_fall + 6 * core_period
         && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
       errors++;
       $display("error %0t: request ready while the core is in reset", $realtime);
