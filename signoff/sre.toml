@@ -36,6 +36,28 @@ from = ["rst_core_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "in shift mode both synchronizers run on scan_clk and still assert with their pins; they are on no chain"
 
+# inputs that the interface specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers sit at 4-byte aligned addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the protection type is accepted and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_rd_tuser[3]", "s_axis_rd_tuser[4]", "s_axis_rd_tuser[5]", "s_axis_rd_tuser[6]", "s_axis_rd_tuser[7]"]
+reason = "TUSER[7:3] of the read stream is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[26]",
+    "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "these bits are reserved in every writable register, and reserved bits ignore writes"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
