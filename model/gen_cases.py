@@ -123,6 +123,18 @@ def check_iter_limit(outcome, failing, case, code):
     assert outcome.result >> 16 & 0xFF == case.max_iter
 
 
+def check_em_member_b(outcome, failing, case, code):
+    assert case.two_members and len(outcome.members) == 2
+    a, b = outcome.members
+    assert not a.converged and a.iterations == case.max_iter
+    assert b.rounds >= 1 and any(old != new for old, new, _, _ in b.estimates)
+    assert outcome.table_b != outcome.config.table_b, "TABLE_B reads back as programmed"
+    assert len(outcome.frames) == 2 and all(converged == b.converged for _, converged, _ in outcome.frames)
+    if b.converged:
+        assert all(delivered(outcome, failing))
+    assert outcome.estimated_cycles < 40_000
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -137,6 +149,8 @@ CASES = [
           table_a=default_table(Channel(0.4, 7))), check_em_edges),
     (Case("flip_last", seed=385, sigma=0.45, reads_a=3, max_iter=6, offset=1, tag=7), check_flip_last),
     (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
+    (Case("em_member_b", seed=50, sigma=0.6, drift=-0.1, reads_a=4, reads_b=4, good=2, max_iter=5, em_after=2,
+          em_rounds=1, tag=18), check_em_member_b),
 ]
 
 

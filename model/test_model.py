@@ -298,7 +298,8 @@ def test_committed_cases_match_the_model(code):
 
 
 @pytest.mark.parametrize("name, wrong_check", [("iter_limit", "flip_last"), ("one_member", "em_edges"),
-                                               ("workload", "second_only"), ("iter_limit", "one_member")])
+                                               ("workload", "second_only"), ("iter_limit", "one_member"),
+                                               ("second_only", "em_member_b"), ("workload", "em_member_b")])
 def test_case_checks_reject_another_case(code, name, wrong_check):
     from gen_cases import CASES, build
     cases = {case.name: (case, check) for case, check in CASES}
