@@ -2,7 +2,7 @@
 # estimator unit bench: cases and expected tables from the reference model, then a Verilator run
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/em/unit
+out=${OUT:-$root/build/em/unit}
 mkdir -p "$out"
 
 python3 "$root/tests/unit/em/gen_cases.py" "$out/cases" --seed "${SEED:-1}" > "$out/cases.log"
@@ -17,4 +17,5 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 
 cd "$root"
 "$out/obj/sim" +cases="$out/cases" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" | tee "$out/sim.log"
-tail -n 1 "$out/sim.log" | grep -q "^BENCH PASS"
+grep -q "^BENCH PASS" "$out/sim.log"
+! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$out/sim.log"

@@ -1,11 +1,13 @@
 #!/bin/sh
 # Runs the unit bench of the front store. The macro and clock-gate wrappers are replaced by
-# behavioural models of the same names, found in MODELS (default build/front/sim).
+# behavioural models of the same names, found in MODELS (default build/front/sim). Products go to OUT
+# (default build/front).
 set -e
 cd "$(dirname "$0")/../../.."
 models=${MODELS:-build/front/sim}
-out=build/front/bench
-mkdir -p build/front
+work=${OUT:-build/front}
+out=$work/bench
+mkdir -p "$work"
 for model in sre_sram_256x128 sre_clock_gate; do
   if [ ! -f "$models/$model.sv" ]; then
     echo "missing behavioural model $models/$model.sv" >&2
@@ -22,10 +24,10 @@ verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
 
 status=0
 for case in workload one_member; do
-  python3 tests/unit/front/front_expect.py "$case" build/front/case
+  python3 tests/unit/front/front_expect.py "$case" "$work/case"
 done
 for run in "" "+case=workload" "+case=one_member"; do
-  result=$("$out/sre_front_tb" +verilator+rand+reset+2 $run 2>&1 | tail -n 20)
+  result=$("$out/sre_front_tb" +verilator+rand+reset+2 +case_folder="$work/case" $run 2>&1 | tail -n 20)
   echo "$result" | grep -E "^(case|load|output|BENCH)"
   echo "$result" | grep -q "^BENCH PASS" || status=1
 done

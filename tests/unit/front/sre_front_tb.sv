@@ -563,11 +563,13 @@ module sre_front_tb;
   logic [31:0]  case_setup [21];
 
   task automatic run_case(input string name);
+    string folder;
     int count;
     int mismatches = 0;
     $readmemh({"tests/cases/", name, ".in"}, case_beats);
-    $readmemh({"build/front/case/", name, ".setup"}, case_setup);
-    $readmemh({"build/front/case/", name, ".post"}, case_post);
+    if (!$value$plusargs("case_folder=%s", folder)) folder = "build/front/case";
+    $readmemh({folder, "/", name, ".setup"}, case_setup);
+    $readmemh({folder, "/", name, ".post"}, case_post);
     cfg_two_members = case_setup[0][0];
     cfg_reads_a = 3'(case_setup[1]);
     cfg_reads_b = 3'(case_setup[2]);
