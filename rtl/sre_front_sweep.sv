@@ -49,8 +49,9 @@ module sre_front_sweep (
   // it as four words or beats. Fills start at most every 8 cycles. A load's fill at cycle f writes
   // its row at f + 5 and an unload's at f + 3, and the drain at cycle d reads the column at d + 3.
   // The drains of a pair start once its last row lands by d + 2. An unload fill waits until the
-  // pair before has issued its last drain, since output drains can wait for credits. Load drains
-  // never wait, so the 8-cycle spacing alone keeps a load fill behind the drains before it.
+  // pair before has issued its last drain, since output drains can wait for credits and estimator
+  // drains come every other cycle. Load drains never wait, so the 8-cycle spacing alone keeps a
+  // load fill behind the drains before it.
   logic       active;
   logic       aborted;
   logic       unload;
@@ -81,6 +82,7 @@ module sre_front_sweep (
   logic [5:1][7:0] drain_stage_address;
   logic [2:0] credits;
   logic       credit_ok;
+  logic       pace_ok;
   logic       finish;
 
   assign output_mode    = unload & (mode == 2'd0);
@@ -181,7 +183,10 @@ module sre_front_sweep (
   assign arm           = unload ? fill_valid[1] & (fill_stage_address[1][1:0] == 2'd3)
                                 : fill_valid[3] & (fill_stage_address[3][1:0] == 2'd3) & !prepass;
   assign credit_ok     = !output_mode | (credits != 3'd0);
-  assign drain_issue   = active & ((drains_left != 3'd0) | arm) & credit_ok;
+  // The estimator takes a beat in two halves while the capture and column registers hold it, so
+  // its drains come every other cycle.
+  assign pace_ok       = !estimate_mode | !drain_valid[1];
+  assign drain_issue   = active & ((drains_left != 3'd0) | arm) & credit_ok & pace_ok;
   assign drain_address = drain_count[7:0];
 
   always_ff @(posedge clk) begin
@@ -292,6 +297,7 @@ module sre_front_sweep (
                 & (!drain_valid[2] | (drain_stage_address[2][7:2] == row_address[7:2]))));
   assert property (@(posedge clk) disable iff (reset) !arm | (drains_left == 3'd0));
   assert property (@(posedge clk) disable iff (reset) credits <= 3'd4);
+  assert property (@(posedge clk) disable iff (reset) em_valid |=> !em_valid);
   assert property (@(posedge clk) disable iff (reset) !((load_start | unload_start) & busy));
 
 endmodule

@@ -28,7 +28,7 @@ for case in workload one_member; do
 done
 for run in "" "+case=workload" "+case=one_member"; do
   result=$("$out/sre_front_tb" +verilator+rand+reset+2 +case_folder="$work/case" $run 2>&1 | tail -n 20)
-  echo "$result" | grep -E "^(case|load|output|BENCH)"
+  echo "$result" | grep -E "^(case|load|output|estimator|BENCH)"
   echo "$result" | grep -q "^BENCH PASS" || status=1
 done
 

@@ -460,9 +460,12 @@ module sre_front_tb;
     wait_for(2, 2000, "unload_done");
   endtask
 
-  // estimator feed
+  // estimator feed: a beat every other cycle at most, held for the cycle after em_valid
   int em_beats;
   bit em_member;
+  logic         em_held;
+  logic [383:0] em_held_bins;
+  logic [767:0] em_held_post;
 
   always @(posedge clk) begin
     if (em_valid) begin
@@ -471,6 +474,11 @@ module sre_front_tb;
       end
       em_beats <= em_beats + 1;
     end
+    if (!reset && em_held && em_valid) fail("estimator beats in consecutive cycles");
+    if (!reset && em_held && (em_bins !== em_held_bins || em_post !== em_held_post)) fail("estimator beat not held");
+    em_held <= em_valid && !reset;
+    em_held_bins <= em_bins;
+    em_held_post <= em_post;
   end
 
   task automatic em_check(input int c, input int bin, input int value);
@@ -479,12 +487,15 @@ module sre_front_tb;
   endtask
 
   task automatic run_estimate(input bit member);
+    int start_cycle;
     em_beats = 0;
     em_member = member;
     unload_mode = 2'd2;
     unload_member = member;
+    start_cycle = int'(cycle);
     pulse(unload_start);
     wait_for(2, 2000, "unload_done");
+    $display("estimator feed, member %0d: %0d cycles", member, int'(cycle) - start_cycle);
     if (em_beats != 256) fail($sformatf("estimator saw %0d beats", em_beats));
   endtask
 
