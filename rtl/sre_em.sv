@@ -13,155 +13,171 @@ module sre_em (
   output logic [39:0]  em_table
 );
 
-  logic         tree_clk;
+  logic         cell_clk;
+  logic         row_clk;
   logic         total_clk;
-  logic [2:0]   beat_valid;
+  logic         upper_half;
+  logic         cells_valid;
+  logic         rows_valid;
   logic         busy;
-  logic [639:0] probability;
-  logic [383:0] both;
-  logic [383:0] cell_bins;
-  logic [639:0] cell_probability;
-  logic [383:0] pair_both;
-  logic [3071:0] pair_sums;
-  logic [1023:0] pair_counts;
-  logic [11:0]  beat_sum [8];
-  logic [11:0]  beat_sum_carry [8];
-  logic [7:0]   beat_count [1:7];
-  logic [7:0]   beat_count_carry [1:7];
-  logic [8:0]   beats;
-  logic [19:0]  sums [8];
-  logic [15:0]  counts [1:7];
-  logic [127:0] count_slots;
-  logic [159:0] sum_slots;
+  logic         clear;
+  logic [383:0] half_post;
+  logic [191:0] half_bins;
+  logic [319:0] probability;
+  logic [191:0] both;
+  logic [191:0] cell_bins;
+  logic [319:0] cell_probability;
+  logic [191:0] pair_both;
+  logic [1535:0] pair_sums;
+  logic [511:0] pair_members;
+  logic [9:0]   halves;
+  logic [255:0] count_slots;
+  logic [319:0] sum_slots;
+
+  // The front holds a beat for the cycle after em_valid and sends the next one two cycles later
+  // at the earliest, so the lower half of the cells is taken with em_valid and the upper half in
+  // the next cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upper_half <= 1'b0;
+      cells_valid <= 1'b0;
+      rows_valid <= 1'b0;
+    end else begin
+      upper_half <= em_valid;
+      cells_valid <= em_valid | upper_half;
+      rows_valid <= cells_valid;
+    end
+  end
+
+  assign busy = em_valid | upper_half | cells_valid | rows_valid;
+
+  // The accumulators clear a cycle after reset or em_clear, from a local register that drives their
+  // wide fan-out. Rows reach them two cycles after a beat at the earliest, so even a clear in the
+  // cycle of the first beat comes first.
+  always_ff @(posedge clk) begin
+    clear <= reset | em_clear;
+  end
 
   // clock gates, open in reset so that the synchronous resets get through
-  sre_clock_gate u_tree_gate (
+  sre_clock_gate u_cell_gate (
     .clk         (clk),
-    .enable      (reset | em_valid | beat_valid[0] | beat_valid[1]),
+    .enable      (reset | em_valid | upper_half),
     .test_enable (scan_en),
-    .gated_clk   (tree_clk)
+    .gated_clk   (cell_clk)
+  );
+
+  sre_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (reset | cells_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
   );
 
   sre_clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (reset | em_clear | beat_valid[2]),
+    .enable      (clear | rows_valid),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 
-  // beat valid, one bit a stage
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      beat_valid <= '0;
-    end else begin
-      beat_valid <= {beat_valid[1:0], em_valid};
-    end
-  end
-
-  assign busy = em_valid | (|beat_valid);
+  // half of the beat
+  assign half_post = upper_half ? em_post[767:384] : em_post[383:0];
+  assign half_bins = upper_half ? em_bins[383:192] : em_bins[191:0];
 
   // probabilities
-  for (genvar i = 0; i < 128; i++) begin : lookup
+  for (genvar i = 0; i < 64; i++) begin : lookup
     sre_em_prob u_prob (
-      .posterior   (em_post[6*i +: 6]),
+      .posterior   (half_post[6*i +: 6]),
       .probability (probability[5*i +: 5])
     );
   end
 
   // the sum of each pair of cells is formed once, ahead of the trees that select it
-  for (genvar k = 0; k < 64; k++) begin : pair_add
+  for (genvar k = 0; k < 32; k++) begin : pair_add
     assign both[6*k +: 6] = probability[10*k +: 5] + probability[10*k+5 +: 5];
   end
 
-  always_ff @(posedge tree_clk) begin
-    cell_bins <= em_bins;
+  always_ff @(posedge cell_clk) begin
+    cell_bins <= half_bins;
     cell_probability <= probability;
     pair_both <= both;
   end
 
   // pair selection
-  for (genvar k = 0; k < 64; k++) begin : pair
+  for (genvar k = 0; k < 32; k++) begin : pair
     sre_em_pair u_pair (
       .cell_bins        (cell_bins[6*k +: 6]),
       .cell_probability (cell_probability[10*k +: 10]),
       .both             (pair_both[6*k +: 6]),
       .sums             (pair_sums[48*k +: 48]),
-      .counts           (pair_counts[16*k +: 16])
+      .members          (pair_members[16*k +: 16])
     );
   end
 
   // statistics trees, one for each subset of bin bits
   for (genvar t = 0; t < 8; t++) begin : subset
-    logic [383:0] sum_rows;
+    logic [191:0] sum_rows;
+    logic [19:0]  sum_total;
+    logic [19:0]  sum_carry;
 
-    for (genvar k = 0; k < 64; k++) begin : row
+    for (genvar k = 0; k < 32; k++) begin : row
       assign sum_rows[6*k +: 6] = pair_sums[48*k + 6*t +: 6];
     end
 
     sre_em_tree #(
-      .ROWS      (64),
+      .ROWS      (32),
       .ROW_WIDTH (6),
-      .WIDTH     (12),
-      .BREAKS    (16'h0110)
+      .WIDTH     (20),
+      .BREAK     (4)
     ) u_sum_tree (
-      .clk   (tree_clk),
-      .rows  (sum_rows),
-      .sum   (beat_sum[t]),
-      .carry (beat_sum_carry[t])
+      .row_clk     (row_clk),
+      .total_clk   (total_clk),
+      .clear       (clear),
+      .rows        (sum_rows),
+      .total_sum   (sum_total),
+      .total_carry (sum_carry)
     );
 
-    // every cell is in subset 0, which is counted by beats
-    if (t > 0) begin : counted
-      logic [127:0] count_rows;
+    assign sum_slots[40*t +: 40] = {sum_carry, sum_total};
 
-      for (genvar k = 0; k < 64; k++) begin : row
-        assign count_rows[2*k +: 2] = pair_counts[16*k + 2*t +: 2];
+    // every cell is in subset 0, which is counted by halves
+    if (t > 0) begin : counted
+      logic [63:0] count_rows;
+      logic [15:0] count_total;
+      logic [15:0] count_carry;
+
+      for (genvar k = 0; k < 32; k++) begin : row
+        assign count_rows[2*k +: 2] = pair_members[16*k + 2*t +: 2];
       end
 
       sre_em_tree #(
         .ROWS      (64),
-        .ROW_WIDTH (2),
-        .WIDTH     (8),
-        .BREAKS    (16'h0110)
+        .ROW_WIDTH (1),
+        .WIDTH     (16),
+        .BREAK     (5)
       ) u_count_tree (
-        .clk   (tree_clk),
-        .rows  (count_rows),
-        .sum   (beat_count[t]),
-        .carry (beat_count_carry[t])
+        .row_clk     (row_clk),
+        .total_clk   (total_clk),
+        .clear       (clear),
+        .rows        (count_rows),
+        .total_sum   (count_total),
+        .total_carry (count_carry)
       );
+
+      assign count_slots[32*t +: 32] = {count_carry, count_total};
     end
   end
 
-  // totals; the gate opens only for a beat, a clear or reset, so it is the enable
+  // half-beat count; the total gate is the enable
   always_ff @(posedge total_clk) begin
-    if (reset | em_clear) begin
-      beats <= '0;
-      for (int t = 0; t < 8; t++) begin
-        sums[t] <= '0;
-      end
-      for (int t = 1; t < 8; t++) begin
-        counts[t] <= '0;
-      end
+    if (clear) begin
+      halves <= '0;
     end else begin
-      beats <= beats + 9'd1;
-      for (int t = 0; t < 8; t++) begin
-        sums[t] <= sums[t] + 20'(beat_sum[t]) + 20'(beat_sum_carry[t]);
-      end
-      for (int t = 1; t < 8; t++) begin
-        counts[t] <= counts[t] + 16'(beat_count[t]) + 16'(beat_count_carry[t]);
-      end
+      halves <= halves + 10'd1;
     end
   end
 
-  assign count_slots[15:0] = {beats, 7'b0};
-
-  for (genvar t = 1; t < 8; t++) begin : count_slot
-    assign count_slots[16*t +: 16] = counts[t];
-  end
-
-  for (genvar t = 0; t < 8; t++) begin : sum_slot
-    assign sum_slots[20*t +: 20] = sums[t];
-  end
+  assign count_slots[31:0] = {16'd0, halves, 6'd0};
 
   // table rebuild
   sre_em_search u_search (
@@ -175,5 +191,12 @@ module sre_em (
     .done      (em_done),
     .new_table (em_table)
   );
+
+  // the front never sends beats in consecutive cycles
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(em_valid && upper_half));
+    end
+  end
 
 endmodule

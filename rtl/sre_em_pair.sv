@@ -3,7 +3,7 @@ module sre_em_pair (
   input  logic [9:0]  cell_probability,
   input  logic [5:0]  both,
   output logic [47:0] sums,
-  output logic [15:0] counts
+  output logic [15:0] members
 );
 
   logic [2:0] first_bin;
@@ -33,7 +33,7 @@ module sre_em_pair (
       endcase
     end
 
-    assign counts[2*t +: 2] = {first_member & second_member, first_member ^ second_member};
+    assign members[2*t +: 2] = {second_member, first_member};
   end
 
 endmodule

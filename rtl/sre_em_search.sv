@@ -3,8 +3,8 @@ module sre_em_search (
   input  logic         reset,
   input  logic         start,
   input  logic         busy,
-  input  logic [127:0] counts,
-  input  logic [159:0] sums,
+  input  logic [255:0] counts,
+  input  logic [319:0] sums,
   input  logic [39:0]  old_table,
   output logic         done,
   output logic [39:0]  new_table
@@ -25,7 +25,6 @@ module sre_em_search (
   logic [15:0] count;
   logic [19:0] total;
   logic        negative;
-  logic [18:0] dividend;
   logic [18:0] divisor;
   logic [18:0] remainder;
   logic [30:0] quotient;
@@ -54,13 +53,13 @@ module sre_em_search (
   logic [4:0]  entry;
 
   // bin totals from the subset totals: slot t counts the cells whose bin holds every bit
-  // of t, so a bin adds the slots that contain it with the sign of the extra bits; a slot is
-  // registered before it is added
-  assign term = step[2:0];
+  // of t, so a bin adds the slots that contain it with the sign of the extra bits; a slot holds
+  // two carry-save words, and each word is registered before it is added
+  assign term = step[3:1];
   assign member = (term & bin) == bin;
   assign subtract = ^(term & ~bin);
-  assign count_term = counts[16*term +: 16];
-  assign sum_term = sums[20*term +: 20];
+  assign count_term = counts[32*term + 16*step[0] +: 16];
+  assign sum_term = sums[40*term + 20*step[0] +: 20];
 
   // x = 16 N - S against y = S, where x < y when S > 8 N
   assign excess = {count, 4'b0} - total;
@@ -68,8 +67,9 @@ module sre_em_search (
   assign larger = below ? total : excess;
   assign smaller = below ? excess : total;
 
-  // restoring division of 4096 larger by smaller, one quotient bit a step
-  assign partial = {remainder, dividend[18]};
+  // restoring division of 4096 larger by smaller, one quotient bit a step; the dividend shifts
+  // out of the quotient register as the quotient bits shift in
+  assign partial = {remainder, quotient[30]};
   assign trial = {1'b0, partial} - {2'b0, divisor};
   assign fits = ~trial[20];
 
@@ -124,7 +124,7 @@ module sre_em_search (
           end
         end
         GATHER: begin
-          if (step == 5'd8) begin
+          if (step == 5'd16) begin
             state <= CHECK;
           end
         end
@@ -188,13 +188,12 @@ module sre_em_search (
       CHECK: begin
         step <= 5'd30;
         negative <= below;
-        dividend <= larger[18:0];
+        quotient <= {larger[18:0], 12'd0};
         divisor <= smaller[18:0];
         remainder <= '0;
       end
       DIVIDE: begin
         step <= step == '0 ? 5'd15 : step - 5'd1;
-        dividend <= {dividend[17:0], 1'b0};
         remainder <= fits ? trial[18:0] : partial[18:0];
         quotient <= {quotient[29:0], fits};
       end

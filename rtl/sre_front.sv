@@ -410,6 +410,8 @@ module sre_front (
     end
   end
 
+  // the estimator takes the upper half of a beat in the cycle after em_valid, from the capture
+  // and column registers, which no read changes before then
   assign em_bins = bin_cells;
 
   sre_llr_map u_llr_map (

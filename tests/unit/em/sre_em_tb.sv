@@ -124,7 +124,8 @@ module sre_em_tb;
     em_clear = 1'b0;
   endtask
 
-  // beats at the negative edge, with idle gaps when asked
+  // beats at the negative edge, each held for the cycle after em_valid as the front holds it, and
+  // with further idle gaps when asked
   task automatic feed(int beats, bit gaps, bit finish_with_last, bit junk);
     for (int beat = 0; beat < beats; beat++) begin
       if (gaps && $urandom_range(0, 2) == 0) begin
@@ -141,6 +142,9 @@ module sre_em_tb;
       end
       em_valid = 1'b1;
       em_finish = finish_with_last && beat == beats - 1;
+      @(negedge clk);
+      em_valid = 1'b0;
+      em_finish = 1'b0;
       @(negedge clk);
       idle_inputs();
     end
