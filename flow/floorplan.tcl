@@ -102,7 +102,11 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, u
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macros
-set channel [expr {($core_right - $east_end - $core_left - $north_macro_width) / [llength $north_pairs]}]
+# pairs stand 0.54 um apart back to back, where the M4 supply pins of one would otherwise come within the wide
+# metal spacing of the other's obstruction (the router found 4,074 such markers with pairs abutting)
+set pair_gap 0.54
+set channel [expr {($core_right - $east_end - $core_left - $north_macro_width
+    - ([llength $north_pairs] - 1) * $pair_gap) / [llength $north_pairs]}]
 puts [format "floorplan: pin channels %.2f um wide" $channel]
 set track 0.048
 
@@ -133,21 +137,21 @@ proc south_y {inst} {
 
 set x $core_left
 foreach pair $north_pairs {
-    set x [place_pair $pair $x north_y]
+    set x [expr {[place_pair $pair $x north_y] + $pair_gap}]
 }
 set x $core_left
 foreach pair $south_west_pairs {
-    set x [place_pair $pair $x south_y]
+    set x [expr {[place_pair $pair $x south_y] + $pair_gap}]
 }
-set gap_left $x
+set gap_left [expr {$x - $pair_gap}]
 
 # the south-east pairs end where the north row ends, which leaves the gap for the axi4-lite front end,
 # the sequencer and the clock entry at the south centre
-set pair_width [expr {2 * [width_of [find_macro u_sign0]] + $channel}]
-set x [expr {$core_right - $east_end - [llength $south_east_pairs] * $pair_width}]
+set pair_width [expr {2 * [width_of [find_macro u_sign0]] + $channel + $pair_gap}]
+set x [expr {$core_right - $east_end - [llength $south_east_pairs] * $pair_width + $pair_gap}]
 set gap_right $x
 foreach pair $south_east_pairs {
-    set x [place_pair $pair $x south_y]
+    set x [expr {[place_pair $pair $x south_y] + $pair_gap}]
 }
 puts [format "floorplan: south gap from %.1f to %.1f um" $gap_left $gap_right]
 

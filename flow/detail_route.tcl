@@ -1,0 +1,27 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(OUT)/global_route.odb
+source [file dirname [info script]]/constraints.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# guides
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.0
+global_route
+
+# wires
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+puts "route: [detailed_route_num_drvs] router violations"
+puts "route: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
+
+# timing on extracted wires
+extract_parasitics -for_timing
+source [file dirname [info script]]/report.tcl
+report_stage route
+
+write_db $::env(OUT)/route.odb
+write_def $::env(OUT)/route.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(OUT)/route.v
