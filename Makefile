@@ -23,7 +23,8 @@ FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
 .PHONY: all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
-	early eq ci clean FORCE
+	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
+	clock-report clock-report-fails own-checks signoff
 
 all: place
 
@@ -100,6 +101,101 @@ $(FLOW)/placed.odb: $(FLOW)/placed.stamp
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.odb
 $(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/placed.odb
 
+# clock tree, routing and the final layout, timed at the slow and fast corners
+LATE_COMMON = flow/corners.tcl flow/constraints.tcl flow/report.tcl constraints/sre_func.sdc
+cts: $(FLOW)/cts.odb
+groute: $(FLOW)/global_route.odb
+route: $(FLOW)/route.odb check-route
+final: $(FLOW)/final.def
+
+$(FLOW)/cts.stamp: flow/cts.tcl flow/clock_nets.tcl $(LATE_COMMON) $(FLOW)/placed.odb FORCE
+	$(stamp)
+$(FLOW)/global_route.stamp: flow/global_route.tcl $(LATE_COMMON) $(FLOW)/cts.odb FORCE
+	$(stamp)
+$(FLOW)/route.stamp: flow/detail_route.tcl $(LATE_COMMON) $(FLOW)/global_route.odb FORCE
+	$(stamp)
+$(FLOW)/final.stamp: flow/finish.tcl $(LATE_COMMON) $(FLOW)/route.odb FORCE
+	$(stamp)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(STAGE_ENV) $(call layout,flow/cts.tcl) > $(FLOW)/cts.log 2>&1 || (tail -20 $(FLOW)/cts.log; exit 1)
+	grep -E "^cts: (slow|fast|[0-9]+ (cells|buffers))" $(FLOW)/cts.log
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
+	$(STAGE_ENV) $(call layout,flow/global_route.tcl) > $(FLOW)/global_route.log 2>&1 \
+		|| (tail -20 $(FLOW)/global_route.log; exit 1)
+	grep -E "^global_route:|GRT-9011|^Total " $(FLOW)/global_route.log | tail -6
+
+$(FLOW)/route.odb: $(FLOW)/route.stamp
+	$(STAGE_ENV) $(call layout,flow/detail_route.tcl) > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; exit 1)
+	grep "^route:" $(FLOW)/route.log
+
+$(FLOW)/final.def: $(FLOW)/final.stamp
+	$(STAGE_ENV) $(call layout,flow/finish.tcl) > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
+	grep "^final:" $(FLOW)/final.log
+
+$(FLOW)/route.def $(FLOW)/route.v: $(FLOW)/route.odb
+$(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.def
+
+# router violations and negative slack fail unless signoff/pending lists them, and the check is seen to fail
+check-route: $(FLOW)/route.odb
+	python3 scripts/check_route.py --log $(FLOW)/route.log --pending signoff/pending
+
+check-route-fails:
+	@python3 scripts/check_route.py --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending \
+		> $(FLOW)/check_route_bad.txt 2>&1 && { echo "the check passed a bad case"; exit 1; }; \
+	grep -qF "router violations" $(FLOW)/check_route_bad.txt && grep -qF "setup" $(FLOW)/check_route_bad.txt \
+		|| { cat $(FLOW)/check_route_bad.txt; exit 1; }; \
+	echo "the check fails the bad case as expected"
+
+# GDS, the kit's cell layouts merged in by the platform's layer map
+gds: $(FLOW)/final.gds
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) > $(FLOW)/gds.log 2>&1 \
+		|| (tail -20 $(FLOW)/gds.log; exit 1)
+	grep "^gds:" $(FLOW)/gds.log
+
+# picture of the routed design, kept in runs/
+layout-picture: $(FLOW)/final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(FLOW)/layout.png openroad -exit flow/layout_picture.tcl \
+		> $(FLOW)/layout_picture.log 2>&1 || (tail -20 $(FLOW)/layout_picture.log; exit 1)
+	cp $(FLOW)/layout.png runs/layout.png
+
+# insertion, skew and clock slew on the final layout at every corner and mode
+CLOCK_LIMITS = MAX_INSERTION=380 MAX_SKEW=60 MAX_SLEW=70
+CLOCK_VIEWS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW)/clock/$(mode)_$(corner).txt))
+
+clock-report: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tcl
+	@mkdir -p $(FLOW)/clock; status=0; \
+	for view in $(CLOCK_VIEWS); do \
+		name=$$(basename $$view .txt); mode=$${name%_*}; corner=$${name#*_}; \
+		DEF=$(FLOW)/final.def SPEF=$(FLOW)/final.spef CORNER=$$corner MODE=$$mode SDC=constraints/sre_$$mode.sdc \
+			REPORT=$$view $(CLOCK_LIMITS) openroad -exit scripts/clock_report.tcl > $(FLOW)/clock/$$name.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for view in $(CLOCK_VIEWS); do test -s $$view || { echo "no report: $$view"; status=1; }; done; \
+	cat $(CLOCK_VIEWS); exit $$status
+
+# the same measurement against a skew limit below what the layout has, which must fail
+clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tcl
+	@mkdir -p $(FLOW)/clock; \
+	DEF=$(FLOW)/final.def SPEF=$(FLOW)/final.spef CORNER=SS MODE=func SDC=constraints/sre_func.sdc \
+		REPORT=$(FLOW)/clock/bad.txt MAX_INSERTION=380 MAX_SKEW=1 MAX_SLEW=70 \
+		openroad -exit scripts/clock_report.tcl > $(FLOW)/clock/bad.log 2>&1 \
+		&& { echo "the clock report passed a skew limit of 1 ps"; exit 1; }; \
+	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
+
+# sign-off: the command's whole run and the project's own checks; add further checks to OWN_CHECKS
+OWN_CHECKS = clock-report check-floorplan
+own-checks: $(OWN_CHECKS)
+
+signoff: $(FLOW)/final.gds $(FLOW)/final.def
+	@status=0; \
+	signoff run signoff/sre.toml --out build/signoff/sre -j 4 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
 # layout picture; openroad reads the DEF
 picture: $(FLOW)/placed.png
 
@@ -124,17 +220,17 @@ check-floorplan-fails:
 early: $(FLOW)/placed.def
 	signoff run signoff/sre.toml --early $(FLOW)/placed.def --out $(FLOW)/early -j $(THREADS)
 
-# equivalence of the placed netlist with the RTL, scan held off and its outputs set aside
-eq: $(FLOW)/placed.v
+# equivalence of the routed netlist with the RTL, scan held off and its outputs set aside
+eq: $(FLOW)/route.v
 	rm -rf $(FLOW)/eq && mkdir -p $(FLOW)/eq/in
 	$(call reference,$(FLOW)/eq/in/ref.v,$(TOP),$(SLOW_LIBS),$(SYNTH_SOURCES)) > $(FLOW)/eq/ref.log 2>&1 \
 		|| (tail -20 $(FLOW)/eq/ref.log; exit 1)
-	python3 scripts/remove_outputs.py $(FLOW)/placed.v scan_out > $(FLOW)/eq/in/net.v
+	python3 scripts/remove_outputs.py $(FLOW)/route.v scan_out > $(FLOW)/eq/in/net.v
 	cp -r $(FLOW)/synth/stages $(FLOW)/eq/in/stages
 	$(call prove,$(FLOW)/eq,$(SLOW_LIBS)) > $(FLOW)/eq/run.log 2>&1 || (tail -30 $(FLOW)/eq/run.log; exit 1)
 	tail -5 $(FLOW)/eq/run.log
 
-ci: place check-floorplan check-floorplan-fails early eq
+ci: place check-floorplan check-floorplan-fails early route check-route-fails eq
 
 clean:
 	rm -rf $(FLOW)
