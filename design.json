@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=one_member:second_only:flip_last +seed=1",
-      "+test=cases +cases=neither:em_edges:iter_limit +seed=2",
+      "+test=cases +cases=neither:em_edges:iter_limit:em_member_b +seed=2",
       "+test=regs +seed=1",
       "+test=errors +seed=1",
       "+test=abort +seed=1",

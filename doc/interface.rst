@@ -365,6 +365,10 @@ The minimum length covers the two-stage reset synchronizer, the two stages that 
 clock-gate latch, which is forced open during reset, and one reset edge on every register. An access presented in the
 first cycle after a reset ends is served normally.
 
+After ``s_axil_aresetn`` rises, the front end takes its first request on the sixth ``s_axil_aclk`` edge, counting
+the first edge after the rise as the first, and never earlier. A request that is presented while the core is in
+reset is taken at most four ``s_axil_aclk`` edges after ``rst_core_n`` rises.
+
 The 8 cycles are counted in the reset's own clock. Note that the AXI4-Lite front end also needs the core to be out
 of reset for register accesses, so an access issued right after a core reset ends is held until the core's own
 synchronizers have released, which takes at most 5 core cycles.

@@ -203,8 +203,12 @@ module sre_em_search (
       default: begin
       end
     endcase
+    // constant part-selects, because Yosys reads a variable one back wrongly
     if (decided) begin
-      new_table[5*bin +: 5] <= entry;
+      for (int index = 0; index < 8; index++) begin
+        if (bin == 3'(index))
+          new_table[5*index +: 5] <= entry;
+      end
       bin <= bin + 3'd1;
       step <= '0;
     end
