@@ -278,6 +278,9 @@ module sre_regs #(
     status_busy && $past(status_busy) |-> $stable({job_cfg_value, dec_cfg_value, job_tag_value}));
   acknowledge_follows_request: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
     $rose(acknowledge) |-> $past(request));
+  interrupt_set_wins: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+    irq_done_set || irq_error_set |=> (irq_status & {$past(irq_error_set), $past(irq_done_set)})
+                                      == {$past(irq_error_set), $past(irq_done_set)});
 
   for (genvar b = 0; b < 8; b++) begin : entry_rules
     table_a_in_range: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
