@@ -54,9 +54,11 @@ module sre_out (
   for (genvar entry = 0; entry < 3; entry++) begin : g_queue
     logic [127:0] data;
 
+    // The entry at the write index takes every offered beat, and only a push makes it count. This keeps the
+    // stream's ready, which arrives late from the east edge, out of the gate enables.
     sre_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push & (queue_write == entry)) | reset),
+      .enable     ((beat_valid & (queue_write == entry)) | reset),
       .test_enable(scan_en),
       .gated_clk  (queue_clk[entry])
     );
@@ -144,5 +146,8 @@ module sre_out (
 
   // the credits keep the queue from overflowing
   assert property (@(posedge clk) disable iff (reset) !(push & !pop & (queue_count == 2'd3)));
+
+  // a full queue never meets an offered beat, so the entry at the write index is always free
+  assert property (@(posedge clk) disable iff (reset) !(beat_valid & (queue_count == 2'd3)));
 
 endmodule
