@@ -32,7 +32,7 @@ module sre_em_tree #(
     return target;
   endfunction
 
-  function automatic int plan(int stage, int column, int what);
+  function automatic int plan(int at_stage, int column, int what);
     int height [WIDTH];
     int full [WIDTH];
     int half [WIDTH];
@@ -42,7 +42,7 @@ module sre_em_tree #(
     for (int c = 0; c < WIDTH; c++) begin
       height[c] = c < ROW_WIDTH ? ROWS : 0;
     end
-    for (int s = 0; s <= stage; s++) begin
+    for (int s = 0; s <= at_stage; s++) begin
       if (s == BREAK) begin
         for (int c = 0; c < WIDTH; c++) begin
           height[c] += 2;
@@ -71,7 +71,7 @@ module sre_em_tree #(
           end
         end
       end
-      if (s < stage) begin
+      if (s < at_stage) begin
         for (int c = WIDTH - 1; c >= 0; c--) begin
           height[c] += (c > 0 ? full[c-1] + half[c-1] : 0) - 2 * full[c] - half[c];
         end
@@ -112,7 +112,7 @@ module sre_em_tree #(
 
       // column inputs: sums and passed bits of this column, carries of the one below
       if (s == 0) begin : first
-        for (genvar k = 0; k < MAX_HEIGHT; k++) begin : bit_
+        for (genvar k = 0; k < MAX_HEIGHT; k++) begin : entry
           if (k < BITS) begin : used
             assign bits[k] = rows[k*ROW_WIDTH+c];
           end else begin : unused
@@ -127,7 +127,7 @@ module sre_em_tree #(
 
         logic [MAX_HEIGHT-1:0] arriving;
 
-        for (genvar k = 0; k < MAX_HEIGHT; k++) begin : bit_
+        for (genvar k = 0; k < MAX_HEIGHT; k++) begin : entry
           if (k < SUMS) begin : sum
             assign arriving[k] = stage[s-1].column[c].sums[k];
           end else if (k < SUMS + KEPT) begin : pass
