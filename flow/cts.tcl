@@ -10,24 +10,24 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # SRAM clock pins
-# each SRAM clock pin leaves the tree while it is built and comes back on the leaf that clocks most of the
-# registers launching into it, so that skew does not add to the SRAM's 55 ps of hold. An SRAM whose gate
-# clocks nothing else keeps its pin, because the gate is its only leaf.
+# an SRAM whose launch registers hang from its own clock net leaves the tree while it is built and comes back on
+# the leaf that clocks the nearest of them, so that skew does not add to its 55 ps of hold. The others (the
+# front store's SRAMs, whose launch registers sit behind clock gates, and the posterior SRAMs, whose gate clocks
+# nothing else) stay on the tree as sinks, and the tree builder balances them to the registers' mean arrival.
 set sram_home [dict create]
-set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-            incr registers
+    set registers [launch_registers $inst]
+    set shared 0
+    foreach register $registers {
+        if {[[$register findITerm CLK] getNet] eq $net} {
+            incr shared
         }
     }
-    if {$registers == 0 && ![llength [$net getBTerms]]} {
-        puts "cts: [$inst getName] stays on [$net getName], which clocks SRAMs alone"
-        dict lappend sram_gates [[driver_of $net] getName] [$inst getName]/clk
+    if {2 * $shared < [llength $registers]} {
+        puts "cts: [$inst getName] stays a sink of the tree, $shared of [llength $registers] launch registers on its net"
         continue
     }
     dict set sram_home [$inst getName] [$net getName]
@@ -36,27 +36,22 @@ foreach inst [$block getInsts] {
 
 # trees
 # both trees aim at 60 ps slew on their clock pins and 45 ps of skew, inside the specification's 70 and 60 for
-# routing and extraction to come. Up to 20 ps of that skew may serve the estimator's long paths.
+# routing and extraction to come
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 -max_skew 45 -useful_skew 20 -clone_clock_gates -apply_ndr none
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 -max_skew 45 -clone_clock_gates -apply_ndr none
 
 # SRAM clock pins back on the register tree
-# a launch leaf counts if its buffer stands within 40 um of the SRAM's clock pin. Where the nearest leaf stands
-# further than 25 um off, the SRAM gets a copy of that leaf's buffer beside its pin, fed from the same parent,
-# so that it sees the leaf's arrival without the leaf's long wire.
+# an SRAM clock pin loads 25 fF, as much as fifty flip-flops, so it does not join the leaf net itself: it gets
+# a copy of the leaf's buffer beside its pin, fed from the leaf's own parent, and so sees the leaf's arrival.
+# A launch leaf counts if its buffer stands within 40 um of the pin, else the nearest leaf of the SRAM's root serves.
 set sibling 0
 dict for {name home} $sram_home {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
     lassign [launch_leaf $inst $home 40.0] leaf kind distance
-    if {$kind eq "nearest" && $distance > 25.0} {
-        set leaf [sibling_leaf $leaf $pin sram_clock_$sibling]
-        set kind "copied"
-        incr sibling
-    } else {
-        $pin connect [$block findNet $leaf]
-    }
-    puts [format "cts: %s on %s, %s leaf %.1f um away" $name $leaf $kind $distance]
+    set copy [sibling_leaf $leaf $pin sram_clock_$sibling]
+    incr sibling
+    puts [format "cts: %s on %s, a copy of %s leaf %s %.1f um away" $name $copy $kind $leaf $distance]
 }
 detailed_placement
 
@@ -80,13 +75,6 @@ while {[mean_clock_arrival lite_clk slow] < $core_arrival - 10.0} {
 puts [format "cts: %d buffers ahead of the lite tree, mean arrival %.1f ps against %.1f ps of the core clock" \
     $chain [mean_clock_arrival lite_clk slow] $core_arrival]
 
-# gates of SRAMs alone
-# such a gate is balanced as a register would be, so its SRAMs come early; its input moves down the tree
-# until they meet the core clock's mean arrival
-dict for {gate pins} $sram_gates {
-    set arrival [lower_gate [$block findInst $gate] $pins $core_arrival slow]
-    puts [format "cts: %s on %s, its SRAMs at %.1f ps" $gate [[[[$block findInst $gate] findITerm CLK] getNet] getName] $arrival]
-}
 detailed_placement
 
 # trunk rule
