@@ -146,7 +146,7 @@ proc sibling_leaf {leaf pin name} {
     set block [ord::get_db_block]
     set driver [driver_of [$block findNet $leaf]]
     set parent [[$driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent

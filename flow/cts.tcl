@@ -68,7 +68,7 @@ set chain 0
 while {[mean_clock_arrival lite_clk slow] < $core_arrival - 10.0} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$lite_port getNet] getName] \
         -location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 2.0 + $chain}]] \
-        -buffer_name lite_delay -net_name lite_delay
+        -buffer_name lite_delay_buffer -net_name lite_delay_clock
     incr chain
     estimate_parasitics -placement
 }

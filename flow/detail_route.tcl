@@ -14,6 +14,11 @@ global_route
 
 # wires
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# repair on extracted wires
+# setup keeps 5 ps in hand. Hold is repaired to zero, without the tool's own padding of every narrow end for
+# coupling, since the margin was spent before the routes.
+repair_routed_timing -setup_margin 5 -hold_margin -0.1
 puts "route: [detailed_route_num_drvs] router violations"
 puts "route: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
 

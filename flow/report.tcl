@@ -14,6 +14,10 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
         > $::env(OUT)/${stage}_hold.txt
 
+    # slew limits at the slow corner
+    with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+    puts [format "%s: %d pins over their slew limit at the slow corner" $stage [regexp -all {VIOLATED} $text]]
+
     # clocks
     report_clock_latency -digits 1
     report_clock_skew -digits 1
