@@ -190,6 +190,19 @@ module sre_tb;
     .s_axil_rvalid    (s_axil_rvalid)
   );
 
+  // reset releases, the reference for the edge of the first request after them
+  realtime core_rise_time = 0;
+  realtime lite_rise_time = 0;
+
+  // irq seen high during a step of the set and clear sweep
+  bit irq_watch = 1'b0;
+  bit irq_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (irq_watch && irq === 1'b1)
+      irq_seen = 1'b1;
+  end
+
   // run state
   string  test_name = "workload";
   string  case_dir = "tests/cases/";
@@ -276,11 +289,13 @@ module sre_tb;
           rst_core_n = 1'b0;
           #(core_cycles * core_period);
           rst_core_n = 1'b1;
+          core_rise_time = $realtime;
         end
         if (lite_cycles > 0) begin
           s_axil_aresetn = 1'b0;
           #(lite_cycles * lite_period);
           s_axil_aresetn = 1'b1;
+          lite_rise_time = $realtime;
         end
       join
     endtask
@@ -531,6 +546,17 @@ module sre_tb;
     bit  seen_estimate = 1'b0;
     bit  seen_extrinsic = 1'b0;
 
+    function bit phase_follows(input int from, input int to);
+      case (from)
+        1: return to == 2;
+        2: return to == 3;
+        3: return to inside {4, 5, 6};
+        4: return to == 2;
+        5: return to == 2;
+        default: return 1'b0;
+      endcase
+    endfunction
+
     task check_status(input logic [31:0] status, input bit two_members);
       int phase;
       phase = int'(status[6:4]);
@@ -545,6 +571,10 @@ module sre_tb;
         fail($sformatf("STATUS 0x%08h is busy with phase %0d", status, phase));
       if (phase == 1 && seen_phase > 1)
         fail($sformatf("STATUS phase went back to ingest from %0d", seen_phase));
+
+      // every phase lasts at least one sweep of 512 cycles, longer than the polling interval, so none is skipped
+      if (phase != seen_phase && phase != 1 && !phase_follows(seen_phase, phase))
+        fail($sformatf("STATUS phase went from %0d to %0d", seen_phase, phase));
       if (seen_output && phase != 6)
         fail($sformatf("STATUS phase %0d after output", phase));
       if (status[8] && !two_members)
@@ -879,6 +909,78 @@ module sre_tb;
       end
     endtask
 
+    // the AXI4-Lite edge of a handshake, the first edge after the reset's rise counting as the first
+    function int lite_edge_after(input realtime rise, input realtime taken);
+      return $rtoi((taken - rise) / lite_period) + 1;
+    endfunction
+
+    // A write or read of JOB_TAG presented from inside a reset, with the rise just after an AXI4-Lite edge or one
+    // core cycle later. kind 0 is the core reset, taken at most four edges after the rise, and 1 the AXI4-Lite
+    // reset, taken on the sixth edge. The engine is idle.
+    task first_request(input int kind, input bit write_access, input bit late_rise);
+      logic [31:0] data;
+      logic [31:0] tag;
+      logic [1:0] response;
+      bit completed;
+      bit random_timing;
+      int length;
+      int edge_index;
+      realtime rise;
+      realtime taken;
+      string what;
+
+      random_timing = u_lite.random_timing;
+      u_lite.random_timing = 1'b0;
+      tag = 32'(5'(shadow[JOB_TAG >> 2] + $urandom_range(1, 31)));
+      length = $urandom_range(10, 14);
+      lite_wait(1);
+      if (late_rise)
+        core_wait(1);
+      fork
+        pulse_resets(kind == 0 ? 2 * length : 0, kind == 1 ? length : 0);
+        begin
+          lite_wait(3);
+          u_lite.hold_in_reset = kind == 1;
+          if (write_access)
+            write_response(JOB_TAG, tag, 4'hf, response, completed);
+          else
+            read_response(JOB_TAG, data, response, completed);
+          u_lite.hold_in_reset = 1'b0;
+        end
+      join
+      u_lite.random_timing = random_timing;
+      if (kind == 0) begin
+        shadow_reset();
+        u_source.clear();
+      end
+
+      what = write_access ? "write" : "read";
+      what = {what, " presented in the ", kind == 0 ? string'("core") : string'("AXI4-Lite"), " reset, released "};
+      what = {what, late_rise ? string'("mid-cycle") : string'("after an edge")};
+      rise = kind == 0 ? core_rise_time : lite_rise_time;
+      taken = write_access ? u_lite.write_taken_time : u_lite.read_taken_time;
+      if (!completed || taken <= rise) begin
+        fail($sformatf("%s: not completed after the reset", what));
+        return;
+      end
+      edge_index = lite_edge_after(rise, taken);
+      $display("%s: taken on AXI4-Lite edge %0d", what, edge_index);
+      if (kind == 1 && edge_index != 6)
+        fail($sformatf("%s: taken on AXI4-Lite edge %0d after the rise, want the sixth", what, edge_index));
+      if (kind == 0 && edge_index > 4)
+        fail($sformatf("%s: taken on AXI4-Lite edge %0d after the rise, want the fourth at most", what, edge_index));
+
+      if (response != OKAY)
+        fail($sformatf("%s: answered %0d", what, response));
+      if (write_access) begin
+        shadow[JOB_TAG >> 2] = tag;
+      end
+      else begin
+        check_value(what, data, shadow[JOB_TAG >> 2]);
+      end
+      shadow_check(JOB_TAG);
+    endtask
+
     // sustained workload: no gaps, no back-pressure
     task test_workload();
       longint job_cycles;
@@ -929,6 +1031,94 @@ module sre_tb;
       end
     endtask
 
+    // A one-member job whose channel LLRs are all 0, so that it converges in its first iteration and sends a frame
+    // of zeros. Its last corrected beat is held, and taken a given number of core cycles after a write of one to
+    // IRQ_STATUS.done is posted. The step returns the distance from the write's handshake to the last beat,
+    // whether done was kept, and whether irq, enabled for done alone, showed it before the clear.
+    task done_clear_step(input int delay, output int distance, output bit kept, output bit seen);
+      logic [31:0] value;
+      longint begin_cycle;
+      longint beats;
+      realtime write_time;
+
+      shadow_write(JOB_CFG, 32'h002, 4'hf);
+      shadow_write(DEC_CFG, 32'h0, 4'hf);
+      for (int i = 0; i < 256; i++) begin
+        u_source.beats.push_back(make_beat(0, i, i == 0, i == 255));
+        u_monitor.expected.push_back({i == 255, shadow[JOB_TAG >> 2][4:0], 1'b1, 1'b0, i == 0, 128'b0});
+      end
+      beats = u_monitor.beats;
+      u_monitor.hold_last = 1'b1;
+      write_reg(CTRL, 32'h1);
+      engine_busy = 1'b1;
+
+      // the last beat waiting
+      begin_cycle = cycle;
+      while (!(u_monitor.beats == beats + 255 && m_axis_cd_tvalid && m_axis_cd_tlast) && cycle - begin_cycle < 8000)
+        core_wait(1);
+      if (cycle - begin_cycle >= 8000)
+        fail($sformatf("the last corrected beat of a one-iteration job not presented, %0d beats sent",
+                       u_monitor.beats - beats));
+      core_wait(2);
+
+      irq_seen = 1'b0;
+      irq_watch = 1'b1;
+      fork
+        begin
+          core_wait(4);
+          write_reg(IRQ_STATUS, 32'h1);
+        end
+        begin
+          core_wait(delay);
+          u_monitor.hold_last = 1'b0;
+        end
+      join
+      write_time = u_lite.write_taken_time;
+      wait_idle(400);
+      read_reg(IRQ_STATUS, value);
+      irq_watch = 1'b0;
+      distance = int'((u_monitor.taken_time - write_time) / core_period);
+      kept = value[0];
+      seen = irq_seen;
+
+      read_check(RESULT, 32'h0001_0007);
+      if (u_monitor.expected.size() != 0)
+        fail($sformatf("%0d corrected beats missing in a one-iteration job", u_monitor.expected.size()));
+      u_monitor.expected.delete();
+      pending = value[1:0];
+      clear_irq();
+    endtask
+
+    // The clear and the irq samples both follow AXI4-Lite edges, so the ports cannot tell a set kept in the cycle
+    // of the clear from a clear one core cycle later, and a bit set one core cycle before the clear may be cleared
+    // unseen. A bit cleared unseen any earlier, or cleared with a later set than one that was kept, was lost.
+    task check_done_clear(input int step_cycles[$], input bit step_kept[$], input bit step_seen[$]);
+      int first_kept;
+      int last_cleared;
+      first_kept = 1000;
+      last_cleared = -1000;
+      foreach (step_cycles[i]) begin
+        if (step_kept[i] && step_cycles[i] < first_kept)
+          first_kept = step_cycles[i];
+        if (!step_kept[i] && step_cycles[i] > last_cleared)
+          last_cleared = step_cycles[i];
+      end
+      $display("IRQ_STATUS.done kept from a last beat %0d core cycles after the clearing write's handshake",
+               first_kept);
+      if (last_cleared >= first_kept)
+        fail($sformatf("IRQ_STATUS.done cleared with a last beat %0d core cycles after the write, kept at %0d",
+                       last_cleared, first_kept));
+      foreach (step_cycles[i]) begin
+        if (!step_kept[i] && !step_seen[i] && step_cycles[i] != first_kept - 1)
+          fail($sformatf("IRQ_STATUS.done cleared unseen with a last beat %0d core cycles after the write",
+                         step_cycles[i]));
+      end
+      for (int c = first_kept - 2; c <= first_kept; c++) begin
+        if (!(c inside {step_cycles}))
+          fail($sformatf("the set and clear sweep has no last beat %0d core cycles after the write", c));
+      end
+    endtask
+
     // register map
     task test_regs();
       logic [11:0] read_only[$];
@@ -945,6 +1135,12 @@ module sre_tb;
       bit outcome[$];
       bit seen_clear;
       bit seen_set;
+      int step_cycles[$];
+      bit step_kept[$];
+      bit step_seen[$];
+      int distance;
+      bit kept;
+      bit seen;
 
       watchdog_cycles = 400000;
       u_lite.random_timing = 1'b1;
@@ -1151,6 +1347,21 @@ module sre_tb;
       end
       if (!seen_clear || !seen_set)
         fail("the set and clear sweep did not cross the clearing write");
+
+      // The same meeting at core-cycle steps: the error beat above can only be taken every other cycle, so the
+      // end of a converging job is moved instead, by holding its last corrected beat.
+      shadow_write(IRQ_ENABLE, 32'h1, 4'hf);
+      for (int b = 0; b < 8; b++) begin
+        shadow_write(TABLE_A + 12'(4 * b), 32'h0, 4'hf);
+        shadow_write(TABLE_B + 12'(4 * b), 32'h0, 4'hf);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        done_clear_step(delay, distance, kept, seen);
+        step_cycles.push_back(distance);
+        step_kept.push_back(kept);
+        step_seen.push_back(seen);
+      end
+      check_done_clear(step_cycles, step_kept, step_seen);
     endtask
 
     // read-stream errors and the recovery after start and after reset
@@ -1364,6 +1575,12 @@ module sre_tb;
       watchdog_cycles = 1200000;
       u_lite.random_timing = 1'b1;
 
+      // the first request after the reset
+      for (int late = 0; late < 2; late++) begin
+        first_request(0, 1'b1, late);
+        first_request(0, 1'b0, late);
+      end
+
       // in ingest, with a register read in flight
       load_case(short_case);
       apply_case_config();
@@ -1385,6 +1602,10 @@ module sre_tb;
       shadow_reset();
       if (!completed)
         fail("a register read was not answered across a core reset");
+      else if (response == OKAY && !(data[0] && data[6:4] == 3'd1))
+        fail($sformatf("a STATUS read across a core reset in ingest answered OKAY with 0x%08h", data));
+      else if (response == SLVERR && data != 0)
+        fail($sformatf("a STATUS read across a core reset answered SLVERR with 0x%08h", data));
       check_irq_level("after a core reset in ingest");
       check_reset_values();
       beats = u_source.taken;
@@ -1479,6 +1700,12 @@ module sre_tb;
 
       watchdog_cycles = 800000;
       u_lite.random_timing = 1'b1;
+
+      // the first request after the reset
+      for (int late = 0; late < 2; late++) begin
+        first_request(1, 1'b1, late);
+        first_request(1, 1'b0, late);
+      end
 
       // in ingest, with a read in flight, then an access in the first cycle after
       start_case(short_case, 20, 70, 1'b0, 0);
@@ -1600,8 +1827,13 @@ module sre_tb;
       bit busy_before;
       bit core_hit;
       bit allowed;
+      bit taken_after;
 
       random_traffic($urandom_range(2, 6));
+
+      // a read answered OKAY must carry the old value, so that value must differ from the 0 of a reset
+      if (!write_access && !engine_busy && shadow[JOB_TAG >> 2] == 0)
+        shadow_write(JOB_TAG, 32'($urandom_range(1, 31)), 4'hf);
       old_tag = shadow[JOB_TAG >> 2];
       new_tag = 32'(5'(old_tag + $urandom_range(1, 31)));
       busy_before = engine_busy;
@@ -1620,6 +1852,8 @@ module sre_tb;
           pulse_resets(kind != 1 ? 8 : 0, kind != 0 ? 8 : 0);
         end
       join
+      taken_after = completed
+                    && (write_access ? u_lite.write_taken_time : u_lite.read_taken_time) > core_rise_time;
 
       // an access presented right after the reset
       read_response(JOB_TAG, first_data, first_response, first_completed);
@@ -1633,10 +1867,15 @@ module sre_tb;
         u_source.clear();
         if (kind == 0 && !completed)
           fail($sformatf("core reset at %0d: the access was not answered", offset));
-        if (write_access)
+        // an access taken after the core reset is served normally
+        if (write_access && taken_after)
+          allowed = response == OKAY && first_data == new_tag;
+        else if (write_access)
           allowed = first_data == 0 || (first_data == new_tag && !(completed && response == SLVERR));
+        else if (taken_after)
+          allowed = response == OKAY && data == 0 && first_data == 0;
         else
-          allowed = first_data == 0 && (!completed || response == SLVERR || data == old_tag || data == 0);
+          allowed = first_data == 0 && (!completed || response == SLVERR || data == old_tag);
       end
       else begin
         if (write_access) begin
@@ -1651,7 +1890,7 @@ module sre_tb;
       end
       if (!allowed)
         fail($sformatf("reset %0d at %0d of a %s: completed %0d response %0d data 0x%08h, then JOB_TAG 0x%08h (was 0x%08h, written 0x%08h)",
-                       kind, offset, write_access ? "write" : "read", completed, response,
+                       kind, offset, write_access ? string'("write") : string'("read"), completed, response,
                        write_access ? new_tag : data, first_data, old_tag, new_tag));
       shadow[JOB_TAG >> 2] = first_data;
 

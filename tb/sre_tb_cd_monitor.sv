@@ -11,6 +11,8 @@ module sre_tb_cd_monitor (
   realtime      skew = 0.1ns;
   int           ready_percent = 100;
   bit           check_data = 1;
+  bit           hold_last = 0;
+  realtime      taken_time = 0;
   int           errors = 0;
   int           mismatches = 0;
   longint       beats = 0;
@@ -52,6 +54,7 @@ module sre_tb_cd_monitor (
         fail("TDATA, TUSER or TLAST changed while TREADY was low");
 
       if (tvalid && tready) begin
+        taken_time = $realtime;
         if (expected.size() == 0) begin
           fail($sformatf("beat %0d of frame %0d was not expected", beat_in_frame, frames));
         end
@@ -87,8 +90,11 @@ module sre_tb_cd_monitor (
       stalled_beat = beat;
     end
 
+    // a last beat can be held until the bench lets it go
     #(skew);
     tready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
+    if (hold_last && tvalid && tlast)
+      tready = 1'b0;
   end
 
 endmodule

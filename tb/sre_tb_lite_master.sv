@@ -26,8 +26,11 @@ module sre_tb_lite_master (
 
   realtime skew = 0.1ns;
   bit      random_timing = 0;
+  bit      hold_in_reset = 0;           // a request held through the reset, to time the first handshake after it
   int      errors = 0;
   int      last_cycles = 0;
+  realtime write_taken_time = 0;
+  realtime read_taken_time = 0;
 
   initial begin
     awaddr = '0;
@@ -143,7 +146,9 @@ module sre_tb_lite_master (
     write_response = 2'b11;
     read_data = '0;
     read_response = 2'b11;
-    if (!reset_n)
+    write_taken_time = 0;
+    read_taken_time = 0;
+    if (!reset_n && !hold_in_reset)
       return;
 
     address_delay = 0;
@@ -180,23 +185,27 @@ module sre_tb_lite_master (
 
     while (!(address_done && data_done && response_done && read_address_done && read_done)) begin
       @(posedge clk or negedge reset_n);
-      if (!reset_n) begin
+      if (!reset_n && !hold_in_reset) begin
         release_all();
         last_cycles = cycles;
         return;
       end
 
       // handshakes at this edge
-      if (awvalid && awready)
+      if (awvalid && awready) begin
         address_done = 1'b1;
+        write_taken_time = $realtime;
+      end
       if (wvalid && wready)
         data_done = 1'b1;
       if (bvalid && bready) begin
         response_done = 1'b1;
         write_response = bresp;
       end
-      if (arvalid && arready)
+      if (arvalid && arready) begin
         read_address_done = 1'b1;
+        read_taken_time = $realtime;
+      end
       if (rvalid && rready) begin
         read_done = 1'b1;
         read_data = rdata;
@@ -213,7 +222,7 @@ module sre_tb_lite_master (
       end
 
       #(skew);
-      if (!reset_n) begin
+      if (!reset_n && !hold_in_reset) begin
         release_all();
         last_cycles = cycles;
         return;
