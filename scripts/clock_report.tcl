@@ -23,6 +23,11 @@ foreach sdc $::env(SDC) {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, as shift mode holds it, and
+# would leave the gated trees without arrivals. The gate's clock arcs are the same for either value, so the
+# case analysis on scan_en is taken off.
+unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # clock network from each clock port through buffers, inverters and clock gates
@@ -67,15 +72,27 @@ set lines {}
 dict for {clock pins} $sinks {
     set latest ""
     set earliest ""
+    set unclocked {}
     foreach pin [lsort -unique $pins] {
         set object [get_pins $pin]
-        set arrival [expr {([get_property $object arrival_min_rise] + [get_property $object arrival_max_rise]) / 2}]
+        set early [get_property $object arrival_min_rise]
+        set late [get_property $object arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            lappend unclocked $pin
+            continue
+        }
+        set arrival [expr {($early + $late) / 2}]
         if {$latest eq "" || $arrival > [lindex $latest 0]} {
             set latest [list $arrival $pin]
         }
         if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
             set earliest [list $arrival $pin]
         }
+    }
+    if {[llength $unclocked]} {
+        incr failures
+        lappend lines [format "FAIL %s %s %s %d sinks without a clock arrival, first %s" $::env(MODE) $corner $clock \
+            [llength $unclocked] [lindex $unclocked 0]]
     }
     set insertion [lindex $latest 0]
     set skew [expr {$insertion - [lindex $earliest 0]}]
