@@ -1,0 +1,89 @@
+# the project's own checks of targets that sign-off does not measure; the tools' commands come from tools/*.mk
+CHECKS := build/checks
+CHECK_NETLIST ?= $(FLOW)/placed.v
+CHECK_DEF ?= $(FLOW)/placed.def
+CHECK_SPEF ?=
+CHECK_CASES := tests/cases/checks
+KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
+
+.PHONY: checks checks-fail check-scan check-scan-fails check-cell-mix check-cell-mix-fails check-fourstate \
+	check-fourstate-fails check-eco check-eco-fails
+
+checks: check-scan check-fourstate check-cell-mix check-eco
+checks-fail: check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails
+
+# a bad case must fail its check with every line of its expected.txt in the report: $(call expected_lines,CASE,REPORT)
+expected_lines = while read -r line; do \
+		grep -qF "$$line" $(2) || { echo "missing from the report of $(1): $$line"; exit 1; }; \
+	done < $(1)/expected.txt; \
+	echo "the check fails the bad case $(1) as expected"
+
+# scan shift through every chain, in four states with the kit's cell models: $(call scan_shift,NETLIST,OUT_DIR)
+scan_shift = python3 scripts/scan_shift.py --netlist $(1) --out $(2) \
+	$(foreach model,$(KIT_MODELS) $(PLATFORM)/verilog/fakeram_256x128.v rtl/fakeram7_64x256.sv,--model $(model)) \
+	--clock clk_core --clock s_axil_aclk --high rst_core_n --high s_axil_aresetn --high scan_en
+
+check-scan: $(CHECK_NETLIST) scripts/scan_shift.py
+	rm -rf $(CHECKS)/scan
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan)
+
+check-scan-fails:
+	@mkdir -p $(CHECKS)/cases
+	@for case in $(CHECK_CASES)/scan_*; do \
+		report=$(CHECKS)/cases/$$(basename $$case).txt; \
+		if $(call scan_shift,$$case/netlist.v,$(CHECKS)/cases/$$(basename $$case)) > $$report 2>&1; then \
+			echo "the check passed the bad case $$case"; exit 1; \
+		fi; \
+		$(call expected_lines,$$case,$$report); \
+	done
+
+# threshold mix and hold-buffer area of a layout
+check-cell-mix: $(CHECK_DEF) scripts/cell_mix.py
+	python3 scripts/cell_mix.py --def $(CHECK_DEF) --hold-pattern 'hold*'
+
+check-cell-mix-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/cell_mix; report=$(CHECKS)/cases/cell_mix.txt; \
+	if python3 scripts/cell_mix.py --def $$case/layout.def --hold-list $$case/hold.txt --hold-pattern 'hold*' \
+			> $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
+
+# no control output unknown after both resets at their minimum length, on the RTL and on a netlist
+FOURSTATE_MODELS = $(PLATFORM)/verilog/fakeram_256x128.v rtl/fakeram7_64x256.sv
+
+check-fourstate: $(CHECK_NETLIST) tests/fourstate/sre_fourstate_tb.sv tests/fourstate/kit_cells.sv
+	rm -rf $(CHECKS)/fourstate && mkdir -p $(CHECKS)/fourstate
+	$(call four_states,tests/fourstate/kit_cells.sv $(KIT_MODELS) $(FOURSTATE_MODELS) $(RTL),$(CHECKS)/fourstate/rtl.log) \
+		|| (grep -v "Time:" $(CHECKS)/fourstate/rtl.log | tail -20; exit 1)
+	grep "^BENCH PASS" $(CHECKS)/fourstate/rtl.log
+	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)S?L /\1R /' $(CHECK_NETLIST) > $(CHECKS)/fourstate/netlist.v
+	$(call four_states,+netlist $(CHECKS)/fourstate/netlist.v $(KIT_MODELS) $(FOURSTATE_MODELS),$(CHECKS)/fourstate/netlist.log) \
+		|| (grep -v "Time:" $(CHECKS)/fourstate/netlist.log | tail -20; exit 1)
+	grep "^BENCH PASS" $(CHECKS)/fourstate/netlist.log
+
+check-fourstate-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/fourstate_unreset; report=$(CHECKS)/cases/fourstate_unreset.txt; \
+	if $(call four_states,$$case/sre.sv,$$report) && grep -q "^BENCH PASS" $$report; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
+
+# ECO dry run at the fast corner with the ECO's hold uncertainty and transition limit
+check-eco: $(CHECK_DEF) scripts/eco_dry_run.tcl
+	rm -rf $(CHECKS)/eco && mkdir -p $(CHECKS)/eco
+	THREADS=$(THREADS) DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) OUT=$(CHECKS)/eco \
+	MODES="func=constraints/sre_func.sdc shift=constraints/sre_shift.sdc" \
+		$(call layout,scripts/eco_dry_run.tcl) > $(CHECKS)/eco/run.log 2>&1 || (tail -20 $(CHECKS)/eco/run.log; exit 1)
+	grep -E "^(eco dry run|pass)" $(CHECKS)/eco/run.log
+
+check-eco-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/eco_overload; report=$(CHECKS)/cases/eco_overload.txt; \
+	if THREADS=$(THREADS) DEF=$$case/layout.def OUT=$(CHECKS)/cases/eco_overload MODES="func=$$case/case.sdc" \
+			$(call layout,scripts/eco_dry_run.tcl) > $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
