@@ -24,7 +24,7 @@ STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
 .PHONY: all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
-	clock-report clock-report-fails own-checks signoff
+	clock-report clock-report-fails own-checks signoff function
 
 all: place
 
@@ -230,7 +230,12 @@ eq: $(FLOW)/route.v
 	$(call prove,$(FLOW)/eq,$(SLOW_LIBS)) > $(FLOW)/eq/run.log 2>&1 || (tail -30 $(FLOW)/eq/run.log; exit 1)
 	tail -5 $(FLOW)/eq/run.log
 
-ci: place check-floorplan check-floorplan-fails early route check-route-fails eq
+# the model's own tests, then the sign-off command's checks of the RTL and the bench
+function:
+	python3 -m pytest -q model
+	signoff run signoff/sre.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
+
+ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq
 
 clean:
 	rm -rf $(FLOW)
