@@ -19,14 +19,16 @@ detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer M2 -t
 # setup keeps 5 ps in hand. Hold is repaired to zero, without the tool's own padding of every narrow end for
 # coupling, since the margin was spent before the routes.
 repair_routed_timing -setup_margin 5 -hold_margin -0.1
-puts "route: [detailed_route_num_drvs] router violations"
+
+# the router's patches, which extraction drops, are laid again, and the database and DEF written before the
+# extraction of the report
+puts "route: [finish_route] router violations"
 puts "route: [check_antennas -report_file $::env(OUT)/antenna.rpt] antenna violations"
+write_db $::env(OUT)/route.odb
+write_def $::env(OUT)/route.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(OUT)/route.v
 
 # timing on extracted wires
 extract_parasitics -for_timing
 source [file dirname [info script]]/report.tcl
 report_stage route
-
-write_db $::env(OUT)/route.odb
-write_def $::env(OUT)/route.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(OUT)/route.v

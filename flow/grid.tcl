@@ -85,8 +85,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the default via arrays in the stacks above M6 break the cut spacing of V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# the default via arrays in the stacks above M6 break the cut spacing of V6 and V8. Six rows of cuts at most
+# keep the M6 landing pads of the M5 to M8 stacks 0.45 um tall, inside M6's greatest width of 0.64 um, where
+# pads the height of the M8 straps (1.57 um) broke it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins
