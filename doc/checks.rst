@@ -6,9 +6,11 @@ checks of the project's own cover the rest: a shift simulation through every sca
 from an unknown start, the threshold mix and hold-buffer area, and a dry run of the ECO. The starting utilization is
 held by ``scripts/check_floorplan.py``, which ``make check-floorplan`` runs in CI.
 
-Each check reads the layout that the make variables name, by default the placed design after stitching:
-``CHECK_NETLIST`` (``build/flow/placed.v``), ``CHECK_DEF`` (``build/flow/placed.def``) and ``CHECK_SPEF`` (empty).
-Products go to ``build/checks/``. A check passes only when it ran to the end and found nothing. A missing file, a
+Each check reads the layout that the make variables name, by default the final routed design:
+``CHECK_NETLIST`` (``build/flow/final.v``), ``CHECK_DEF`` (``build/flow/final.def``) and ``CHECK_SPEF``
+(``build/flow/final.spef``). The placed design can be checked as well, for example with
+``CHECK_NETLIST=build/flow/placed.v``, and an empty ``CHECK_SPEF`` has the wires estimated. Products go to
+``build/checks/``. A check passes only when it ran to the end and found nothing. A missing file, a
 line that it cannot parse, a tool error or a timeout fails it. Each check has a bad case in ``tests/cases/checks/``
 and a target ``check-NAME-fails`` that passes only when the check fails that case with the lines of the case's
 ``expected.txt`` in its report.
@@ -55,9 +57,9 @@ Icarus Verilog simulates in four states with the kit's RVT cell models, read whe
 SLVT cells are renamed to their RVT twins, which have the same function. The check simulates only the cells that
 can reach a scan input, scan enable, clock or clock-gate pin or a scan output. With ``scan_en`` at 1 a scan
 flip-flop ignores its D input, so the logic that reaches only D pins cannot change the shift, and D pins are tied
-to 0. A flip-flop whose scan enable is not at 1 then loads that constant and its chain fails. On the placed design
-34,000 of 115,000 cells remain, and the run takes about 5 minutes, nearly all of it in the simulator. A full
-netlist took twice as long in Icarus, and Verilator took over 15 minutes to build the reduced one.
+to 0. A flip-flop whose scan enable is not at 1 then loads that constant and its chain fails. On the routed design
+47,000 of 135,000 cells remain, and the run takes about 6 minutes, nearly all of it in the simulator. A whole
+netlist took twice as long in Icarus, and Verilator took over 15 minutes to build a reduced one.
 
 The check does not cover capture, the timing of the shift (sign-off's shift mode does) or the macros, which are on
 no chain.

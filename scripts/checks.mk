@@ -1,8 +1,8 @@
 # the project's own checks of targets that sign-off does not measure; the tools' commands come from tools/*.mk
 CHECKS := build/checks
-CHECK_NETLIST ?= $(FLOW)/placed.v
-CHECK_DEF ?= $(FLOW)/placed.def
-CHECK_SPEF ?=
+CHECK_NETLIST ?= $(FLOW)/final.v
+CHECK_DEF ?= $(FLOW)/final.def
+CHECK_SPEF ?= $(FLOW)/final.spef
 CHECK_CASES := tests/cases/checks
 KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
 
@@ -72,7 +72,7 @@ check-fourstate-fails:
 	$(call expected_lines,$$case,$$report)
 
 # ECO dry run at the fast corner with the ECO's hold uncertainty and transition limit
-check-eco: $(CHECK_DEF) scripts/eco_dry_run.tcl
+check-eco: $(CHECK_DEF) $(CHECK_SPEF) scripts/eco_dry_run.tcl
 	rm -rf $(CHECKS)/eco && mkdir -p $(CHECKS)/eco
 	THREADS=$(THREADS) DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) OUT=$(CHECKS)/eco \
 	MODES="func=constraints/sre_func.sdc shift=constraints/sre_shift.sdc" \
