@@ -35,10 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-# both trees aim at 60 ps slew on their clock pins and 45 ps of skew, inside the specification's 70 and 60 for
-# routing and extraction to come
+# both trees aim at 52 ps slew on their clock pins at SS and 45 ps of skew. Routed, an aim of 60 ps read 68 ps at
+# SS, inside the specification's 70, but 58 ps at TT, where sign-off allows ASAP7 clock pins 60.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 60 -max_skew 45 -clone_clock_gates -apply_ndr none
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 52 -max_skew 45 -clone_clock_gates -apply_ndr none
 
 # SRAM clock pins back on the register tree
 # an SRAM clock pin loads 25 fF, as much as fifty flip-flops, so it does not join the leaf net itself: it gets
