@@ -6,7 +6,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# macros, cells and signal wires at half a micron a pixel, the supply mesh above M7 left out
-save_image -resolution 0.5 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+# macros, cells and signal wires at 0.8 um a pixel, the supply mesh above M7 left out
+save_image -resolution 0.8 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     -display_option {Layers/V7 false} -display_option {Layers/V8 false} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} -display_option {Instances/Physical/* false} $::env(IMAGE)

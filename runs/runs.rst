@@ -1,0 +1,97 @@
+Runs
+====
+
+Each row is one run of the flow from the placed database onward, or one sign-off run on a final layout. Setup
+figures are at SS in functional mode and hold figures are the worse of SS and FF, both as the flow's own timer
+reads them on estimated (clock tree, global route) or extracted (detailed route) wires, unless the row is a
+sign-off run. Cell area counts standard cells without taps and fillers; the macros add 36,820 um2. The records
+named in the last column give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 9 11 8 9 16 12 15
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC markers
+     - Cell area (um2)
+     - Record
+   * - 1
+     - clock tree
+     - -372.4
+     - -584,075
+     - -55.7
+     -
+     -
+     - 21,902
+     - ``clock_tree.rst``
+   * - 2
+     - clock tree
+     - -38.2
+     - -182
+     - 5.2
+     -
+     -
+     - 20,409
+     - ``clock_tree.rst``
+   * - 3
+     - detailed route
+     - 16.4
+     - 0
+     - 1.2
+     - 0
+     - 10 router, 4,074 checker
+     - 20,590
+     - ``macro_spacing.rst``
+   * - 4
+     - detailed route
+     - -18.0
+     - -129
+     - 6.8
+     - 0
+     - 0 router
+     - 20,520
+     - ``signoff_1.rst``
+   * - 5
+     - sign-off of run 4, stopped in the routing check
+     - -24.7
+     - -113
+     - pass
+     - 0
+     - 375 checker in 9 of the tiles, 9 rules beyond stock
+     - 20,520
+     - ``signoff_1.rst``
+   * - 6
+     - detailed route
+     - 20.7
+     - 0
+     - 4.2
+     - 0
+     - 0 router
+     - 20,356
+     - ``clock_tree.rst``
+   * - 7
+     - detailed route
+     - 11.3
+     - 0
+     - -3.4
+     - 0
+     - 0 router
+     - 20,664
+     - ``hold_cells.rst``
+   * - 8
+     - detailed route
+     - 6.4
+     - 0
+     - 3.7
+     - 0
+     - 0 router
+     - 20,370
+     - ``signoff_2.rst``
+
+``layout.png`` is the routed layout of the last run in the table, without the supply mesh above M7, drawn by
+``make layout-picture``.
