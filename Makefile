@@ -187,7 +187,7 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
 
 # sign-off: the command's whole run and the project's own checks; add further checks to OWN_CHECKS
-OWN_CHECKS = clock-report check-floorplan
+OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 own-checks: $(OWN_CHECKS)
 
 signoff: $(FLOW)/final.gds $(FLOW)/final.def
@@ -235,7 +235,9 @@ function:
 	python3 -m pytest -q model
 	signoff run signoff/sre.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
-ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq
+ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail
 
 clean:
 	rm -rf $(FLOW)
+
+include scripts/checks.mk tools/checks.mk
