@@ -1,0 +1,46 @@
+# hand-off views of the routed block
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+
+# the layout's files are named by their full path, so that make takes them as they stand and never reruns
+# the flow for the views: build the layout first
+LAYOUT := $(abspath $(FLOW))
+
+.PHONY: views
+
+views: $(VIEWS)/sre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sre_$(corner).lib) $(VIEWS)/sre.v \
+	$(VIEWS)/sre.spef $(VIEWS)/sre.gds $(VIEWS)/sre_func.sdc $(VIEWS)/sre_shift.sdc
+	ls -l $^
+
+# abstract
+$(VIEWS)/sre.lef: $(LAYOUT)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)/work
+	THREADS=$(THREADS) LAYOUT=$(LAYOUT) LEF=$@ $(call layout,flow/views.tcl) > $(VIEWS)/work/lef.log 2>&1 \
+		|| (tail -20 $(VIEWS)/work/lef.log; exit 1)
+
+# timing models, one session a corner
+$(VIEWS)/work/sre_func_model.sdc: constraints/sre_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS)/sre_%.lib: $(LAYOUT)/final.odb $(LAYOUT)/final.spef $(VIEWS)/work/sre_func_model.sdc flow/views.tcl
+	THREADS=$(THREADS) LAYOUT=$(LAYOUT) CORNER=$* SDC=$(VIEWS)/work/sre_func_model.sdc LIBERTY=$@ \
+		$(call layout,flow/views.tcl) > $(VIEWS)/work/lib_$*.log 2>&1 || (tail -20 $(VIEWS)/work/lib_$*.log; exit 1)
+	grep "^views:" $(VIEWS)/work/lib_$*.log
+
+# netlist, parasitics, layout and constraints as the flow wrote them
+$(VIEWS)/sre.v: $(LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/sre.spef: $(LAYOUT)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/sre.gds: $(LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/sre_%.sdc: constraints/sre_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
