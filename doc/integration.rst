@@ -63,3 +63,46 @@ Test
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` give 16 chains that the chip-level scan controller drives in
 shift mode. No chain mixes the two functional clocks. The four reset synchronizer stages are not on any chain.
 ``scan_en`` must be 0 in functional operation, and it opens every clock gate of the block when 1.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views/`` from the routed layout as the flow left it. It never
+reruns a flow stage, so the layout must be built first (``make gds``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - How it is made
+     - What it leaves out
+   * - ``sre.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database. Pins keep the shapes and edges of the
+       layout, and the supply pins are the M9 straps of ``VDD`` and ``VSS``.
+     - Routing across the block, because every layer that the block uses is blocked over the whole die. It has no
+       antenna figures.
+   * - ``sre_SS.lib``, ``sre_TT.lib``, ``sre_FF.lib``
+     - ``write_timing_model`` on the final database with its extracted parasitics, under the functional
+       constraints without their ``set_driving_cell`` line, in one session for each corner.
+     - Shift mode, clock uncertainty and power. ``scan_en`` is held at 0 and has no check, and inputs that the block
+       never reads have no arc. The on-chip variation derates are counted into the input checks, but not into the
+       clock-to-output arcs or the clock-tree paths.
+   * - ``sre.v``
+     - Copy of the final netlist.
+     - Tap and filler cells, and supply connections.
+   * - ``sre.spef``
+     - Copy of the final extraction.
+     - Corner-specific parasitics, because one extraction serves every corner.
+   * - ``sre.gds``
+     - Copy of the final GDS, with the kit's cell layouts merged in.
+     - The SRAMs, which stay black boxes because the kit has no layout of them.
+   * - ``sre_func.sdc``, ``sre_shift.sdc``
+     - Copies of the block's constraints for each mode.
+     - Nothing. Note that they source the sign-off command's ``sdc.tcl`` for the mean clock arrival that the port
+       budgets count from, so they load only where that file is installed.
+
+The timing models drop the driving cell, so that no arc counts the clock port's driver and the chip level adds its
+own. Each corner is written in a session of its own, because with several corners loaded the fast model takes the
+slow corner's minimum period. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
+Sign-off times the block at SS and FF only, so the TT model is not checked by it.
