@@ -240,4 +240,4 @@ ci: function place check-floorplan check-floorplan-fails early route check-route
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk tools/checks.mk
+include scripts/checks.mk scripts/views.mk tools/checks.mk
