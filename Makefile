@@ -190,7 +190,7 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 own-checks: $(OWN_CHECKS)
 
-signoff: $(FLOW)/final.gds $(FLOW)/final.def
+signoff: $(FLOW)/final.gds $(FLOW)/final.def views
 	@status=0; \
 	signoff run signoff/sre.toml --out build/signoff/sre -j 4 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
