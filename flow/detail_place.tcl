@@ -3,6 +3,12 @@ read_db $::env(OUT)/stitched.odb
 source [file dirname [info script]]/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# port buffers
+# every switching port gets a buffer of its own between it and the logic, as sign-off asks (54 ports lacked one),
+# and later repairs keep them
+set_opt_config -keep_port_buffers 1
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # repair
 # scan_en reaches every scan flip-flop and clock gate, and gets its buffer tree here
 estimate_parasitics -placement

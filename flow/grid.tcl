@@ -10,9 +10,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 strap places
-# a pair stands in every pin channel and over every macro, whose M4 supply pins it picks up, and more pairs
-# fill the band and the east end wherever two would stand over 30 um apart. A pair keeps 2 um off every macro
-# edge, where it would cover the signal pins of the macro in the other row.
+# a pair stands in every pin channel, over every macro, whose M4 supply pins it picks up, and 2 um inside each
+# core edge, and more pairs fill the band and the east end wherever two would stand over 10 um apart. A pair
+# keeps 2 um off every macro edge, where it would cover the signal pins of the macro in the other row. At 30 um
+# apart, with no pair at the edges, sign-off read 4.95% of static drop on VDD, 31 mV at the east edge.
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
@@ -51,8 +52,9 @@ proc clear_of_edges {place edges} {
 
 set filled {}
 set last $core_left
+lappend places [expr {$core_left + 2.0}] [expr {$core_right - 2.0}]
 foreach place [concat [lsort -real $places] [list $core_right]] {
-    set count [expr {int(ceil(($place - $last) / 30.0))}]
+    set count [expr {int(ceil(($place - $last) / 10.0))}]
     for {set i 1} {$i < $count} {incr i} {
         lappend filled [expr {$last + $i * ($place - $last) / $count}]
     }
@@ -70,7 +72,9 @@ foreach place [lsort -real [lmap place $filled {clear_of_edges $place $macro_edg
 puts "grid: [llength $strap_places] M5 strap pairs"
 
 # core grid
-# M1 and M2 rails, M5 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply pins
+# M1 and M2 rails, M5 straps, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M8 straps
+# are 0.6 um wide, 4 um apart, because the M6 landing pads of the M5 to M8 stacks take the height of the M8 strap
+# and M6 allows 0.64 um at most.
 set strap_width 0.504
 set strap_spacing 0.6
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -81,14 +85,12 @@ foreach place $strap_places {
     add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
         -pitch [expr {$core_right - $core_left}] -offset $offset -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 3.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the default via arrays in the stacks above M6 break the cut spacing of V6 and V8. Six rows of cuts at most
-# keep the M6 landing pads of the M5 to M8 stacks 0.45 um tall, inside M6's greatest width of 0.64 um, where
-# pads the height of the M8 straps (1.57 um) broke it.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+# the default via arrays in the stacks above M6 break the cut spacing of V6 and V8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins
