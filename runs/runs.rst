@@ -92,6 +92,24 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router
      - 20,370
      - ``signoff_2.rst``
+   * - 9
+     - sign-off of run 8, stopped in the routing check
+     - pass
+     - 0
+     - pass
+     - 0
+     - none beyond stock rules; 275 checker in 7 tiles
+     - 20,370
+     - ``signoff_2.rst``
+   * - 10
+     - detailed route
+     - 21.4
+     - 0
+     - 5.8
+     - 0
+     - 0 router
+     - 20,260
+     - ``signoff_3.rst``
 
 ``layout.png`` is the routed layout of the last run in the table, without the supply mesh above M7, drawn by
 ``make layout-picture``.
