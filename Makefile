@@ -192,7 +192,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff: $(FLOW)/final.gds $(FLOW)/final.def views
 	@status=0; \
-	signoff run signoff/sre.toml --out build/signoff/sre -j 4 || status=1; \
+	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
