@@ -110,6 +110,15 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router
      - 20,260
      - ``signoff_3.rst``
+   * - 11
+     - sign-off of run 10, whole
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,260
+     - ``signoff_3.rst``
 
 ``layout.png`` is the routed layout of the last run in the table, without the supply mesh above M7, drawn by
 ``make layout-picture``.
