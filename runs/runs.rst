@@ -119,6 +119,18 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 20,260
      - ``signoff_3.rst``
+   * - 12
+     - sign-off of run 10, whole, with ``--record``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,260
+     - ``signoff_3.rst``
+
+``signoff.csv`` holds the figures of run 12, written by ``signoff run signoff/sre.toml --record``, against which
+later sign-off runs hold their main figures.
 
 ``layout.png`` is the routed layout of the last run in the table, without the supply mesh above M7, drawn by
 ``make layout-picture``.
