@@ -50,9 +50,10 @@ and the test or run that covers it. The failing cases are written out below the 
    * - R7
      - Hold buffering of about 3,840 SRAM inputs breaks the 7% area limit and the ECO's 3% cap
      - serious
-     - HB delay cells allowed, each macro clocked from the leaf of its launch registers, room in the channels,
-       ECO dry run on each routed base
-     - hold-buffer area and ECO dry-run scripts (open until routing)
+     - HB delay cells allowed, a macro clocked from the leaf of its launch registers where those share one clock
+       net, room in the channels, ECO dry run on each routed base
+     - ``make check-cell-mix`` (5.0% of cell area on the routed base) and ``make check-eco`` (259 instances against
+       a cap of 3,880)
    * - R8
      - Convergence needs the sign of P in phase 2, which nothing stores
      - moderate
@@ -62,7 +63,7 @@ and the test or run that covers it. The failing cases are written out below the 
      - IR-drop budget taken at 0.7 V and on SRAM power alone
      - moderate
      - Power and drop judged at SS, 12.6 mV, workload power with SRAM clock energy, M5 straps about 30 um apart
-     - sign-off ``ir`` at SS (open until routing)
+     - sign-off ``ir`` at SS, 0.96% on the routed base
    * - R10
      - Interrupt lost or stranded by a reset of one domain alone
      - moderate
