@@ -71,20 +71,15 @@ foreach pair $north_pairs {
 }
 
 # outline
-# the core holds the cells and macros at 62% in a 1.6:1 rectangle, and grows only where the north row
-# would otherwise leave channels narrower than the least
-set utilization 0.62
-set aspect 1.6
+# the outline was fixed at rtl freeze, from the frozen netlist at 62% utilization in a 1.6:1 rectangle,
+# so that a later netlist places into the same die
+set core_width 364.77
+set core_height 227.88
 set site_width 0.054
-set row_height 0.27
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
 set row_width [expr {$north_macro_width + [llength $north_pairs] * $least_channel + $east_end}]
 if {$core_width < $row_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the north row"
-    set core_width $row_width
+    error "floorplan: the north row needs [format %.2f $row_width] um of the [format %.2f $core_width] um core"
 }
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
 
 # the margin is a whole number of sites, rows and M4 tracks, so that macros on that grid sit on pin tracks
 set margin 2.16

@@ -16,6 +16,10 @@ SOUTH_PAIRS = [("u_stripe_mem", "u_ext0"), ("u_ext1", "u_ext2"), ("u_ext3", "u_e
 WEST = {"u_bin_a0", "u_bin_a1", "u_bin_a2", "u_bin_b0", "u_bin_b1", "u_bin_b2",
         "u_stripe_mem", "u_ext0", "u_ext1", "u_ext2", "u_ext3", "u_ext4"}
 
+# the outline fixed at rtl freeze
+DIE = (0.0, 0.0, 369.09, 232.20)
+CORE = (2.16, 2.16, 366.93, 230.04)
+OUTLINE_TOLERANCE = 0.001
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
@@ -145,7 +149,13 @@ def macros_of(design, masters):
 
 
 def check_outline(report, floorplan, masters):
-    left, bottom, right, top = core_of(floorplan)
+    die = tuple(floorplan["die"])
+    core = core_of(floorplan)
+    frozen = all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(die + core, DIE + CORE))
+    report.item("outline", frozen,
+                "die ({:.2f} {:.2f}) ({:.2f} {:.2f}), core ({:.2f} {:.2f}) ({:.2f} {:.2f}) um".format(*die, *core)
+                + ("" if frozen else ", frozen at die (0 0) (369.09 232.20), core (2.16 2.16) (366.93 230.04)"))
+    left, bottom, right, top = core
     width, height = right - left, top - bottom
     report.item("aspect", abs(width / height - ASPECT) <= 0.01,
                 f"core {width:.2f} x {height:.2f} um, {width / height:.3f} to 1")

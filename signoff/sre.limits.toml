@@ -78,3 +78,8 @@ macro_mw.fakeram7_64x256 = 1.2
 figure = "iteration_cycles_at_64_lanes"
 value = "bench_iteration_cycles * bench_lanes / 64"
 max = 2300
+
+# the outline fixed at rtl freeze: 62% starting utilization in a 1.6:1 rectangle, die 369.09 x 232.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 85703
