@@ -75,9 +75,9 @@ output but ``m_axis_cd_tdata`` is sampled at each edge of the core clock, and an
 run. The report names each output that was unknown, when it first was, and in how many samples.
 
 In the netlist ``scan_out`` carries the last flip-flop of each chain, which holds data and need not be reset, so it
-is not judged there. In the RTL it is tied low and is judged. The RTL's own assertions are left out of this run,
-because from an unknown start the reset register that disables them is itself unknown on the first clock edge. The
-testbench judges them. The kit's clock gate and asynchronous flip-flop, which the RTL instantiates as LVT cells,
+is not judged there. In the RTL it is tied low and is judged. The RTL runs with every assertion on, and a failed
+one fails the check. Because the reset register is still unknown on the first clock edge, the assertions count an
+unknown reset as asserted. The kit's clock gate and asynchronous flip-flop, which the RTL instantiates as LVT cells,
 pass through ``tests/fourstate/kit_cells.sv`` to the kit's RVT models. The 256 x 128 macro uses the kit's model,
 whose read data is unknown while the macro is not enabled, and the 64 x 256 macro the project's model. The whole
 check takes a few seconds.

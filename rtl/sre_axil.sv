@@ -200,11 +200,13 @@ module sre_axil (
   // control rules
   handshake_low_without_enable: assert property (@(posedge clk)
     !handshake_enable |-> !(s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid));
-  one_transaction: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  // an unknown reset counts as asserted, because the four-state check starts from an unknown state and the
+  // reset register is still unknown on the first edge
+  one_transaction: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     $onehot0({awready || wready, arready, request, bvalid, rvalid}));
-  request_stable: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  request_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     request && !acknowledge && !core_reset |=> request && $stable({request_write, request_address, request_wdata, request_wstrb}));
-  no_ready_after_core_reset: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  no_ready_after_core_reset: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     core_reset |=> !(awready || wready || arready));
 
 endmodule

@@ -501,10 +501,10 @@ module sre_front (
   );
 
   // ingest and the sweeps never meet on a macro
-  assert property (@(posedge clk) disable iff (reset) !(ingest_bin_a & sweep_bin_a));
-  assert property (@(posedge clk) disable iff (reset) !(ingest_bin_b & sweep_bin_b));
-  assert property (@(posedge clk) disable iff (reset) !(ingest_stripe & sweep_stripe));
-  assert property (@(posedge clk) disable iff (reset) !(ingest_busy & sweep_busy));
-  assert property (@(posedge clk) disable iff (reset) !(bin_a_ce & !bin_a_we & bin_b_ce & !bin_b_we));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ingest_bin_a & sweep_bin_a));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ingest_bin_b & sweep_bin_b));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ingest_stripe & sweep_stripe));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ingest_busy & sweep_busy));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bin_a_ce & !bin_a_we & bin_b_ce & !bin_b_we));
 
 endmodule

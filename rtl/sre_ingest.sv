@@ -320,6 +320,6 @@ module sre_ingest (
   end
 
   // reads and writes take turns on the macros
-  assert property (@(posedge clk) disable iff (reset) !(stage4_valid & take));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(stage4_valid & take));
 
 endmodule

@@ -145,9 +145,9 @@ module sre_out (
   assign m_axis_cd_tuser  = {tag, converged, member, head_first};
 
   // the credits keep the queue from overflowing
-  assert property (@(posedge clk) disable iff (reset) !(push & !pop & (queue_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push & !pop & (queue_count == 2'd3)));
 
   // a full queue never meets an offered beat, so the entry at the write index is always free
-  assert property (@(posedge clk) disable iff (reset) !(beat_valid & (queue_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(beat_valid & (queue_count == 2'd3)));
 
 endmodule

@@ -272,20 +272,20 @@ module sre_regs #(
   // control rules
   // the reset's handshake enable is low from the pin until the first reset edge, when the registers still
   // hold their power-up state, so it only qualifies the rules
-  estimator_writes_only_while_busy: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  estimator_writes_only_while_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     table_write |-> status_busy);
-  no_config_change_while_busy: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  no_config_change_while_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     status_busy && $past(status_busy) |-> $stable({job_cfg_value, dec_cfg_value, job_tag_value}));
-  acknowledge_follows_request: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  acknowledge_follows_request: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     $rose(acknowledge) |-> $past(request));
-  interrupt_set_wins: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  interrupt_set_wins: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     irq_done_set || irq_error_set |=> (irq_status & {$past(irq_error_set), $past(irq_done_set)})
                                       == {$past(irq_error_set), $past(irq_done_set)});
 
   for (genvar b = 0; b < 8; b++) begin : entry_rules
-    table_a_in_range: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+    table_a_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
       table_a_entry[b] != 5'b10000);
-    table_b_in_range: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+    table_b_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
       table_b_entry[b] != 5'b10000);
   end
 

@@ -500,17 +500,17 @@ module sre_seq (
   // control rules
   // the reset's handshake enable is low from the pin until the first reset edge, when the registers still
   // hold their power-up state, so it only qualifies the rules
-  one_unit_started: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  one_unit_started: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     $onehot0({ingest_start, load_start, dec_start, unload_start && !frame_start, em_clear}));
-  call_limit_positive: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  call_limit_positive: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     dec_start |-> dec_iter_limit != 8'd0 && dec_iter_limit <= max_iter);
-  iterations_while_decoding: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  iterations_while_decoding: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     dec_iteration |-> state == STATE_DECODE || state == STATE_DRAIN);
-  estimation_only_when_left: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  estimation_only_when_left: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     state == STATE_DECODE && dec_done && !dec_converged && iterations_after < max_iter |-> estimation_left);
-  frames_only_in_output: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  frames_only_in_output: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     frame_done |-> state == STATE_OUTPUT);
-  idle_units_when_not_busy: assert property (@(posedge clk) disable iff (reset || !handshake_enable)
+  idle_units_when_not_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !handshake_enable)
     !status_busy |-> !(ingest_start || load_start || unload_start || dec_start || frame_start || em_clear));
 
 endmodule
