@@ -106,3 +106,83 @@ The timing models drop the driving cell, so that no arc counts the clock port's 
 own. Each corner is written in a session of its own, because with several corners loaded the fast model takes the
 slow corner's minimum period. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
 Sign-off times the block at SS and FF only, so the TT model is not checked by it.
+
+Firmware
+--------
+
+Firmware runs a two-member job with the reset value of ``DEC_CFG`` (``MAX_ITER`` 20, no estimation, ``OFFSET`` 1)
+and uses the frames only when the converged flag (``TUSER[2]``, ``RESULT[1]``) is set. When A fails, B is decoded
+from A's extrinsic and can collapse, as the specification's member decoding section describes. Both frames, B's and
+``hd(B) xor S`` for A, then carry up to 23,883 wrong bits, more than B's own reads in 12 of 22 collapses. The flag
+is clear on both, and none of the 1,493 second-member decodes of the study converged to a wrong codeword.
+
+When ``RESULT[1]`` is 0 after a two-member job, firmware sends the same sense reads and good members again and runs
+the job once more with ``DEC_CFG`` at 0x0101_0F3C (``MAX_ITER`` 60, ``EM_AFTER`` 15, ``EM_ROUNDS`` 1, ``OFFSET`` 1).
+Where the channel has drifted from the programmed tables, estimation is what recovers stripes, 10 of 48 against 2
+for the same rerun without it. Run as a job of its own on every stripe, this setting made B collapse in 1 of 179
+decodes, against 22 of 188 with the reset value. The rerun takes at most 120 iterations, 251,040 cycles or 167 us,
+plus its sweeps.
+
+The table gives the jobs recovered out of 48 stripes at each point of the study in the specification, with the same
+reads in every run. At noise 0.71 and 0.72 no setting recovered any of the 96 stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Setting
+     - 7 reads, noise 0.69
+     - 7 reads, noise 0.70
+     - 3 reads, noise 0.64
+     - 7 reads, noise 0.59, drift -0.3
+   * - reset value
+     - 47
+     - 21
+     - 40
+     - 0
+   * - reset value, then the rerun above
+     - 47
+     - 26
+     - 45
+     - 10
+   * - reset value, then ``MAX_ITER`` 60 without estimation
+     - 47
+     - 27
+     - 45
+     - 2
+   * - ``MAX_ITER`` 60, ``EM_AFTER`` 15, ``EM_ROUNDS`` 1 alone
+     - 46
+     - 23
+     - 41
+     - 10
+   * - ``MAX_ITER`` 20, ``EM_AFTER`` 5, ``EM_ROUNDS`` 1
+     - 46
+     - 15
+     - 38
+     - 3
+   * - ``MAX_ITER`` 8
+     - 38
+     - 4
+     - 19
+     - 0
+   * - B decoded first
+     - 47
+     - 21
+     - 40
+     - 0
+   * - B alone in a one-member job
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``OFFSET`` 2
+     - 0
+     - 0
+     - 0
+     - 0
+
+Estimation belongs in the rerun rather than the first job, because where the tables fit it loses stripes (15
+against 21 at noise 0.70). A lower ``MAX_ITER`` makes A fail more often and B collapse more, in 57 of 276 decodes at
+8. Decoding B without A's extrinsic does not help. The registers do that only by swapping the members, with B's reads
+sent as member A's, and B's start is then the stripe image of A's start, which differs only where an LLR sum is 0,
+so it recovered the same stripes. A one-member job for B drops the stripe and recovered none.
