@@ -162,16 +162,26 @@ layout-picture: $(FLOW)/final.def flow/layout_picture.tcl
 		> $(FLOW)/layout_picture.log 2>&1 || (tail -20 $(FLOW)/layout_picture.log; exit 1)
 	cp $(FLOW)/layout.png runs/layout.png
 
+# macros, channels and cell density of the routed design without wires, kept in runs/
+.PHONY: floorplan-picture
+floorplan-picture: $(FLOW)/final.def flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd def_file=$< -rd image=$(FLOW)/floorplan.png \
+		> $(FLOW)/floorplan_picture.log 2>&1 || (tail -20 $(FLOW)/floorplan_picture.log; exit 1)
+	cp $(FLOW)/floorplan.png runs/floorplan.png
+
 # insertion, skew and clock slew on the final layout at every corner and mode
 CLOCK_LIMITS = MAX_INSERTION=380 MAX_SKEW=60 MAX_SLEW=70
-CLOCK_VIEWS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW)/clock/$(mode)_$(corner).txt))
+CLOCK_LAYOUT ?= $(FLOW)
+CLOCK_SDC_DIR ?= constraints
+CLOCK_VIEWS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(CLOCK_LAYOUT)/clock/$(mode)_$(corner).txt))
 
-clock-report: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tcl
-	@mkdir -p $(FLOW)/clock; status=0; \
+clock-report: $(CLOCK_LAYOUT)/final.def $(CLOCK_LAYOUT)/final.spef scripts/clock_report.tcl
+	@mkdir -p $(CLOCK_LAYOUT)/clock; status=0; \
 	for view in $(CLOCK_VIEWS); do \
 		name=$$(basename $$view .txt); mode=$${name%_*}; corner=$${name#*_}; \
-		DEF=$(FLOW)/final.def SPEF=$(FLOW)/final.spef CORNER=$$corner MODE=$$mode SDC=constraints/sre_$$mode.sdc \
-			REPORT=$$view $(CLOCK_LIMITS) openroad -exit scripts/clock_report.tcl > $(FLOW)/clock/$$name.log 2>&1 & \
+		DEF=$(CLOCK_LAYOUT)/final.def SPEF=$(CLOCK_LAYOUT)/final.spef CORNER=$$corner MODE=$$mode \
+			SDC=$(CLOCK_SDC_DIR)/sre_$$mode.sdc REPORT=$$view $(CLOCK_LIMITS) openroad -exit scripts/clock_report.tcl \
+			> $(CLOCK_LAYOUT)/clock/$$name.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for view in $(CLOCK_VIEWS); do test -s $$view || { echo "no report: $$view"; status=1; }; done; \

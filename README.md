@@ -7,7 +7,9 @@ of 64 lanes does the decoding, and an EM estimator rebuilds the channel's LLR ta
 is one flat level, `sre`, in ASAP7 at 1.5 GHz with 26 SRAM macros. Reads enter on a 128-bit AXI4-Stream on the west
 edge, corrected members leave on another on the east edge, and firmware controls the block over AXI4-Lite.
 
-![Routed layout of run 4: the bins and stripe macros in the west, the decoder macros in the centre and east](runs/layout.png)
+![Floorplan of the signed-off base layout: macro rows along the north and south edges, the cells in the band between them and in the pin channels of the macro pairs, coloured by density in 2 um bins](runs/floorplan.png)
+
+The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
