@@ -54,10 +54,11 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=one_member:second_only:flip_last +seed=1",
+      "+test=cases +cases=one_member:second_only:flip_last:em_boundary +seed=1",
       "+test=cases +cases=neither:em_edges:iter_limit:em_member_b +seed=2",
       "+test=regs +seed=1",
       "+test=errors +seed=1",
+      "+test=dropped +seed=1",
       "+test=abort +seed=1",
       "+test=core_reset +seed=1",
       "+test=lite_reset +seed=1",

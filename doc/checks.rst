@@ -130,3 +130,80 @@ The count is an estimate. One cell can mend several endpoints that share a net, 
 moves a cell can touch more. Estimated parasitics read hold a few ps differently from extracted ones, so the figure
 on a routed database is the one that counts. On the placed design, before the clock tree and hold repair, the
 figure says little. The check takes a few seconds there.
+
+Mutant results
+--------------
+
+Sign-off's ``mutants`` check changes one bit of the RTL at a time and counts a mutant as caught when a testbench
+run fails or hangs. With its default seed (``signoff run signoff/sre.toml --only mutants``) it draws 30
+mutants over all modules and 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Testbench
+     - All modules, bar 26 of 30
+     - Control logic, bar 14 of 20
+   * - commit ``761de7a``
+     - 27 of 30
+     - 19 of 20
+   * - with the ``em_boundary`` case and the ``dropped`` run
+     - 29 of 30
+     - 19 of 20
+
+Two estimator mutants survived the earlier testbench, because no case had a table entry close enough to a
+rounding boundary. One inverts bit 4 of the threshold table, which moves every ``C_m`` by 16. The other holds bit 3
+of one of the 64 probability lookups at 0, which lowers ``p(P)`` by 8 for a posterior of -3 to 0 on estimator lane
+23 (the cells whose index is 23 modulo 64). The case ``em_boundary`` catches both. Its table gives bins 3 and 4 the
+same entry, 0, so the way their cells are split between the two bins does not change the decode before the first
+estimate. ``model/gen_cases.py`` runs that decode and then sets the middle read of those cells so that bin 4 holds a
+cell with a posterior of -3 to 0 on every estimator lane and has ``y > x`` with ``floor(4096 y / x)`` equal to
+``C_1`` = 6,753. The estimate sets ``TABLE_A[4]`` to -1. Any larger ``C_1``, or a lower probability for any cell of
+bin 4, gives 0 instead, and the testbench reads the table back at the end of the job.
+
+The other two survivors change no transfer at the ports, for the reasons below.
+
+Code table order
+~~~~~~~~~~~~~~~~
+
+The mutant inverts bit 3 of the code table's address, so position ``j`` of every block row looks up the circulant
+of position ``j ^ 8``. The decoder then visits the 32 circulants of a block row in another order. Everything that a
+position carries belongs to the circulant looked up for it, in phase 1, in phase 2 and in the next iteration alike,
+because bank, word address and rotation travel with the read through the link pipeline, the edge sign and the
+FIFO entry are stored by position, and the record's ``idx`` names a position.
+
+- Bank rule. The bank of position ``j`` is the parity of its block column, which is ``(j >> 1) & 1``. Position
+  ``j ^ 8`` has the same bit 1, so every position keeps its bank, and the read and the write of one cycle still use
+  different banks. The single-port assertion on the posterior banks in ``sre_dec_ctrl`` holds.
+- Posterior hazard. The assertion that no read meets a word still in the 41 stages of the link pipeline depends on
+  which words a row group touches, not on their order. The words of one row group differ, since a block row uses
+  each block column once, and the shift rule keeps every word of row group ``g`` out of row groups ``g - 1`` and
+  ``g - 2``. Both hold for any order within a row, so no read meets a pending write, and every read returns the
+  value of the plain layered loop, since the last write of row group ``g - 3`` lands 23 cycles before the first
+  read of row group ``g``.
+- Check record. ``min1``, ``min2`` and ``sp`` depend on the row's clipped magnitudes and signs, not on their order.
+  ``idx`` is the first position, in visiting order, of the smallest magnitude. Where that magnitude occurs once,
+  ``idx`` names the same circulant in either order, because phase 2 and the next iteration's ``R_old`` compare it
+  with positions of that same order. Where it occurs more than once, ``min2`` equals ``min1`` and every message of
+  the row has the magnitude ``max(min1 - OFFSET, 0)``, whichever circulant ``idx`` names.
+
+Every ``R_new``, ``P_new``, check parity and changed decision is therefore the same, and so are the posterior words,
+the convergence decision and every output. ``idx`` itself is seen only in the check-message memory. The model's
+test ``test_order_within_a_row_keeps_every_posterior`` decodes a frame with both orders and finds the same posterior
+after each of four iterations, with ``idx`` naming another circulant in some rows.
+
+Member bit between frames
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the condition under which ``sre_out`` loads the member bit of the corrected stream's ``TUSER``,
+so that the bit follows the sequencer's ``frame_member`` in every cycle except those in which ``frame_start`` is
+high. The sequencer sets ``frame_member`` only on the edge that raises ``frame_start``, and both are 0 after reset.
+The mutant's member bit therefore differs only in the cycle after ``frame_start``, where it still holds the
+previous frame's member. ``TVALID`` is low in that cycle. The previous frame's last beat was taken before
+``frame_done``, which ``frame_start`` waits for. The first beat of the new frame comes from the sweep that
+``unload_start`` starts on the same edge, which reads four words before its first drain, and the drain passes
+``drain_valid`` and ``out_beat_valid`` before the head register, so ``TVALID`` rises 10 cycles after
+``frame_start`` at the earliest. The interface leaves ``TUSER`` undefined while ``TVALID`` is low, and the testbench
+samples it only on transfers, so no test that keeps to the interface can catch this mutant. Sign-off judges every
+output in every cycle and keeps it as a survivor.

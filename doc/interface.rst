@@ -280,6 +280,10 @@ and reads return 0.
      - the same for member B
 
 ``RESULT``, ``ITERATIONS`` and ``DECODE_CYCLES`` are cleared by ``CTRL.start`` and hold their values after the job.
+``DROPPED`` is 0 after a core reset and keeps its value over a lite reset. It counts up to 0xFFFF and stays there. It
+is cleared by a start that the engine takes, also one that ends in a configuration error, and not by an abort, by a
+start written together with an abort, or by a start while a job runs, which is ignored. It keeps its value after the
+job. A discarded beat shows in it about three core cycles after its handshake.
 ``DECODE_CYCLES`` counts each iteration from its first posterior read to two cycles past its last write-back, where
 convergence is decided, so ``DECODE_CYCLES / ITERATIONS`` is the mean iteration length, 2,092 cycles at 64 lanes.
 ``RESULT[15:8]`` counts the estimation rounds of both members. An error job sets ``RESULT.done`` with its error

@@ -7,7 +7,9 @@ from pathlib import Path
 import numpy as np
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members
-from sre_model import Beat, Code, Config, beat_word, describe, info_words, run_job
+from gen_tables import threshold
+from sre_model import (CELLS, LANES, PROBABILITY, Beat, Code, Config, Decoder, beat_word, describe, info_words,
+                       run_job)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -33,6 +35,8 @@ class Case:
     table_b: list = None
     noise_user: bool = False
     stray_beats: int = 0
+    boundary_bin: int = None
+    boundary_magnitude: int = 1
 
     @property
     def two_members(self):
@@ -49,12 +53,70 @@ def build(case, code):
     config = Config(case.two_members, case.reads_a, case.reads_b, case.good, case.max_iter, case.em_after,
                     case.em_rounds, case.offset, case.tag,
                     case.table_a or tables[0], case.table_b or tables[1])
+    if case.boundary_bin is not None:
+        place_on_boundary(config, reads[0], code, case.boundary_bin, case.boundary_magnitude)
     beats = job_frames(reads[0], reads[1] if case.two_members else [], goods, rng, noise_user=case.noise_user)
 
     # beats before the first frame carry no first-beat mark and are dropped
     stray = [Beat(int.from_bytes(rng.bytes(16), "little"), int(rng.integers(3)) << 1, 0)
              for _ in range(case.stray_beats)]
     return config, stray + beats, failing
+
+
+# The bins below and at the chosen bin share one table entry, so the split of their cells between the two
+# leaves the decode up to the first estimate unchanged. The split is chosen on that posterior so that the bin's
+# quotient floor(4096 y / x) is exactly C_m, and the bin takes a cell of posterior -3 to 0 on every estimator
+# lane, so that any threshold above C_m or any lower probability of those cells rounds the entry down.
+def place_on_boundary(config, reads, code, chosen, magnitude):
+    lower = chosen - 1
+    table = config.table_a
+    assert not config.two_members and config.em_after and table[lower] == table[chosen]
+    bins = np.sum(reads, axis=0)
+    decoder = Decoder(code, config.offset)
+    decoder.load(np.asarray(table, dtype=np.int64)[bins])
+    for _ in range(config.em_after):
+        assert not decoder.iterate().converged, "converges before the estimate"
+    posterior = decoder.posterior_natural()
+    weight = PROBABILITY[posterior + 32]
+
+    # one cell of small posterior on each lane
+    group = np.flatnonzero((bins == lower) | (bins == chosen))
+    lanes = group % LANES
+    small = (posterior[group] >= -3) & (posterior[group] <= 0)
+    required = [int(group[small & (lanes == lane)][0]) for lane in range(LANES)]
+    rest = np.setdiff1d(group, required)
+    zeros = rest[weight[rest] == 0]
+    ones = rest[weight[rest] == 16]
+    middles = rest[(weight[rest] > 0) & (weight[rest] < 16)]
+
+    # more ones than zeros, y / x just at exp(m - 0.5)
+    limit = threshold(magnitude)
+    x_required = int(np.sum(16 - weight[required]))
+    y_required = int(np.sum(weight[required]))
+    for extra in [None] + [int(cell) for cell in middles]:
+        x_base = x_required + (16 - int(weight[extra]) if extra is not None else 0)
+        y_base = y_required + (int(weight[extra]) if extra is not None else 0)
+        for count_zeros in range(len(zeros) // 2, -1, -1):
+            x = x_base + 16 * count_zeros
+            y = -(-limit * x // 4096)
+            count_ones, spare = divmod(y - y_base, 16)
+            if 4096 * y < (limit + 1) * x and spare == 0 and 0 <= count_ones <= len(ones):
+                break
+        else:
+            continue
+        break
+    else:
+        raise RuntimeError("no split puts the bin on the boundary")
+    members = required + ([extra] if extra is not None else [])
+    members = np.concatenate([members, zeros[:count_zeros], ones[:count_ones]]).astype(np.int64)
+
+    # the read between the two bins decides which one a cell is in
+    between = len(reads) - chosen
+    in_group = np.zeros(CELLS, dtype=bool)
+    in_group[group] = True
+    reads[between][in_group] = 0
+    reads[between][members] = 1
+    assert (np.sum(reads, axis=0)[members] == chosen).all()
 
 
 def delivered(outcome, failing):
@@ -135,6 +197,19 @@ def check_em_member_b(outcome, failing, case, code):
     assert outcome.estimated_cycles < 40_000
 
 
+def check_em_boundary(outcome, failing, case, code):
+    assert not case.two_members and case.em_rounds == 1
+    a = outcome.members[0]
+    old, new, counts, sums = a.estimates[0]
+    chosen = case.boundary_bin
+    x = 16 * counts[chosen] - sums[chosen]
+    y = sums[chosen]
+    assert y > x and 4096 * y // x == threshold(case.boundary_magnitude)
+    assert new[chosen] == -case.boundary_magnitude
+    assert outcome.table_a[chosen] == new[chosen], "a later round moved the entry"
+    assert old[chosen - 1] == old[chosen] and counts[chosen - 1] > 0
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -151,6 +226,8 @@ CASES = [
     (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
     (Case("em_member_b", seed=50, sigma=0.6, drift=-0.1, reads_a=4, reads_b=4, good=2, max_iter=5, em_after=2,
           em_rounds=1, tag=18), check_em_member_b),
+    (Case("em_boundary", seed=71, sigma=0.45, reads_a=7, max_iter=8, em_after=1, em_rounds=1, tag=25,
+          table_a=[10, 6, 4, 0, 0, -4, -6, -10], boundary_bin=4), check_em_boundary),
 ]
 
 

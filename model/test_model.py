@@ -6,7 +6,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from channel import Channel, default_table, frame, random_codeword, sense_reads
+from channel import Channel, default_table, frame, job_frames, random_codeword, sense_reads, stripe_members
 from gen_code import RTL_PATH, build_table, check_table, components, load_table, write_rtl, write_table
 from gen_tables import PROB_PATH, THRESHOLD_PATH, probability, threshold, write_prob, write_threshold
 from gen_tables import check as check_generated_tables
@@ -115,6 +115,27 @@ def test_schedule_check_sees_a_bank_conflict():
     table[5, [0, 2]] = table[5, [2, 0]]
     _, conflicts = check_schedule(Code(table))
     assert conflicts
+
+
+def test_order_within_a_row_keeps_every_posterior(code):
+    # positions j and j ^ 8 share their bank, and a tie at the minimum gives every message the same magnitude
+    table = load_table()[:, np.arange(32) ^ 8]
+    swapped = Code(table)
+    assert check_table(table) == [] and check_schedule(swapped) == ([], [])
+    rng = np.random.default_rng(6)
+    word = random_codeword(code, rng)
+    channel = Channel(0.45, 7)
+    bins = sum(read.astype(np.int64) for read in sense_reads(word, channel, rng))
+    llr = np.array(default_table(channel))[bins]
+    decoders = [Decoder(code, 1), Decoder(swapped, 1)]
+    for decoder in decoders:
+        decoder.load(llr)
+    other_edge = 0
+    for _ in range(4):
+        assert decoders[0].iterate() == decoders[1].iterate()
+        assert (decoders[0].posterior == decoders[1].posterior).all()
+        other_edge += np.count_nonzero(decoders[0].index != decoders[1].index ^ 8)
+    assert other_edge > 0
 
 
 def test_generated_tables_match_exact_values():
@@ -320,3 +341,19 @@ def test_case_comparison_sees_a_changed_beat(tmp_path):
     script = Path(__file__).resolve().parent / "sre_model.py"
     run = subprocess.run([sys.executable, script, tmp_path / "iter_limit"], capture_output=True, text=True)
     assert run.returncode == 1 and "output beats differ" in run.stdout
+
+
+def test_member_b_collapse_and_the_estimating_rerun(code):
+    # stripe 1020 of the drifted point of model/member_b_study.py
+    rng = np.random.default_rng(1020)
+    failing, goods = stripe_members(code, rng, True, 3)
+    reads = [sense_reads(member, Channel(0.59, 7, 0.25, -0.3), rng) for member in failing]
+    table = default_table(Channel(0.59, 7))
+    beats = job_frames(reads[0], reads[1], goods, None)
+    outcome = run_job(Config(True, 7, 7, 3, 20, 0, 0, 1, 0, list(table), list(table)), beats, code)
+    assert not any(trace.converged for trace in outcome.members)
+    assert (outcome.frames[1][2] != failing[1]).sum() > 20_000
+
+    rerun = run_job(Config(True, 7, 7, 3, 60, 15, 1, 1, 0, list(table), list(table)), beats, code)
+    assert rerun.result >> 1 & 1
+    assert all((bits == failing[member]).all() for member, _, bits in rerun.frames)

@@ -599,9 +599,9 @@ module sre_tb;
     int     job_dropped = 0;
     bit     job_two_members = 1'b0;
 
-    // configure and start a test case's job
+    // configure and start a test case's job, whose input the caller pushes when it is deferred
     task start_case(input string name, input int gap_percent, input int ready_percent, input bit held_beat,
-                              input int dropped_before);
+                              input int dropped_before, input bit defer_input = 1'b0);
       logic [31:0] status;
 
       load_case(name);
@@ -618,7 +618,8 @@ module sre_tb;
       job_user_index = u_monitor.frame_users.size();
       job_dropped = dropped_before;
       push_case_output();
-      push_case_input(held_beat);
+      if (!defer_input)
+        push_case_input(held_beat);
 
       write_reg(CTRL, 32'h1);
       engine_busy = 1'b1;
@@ -641,6 +642,7 @@ module sre_tb;
       longint waited;
       logic [31:0] status;
       logic [31:0] value;
+      longint dropped;
 
       if (poll) begin
         while (irq !== 1'b1 && cycle - job_start_cycle < job_limit(4)) begin
@@ -677,7 +679,8 @@ module sre_tb;
       end
       read_check(STATUS, 32'h0, 32'h0001_0071);
       read_check(IRQ_STATUS, 32'h1);
-      read_check(DROPPED, job_dropped + case_stray);
+      dropped = longint'(job_dropped) + case_stray;
+      read_check(DROPPED, dropped > 'hffff ? 32'hffff : 32'(dropped));
       check_irq_level("at the end of the job");
 
       // frame flags: member order, one converged flag, the job's tag
@@ -1965,6 +1968,57 @@ module sre_tb;
       run_case(short_case, 10, 80, 1'b0, 1'b0, 0, job_cycles);
     endtask
 
+    // DROPPED up to saturation at full rate, then the job's frames and the next job
+    task test_dropped();
+      localparam int FULL = 'hffff;
+      longint taken;
+      longint job_cycles;
+      int extra;
+
+      watchdog_cycles = 600000;
+      u_lite.random_timing = 1'b1;
+      extra = $urandom_range(20, 80);
+
+      // one beat short, at saturation, and past it
+      start_case(short_case, 0, 100, 1'b0, FULL + extra, 1'b1);
+      taken = u_source.taken;
+      push_loose_beats(FULL - 1);
+      wait_taken(taken + FULL - 1, 3 * FULL);
+      core_wait(8);
+      read_check(DROPPED, FULL - 1);
+      push_loose_beats(1);
+      wait_taken(taken + FULL, 100);
+      core_wait(8);
+      read_check(DROPPED, FULL);
+      push_loose_beats(extra);
+      wait_taken(taken + FULL + extra, 4 * extra + 100);
+      core_wait(8);
+      read_check(DROPPED, FULL);
+
+      // a read does not clear it and a write is ignored
+      read_check(DROPPED, FULL);
+      write_reg(DROPPED, 32'h0);
+      read_check(DROPPED, FULL);
+      read_check(STATUS, 32'h0000_0011, 32'h0001_0071);
+
+      // the frames after the discarded beats, which the case's stray beats follow into the saturated count
+      push_case_input(1'b0);
+      finish_case(1'b0, 1'b1, job_cycles);
+      $display("saturated DROPPED after %0d discarded beats, job done in %0d core cycles", FULL + extra + case_stray,
+               job_cycles);
+
+      // neither an abort nor a start with an abort clears it while idle
+      write_reg(CTRL, 32'h2);
+      write_reg(CTRL, 32'h3);
+      lite_wait(40);
+      read_check(STATUS, 32'h0);
+      read_check(DROPPED, FULL);
+
+      // the next start clears it, and the job counts afresh
+      push_loose_beats(2);
+      run_case(short_case, 10, 80, 1'b0, 1'b0, 2, job_cycles);
+    endtask
+
   endclass
 
   sre_tb_steps steps = new();
@@ -2019,6 +2073,7 @@ module sre_tb;
       "core_reset": steps.test_core_reset();
       "lite_reset": steps.test_lite_reset();
       "min_resets": steps.test_min_resets();
+      "dropped": steps.test_dropped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
