@@ -196,14 +196,18 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 		&& { echo "the clock report passed a skew limit of 1 ps"; exit 1; }; \
 	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
 
-# sign-off: the command's whole run and the project's own checks; add further checks to OWN_CHECKS
+# sign-off: the command's whole run and the project's own checks on the base, then on the ECO; add further checks
+# to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release.
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
+SIGNOFF_FLAGS ?=
 own-checks: $(OWN_CHECKS)
 
-signoff: $(FLOW)/final.gds $(FLOW)/final.def views
+signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc views
 	@status=0; \
-	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) || status=1; \
+	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/sre_eco.toml --out build/signoff/sre_eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status
 
 # layout picture; openroad reads the DEF
@@ -231,23 +235,26 @@ early: $(FLOW)/placed.def
 	signoff run signoff/sre.toml --early $(FLOW)/placed.def --out $(FLOW)/early -j $(THREADS)
 
 # equivalence of the routed netlist with the RTL, scan held off and its outputs set aside
-eq: $(FLOW)/route.v
-	rm -rf $(FLOW)/eq && mkdir -p $(FLOW)/eq/in
-	$(call reference,$(FLOW)/eq/in/ref.v,$(TOP),$(SLOW_LIBS),$(SYNTH_SOURCES)) > $(FLOW)/eq/ref.log 2>&1 \
-		|| (tail -20 $(FLOW)/eq/ref.log; exit 1)
-	python3 scripts/remove_outputs.py $(FLOW)/route.v scan_out > $(FLOW)/eq/in/net.v
-	cp -r $(FLOW)/synth/stages $(FLOW)/eq/in/stages
-	$(call prove,$(FLOW)/eq,$(SLOW_LIBS)) > $(FLOW)/eq/run.log 2>&1 || (tail -30 $(FLOW)/eq/run.log; exit 1)
-	tail -5 $(FLOW)/eq/run.log
+EQ_NETLIST ?= $(FLOW)/route.v
+EQ_DIR ?= $(FLOW)/eq
+
+eq: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call reference,$(EQ_DIR)/in/ref.v,$(TOP),$(SLOW_LIBS),$(SYNTH_SOURCES)) > $(EQ_DIR)/ref.log 2>&1 \
+		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	python3 scripts/remove_outputs.py $(EQ_NETLIST) scan_out > $(EQ_DIR)/in/net.v
+	cp -r $(FLOW)/synth/stages $(EQ_DIR)/in/stages
+	$(call prove,$(EQ_DIR),$(SLOW_LIBS)) > $(EQ_DIR)/run.log 2>&1 || (tail -30 $(EQ_DIR)/run.log; exit 1)
+	tail -5 $(EQ_DIR)/run.log
 
 # the model's own tests, then the sign-off command's checks of the RTL and the bench
 function:
 	python3 -m pytest -q model
 	signoff run signoff/sre.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
-ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail
+ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail eco check-eco-changes eq-eco
 
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk scripts/views.mk tools/checks.mk
+include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk

@@ -5,6 +5,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--pending", required=True)
+parser.add_argument("--stage", default="route", help="the stage name that starts the log's figure lines")
 args = parser.parse_args()
 
 keys = []
@@ -27,13 +28,13 @@ def listed(check, item):
 
 text = open(args.log).read()
 failures = []
-found = re.search(r"^route: (\d+) router violations", text, re.M)
+found = re.search(rf"^{args.stage}: (\d+) router violations", text, re.M)
 if not found:
     failures.append("no count of router violations in the log")
 elif int(found.group(1)) and not listed("routing", "rules/*"):
     failures.append(f"{found.group(1)} router violations")
 
-slacks = re.findall(r"^route: (slow|fast) setup wns (\S+) ps tns \S+ ps, hold wns (\S+) ps", text, re.M)
+slacks = re.findall(rf"^{args.stage}: (slow|fast) setup wns (\S+) ps tns \S+ ps, hold wns (\S+) ps", text, re.M)
 if len(slacks) != 2:
     failures.append("no slack of both corners in the log")
 corner_names = {"slow": "SS", "fast": "FF"}

@@ -1,14 +1,19 @@
-# hand-off views of the routed block
-VIEWS := build/views
+# hand-off views of the routed block, for the base in build/views/base and the ECO in build/views/eco
+VIEWS ?= build/views/base
+VIEW_SDC_DIR ?= constraints
 VIEW_CORNERS := SS TT FF
 
 # the layout's files are named by their full path, so that make takes them as they stand and never reruns
 # the flow for the views: build the layout first
-LAYOUT := $(abspath $(FLOW))
+LAYOUT ?= $(abspath $(FLOW))
 
-.PHONY: views
+.PHONY: views view-files
 
-views: $(VIEWS)/sre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sre_$(corner).lib) $(VIEWS)/sre.v \
+views: $(FLOW)/final.gds $(ECO)/final.gds eco-sdc
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory VIEWS=build/views/eco LAYOUT=$(abspath $(ECO)) VIEW_SDC_DIR=$(ECO) view-files
+
+view-files: $(VIEWS)/sre.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sre_$(corner).lib) $(VIEWS)/sre.v \
 	$(VIEWS)/sre.spef $(VIEWS)/sre.gds $(VIEWS)/sre_func.sdc $(VIEWS)/sre_shift.sdc
 	ls -l $^
 
@@ -19,7 +24,7 @@ $(VIEWS)/sre.lef: $(LAYOUT)/final.odb flow/views.tcl
 		|| (tail -20 $(VIEWS)/work/lef.log; exit 1)
 
 # timing models, one session a corner
-$(VIEWS)/work/sre_func_model.sdc: constraints/sre_func.sdc
+$(VIEWS)/work/sre_func_model.sdc: $(VIEW_SDC_DIR)/sre_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -41,6 +46,6 @@ $(VIEWS)/sre.gds: $(LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/sre_%.sdc: constraints/sre_%.sdc
+$(VIEWS)/sre_%.sdc: $(VIEW_SDC_DIR)/sre_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
