@@ -10,7 +10,7 @@ KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_
 	check-fourstate-fails check-eco check-eco-fails
 
 checks: check-scan check-fourstate check-cell-mix check-eco
-checks-fail: check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails
+checks-fail: check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
 
 # a bad case must fail its check with every line of its expected.txt in the report: $(call expected_lines,CASE,REPORT)
 expected_lines = while read -r line; do \

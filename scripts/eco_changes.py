@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Counts the cells that an ECO added or resized against its base layout, and holds them to the cap."""
+
+import argparse
+import os
+import sys
+
+from cell_mix import CheckError, read_components, read_lef
+
+CAP_PCT = 3.0
+
+
+def standard_cells(components, masters):
+    cells = {}
+    for name, master in components:
+        if master not in masters:
+            raise CheckError(f"{master} is in no LEF given")
+        kind = masters[master]["class"].split()
+        if kind[:1] != ["CORE"] or kind[1:] in (["WELLTAP"], ["SPACER"], ["ANTENNACELL"]):
+            continue
+        cells[name] = master
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="DEF of the base layout")
+    parser.add_argument("--eco", required=True, help="DEF of the layout after the ECO")
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = args.lef or [os.path.join(platform, name) for name in (
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+        "fakeram_256x128.lef", "fakeram7_64x256.lef")]
+    try:
+        masters = read_lef(lefs)
+        base = standard_cells(read_components(args.base), masters)
+        eco = standard_cells(read_components(args.eco), masters)
+    except (CheckError, OSError) as error:
+        print(f"FAIL eco changes: {error}")
+        return 1
+    if not base:
+        print("FAIL eco changes: the base layout has no standard cells")
+        return 1
+
+    added = [name for name in eco if name not in base]
+    resized = [name for name in eco if name in base and eco[name] != base[name]]
+    removed = [name for name in base if name not in eco]
+    cap = int(CAP_PCT / 100.0 * len(base))
+    changed = len(added) + len(resized)
+    good = changed <= cap
+    print(f"{'pass' if good else 'FAIL'} eco changes: {len(added)} cells added and {len(resized)} resized, "
+          f"{changed} of {len(base)} base cells, {100.0 * changed / len(base):.2f}% (cap {cap}, {CAP_PCT:g}%)")
+    print(f"eco changes: {len(removed)} base cells removed, {len(eco)} cells after the ECO")
+    return 0 if good else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
