@@ -64,11 +64,43 @@ Test
 shift mode. No chain mixes the two functional clocks. The four reset synchronizer stages are not on any chain.
 ``scan_en`` must be 0 in functional operation, and it opens every clock gate of the block when 1.
 
+Databases
+---------
+
+Two databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of hold
+uncertainty and a data transition limit of 120 ps. The next stepping takes the ECO database, which the script in
+``eco/`` makes from the routed base database and which is signed off with 10 ps of hold uncertainty and a data
+transition limit of 90 ps. Both have the same function, ports, pin shapes, outline, macros, clock tree and scan
+order, and the ECO moves no cell of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * -
+     - Base
+     - ECO
+   * - constraints
+     - ``constraints/sre_func.sdc``, ``sre_shift.sdc``
+     - the same files with ``eco/*.sdc.patch`` applied by make: hold uncertainty 10 ps, max transition 90 ps
+   * - cells
+     - the routed layout of the flow
+     - the base cells in their places, plus about 1,700 buffers that the ECO adds for slews and hold
+   * - views
+     - ``build/views/base/``
+     - ``build/views/eco/``, made the same way from the ECO database and its own constraints
+   * - sign-off
+     - ``signoff/sre.toml``
+     - ``signoff/sre_eco.toml``, with a ``[frozen]`` table against the base
+
+The timing models of the two differ by the ECO's buffers, so each stepping must use the models of its own database.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/`` from the routed layout as the flow left it. It never
-reruns a flow stage, so the layout must be built first (``make gds``).
+``make views`` writes the views below into ``build/views/base/`` and ``build/views/eco/`` from the routed layouts as
+the flow and the ECO left them. It never reruns a layout stage for a view, so it builds the layouts first if they
+are missing.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +130,7 @@ reruns a flow stage, so the layout must be built first (``make gds``).
      - Copy of the final GDS, with the kit's cell layouts merged in.
      - The SRAMs, which stay black boxes because the kit has no layout of them.
    * - ``sre_func.sdc``, ``sre_shift.sdc``
-     - Copies of the block's constraints for each mode.
+     - Copies of the database's constraints for each mode.
      - Nothing. Note that they source the sign-off command's ``sdc.tcl`` for the mean clock arrival that the port
        budgets count from, so they load only where that file is installed.
 
