@@ -3,6 +3,7 @@ DESIGN ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW := build/flow
+ECO := build/eco
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 SHELL := /bin/bash

@@ -1,5 +1,4 @@
 # the ECO at 10 ps hold uncertainty and 90 ps data transition, on the routed base database
-ECO := build/eco
 ECO_HOLD_MARGIN ?= 1
 ECO_ENV = THREADS=$(THREADS) OUT=$(ECO) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
