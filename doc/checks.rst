@@ -1,9 +1,10 @@
 Project checks
 ==============
 
-Sign-off measures timing, power, layout and the testbench, but not every target of the specification. Four
-checks of the project's own cover the rest: a shift simulation through every scan chain, a four-state simulation
-from an unknown start, the threshold mix and hold-buffer area, and a dry run of the ECO. The starting utilization is
+Sign-off measures timing, power, layout and the testbench, but not every target of the specification. Checks of
+the project's own cover the rest: a shift simulation through every scan chain, a four-state simulation from an
+unknown start, the threshold mix and hold-buffer area, a dry run of the ECO on the base, and the count of cells that
+the ECO changed. The starting utilization is
 held by ``scripts/check_floorplan.py``, which ``make check-floorplan`` runs in CI.
 
 Each check reads the layout that the make variables name, by default the final routed design:
@@ -34,8 +35,24 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
    * - ``check-eco``
      - ``eco_overload``
      - an input straight into a register and an inverter driving 200 fF
+   * - ``check-eco-changes``
+     - ``eco_cap``
+     - one cell added and one resized against a base of 40 cells, 5%
 
-``make checks`` runs the four checks and ``make checks-fail`` runs the four bad cases.
+``make checks`` runs the first four checks and ``make checks-fail`` runs every bad case.
+
+The ECO layout gets the same checks on its own files, through ``make own-checks-eco``: the clock report on its DEF
+and SPEF with its own SDCs, the scan shift, the four-state check and the threshold mix on its netlist and DEF, the
+count of changed cells, and the equivalence proof of its netlist against the RTL (``make eq-eco``). Their products
+go to ``build/checks_eco/`` and ``build/eco/``. ``make signoff`` runs them after the ECO's sign-off.
+
+ECO cells
+---------
+
+``scripts/eco_changes.py`` reads the standard cells of the base DEF and the ECO DEF, leaving out taps, fillers and
+macros. A cell whose name is new counts as added, and a cell whose master changed counts as resized. The check
+fails when the two together exceed 3% of the base's cells, rounded down, and it also prints how many base cells are
+gone. Sign-off's ``frozen`` check holds placement, logic and the clock tree, so this check counts only.
 
 Scan shift
 ----------
@@ -130,6 +147,10 @@ The count is an estimate. One cell can mend several endpoints that share a net, 
 moves a cell can touch more. Estimated parasitics read hold a few ps differently from extracted ones, so the figure
 on a routed database is the one that counts. On the placed design, before the clock tree and hold repair, the
 figure says little. The check takes a few seconds there.
+
+On the routed base the dry run counted 251 hold endpoints and 8 nets, 259 cells. The ECO itself added 1,669 cells,
+because the transition limit binds at SS, where 1,486 pins of weak delay cells and their loads lie between 90 and
+120 ps, and the dry run times FF only. Its hold count was high the other way: the ECO needed 46 hold cells.
 
 Mutant results
 --------------
