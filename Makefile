@@ -23,7 +23,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: timing-summary all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -210,6 +210,16 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 	signoff run signoff/sre_eco.toml --out build/signoff/sre_eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status
+
+# timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/
+timing-summary: scripts/timing_summary.py
+	python3 scripts/timing_summary.py --signoff build/signoff/sre --clock $(FLOW)/clock \
+		--title "Timing summary of the base database" --run "the base's sign-off in make signoff" \
+		--note "The flow reads hold at FF some ps better than sign-off, on port paths alone: see hold_gap.rst." \
+		> runs/timing_base.rst.new && mv runs/timing_base.rst.new runs/timing_base.rst
+	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco --clock $(ECO)/clock \
+		--title "Timing summary of the ECO database" --run "the ECO's sign-off in make signoff" \
+		> runs/timing_eco.rst.new && mv runs/timing_eco.rst.new runs/timing_eco.rst
 
 # layout picture; openroad reads the DEF
 picture: $(FLOW)/placed.png

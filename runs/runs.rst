@@ -128,6 +128,53 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 20,260
      - ``signoff_3.rst``
+   * - 13
+     - sign-off's slack, electrical and clocks on the base of run 12, rebuilt
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - not run
+     - 20,260
+     - ``hold_gap.rst``, ``timing_base.rst``
+   * - 14
+     - ECO repair stage, hold margin on the repair command
+     - 19.2
+     - 0
+     - 3.8
+     - 0
+     - 0 router
+     - not measured, 5,227 cells added
+     - ``eco_1.rst``
+   * - 15
+     - ECO, hold margin on the uncertainty; sign-off slack, electrical, frozen
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - 0 router
+     - 20,371
+     - ``eco_1.rst``
+   * - 16
+     - ECO, slews with 8% in hand; sign-off slack, electrical, frozen
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - 0 router
+     - 20,381
+     - ``eco_1.rst``
+   * - 17
+     - ECO with the slew stage on the extractor's parasitics; sign-off slack, electrical, frozen: pass
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - 0 router
+     - 20,381
+     - ``eco_1.rst``
+
+Rows 14 to 17 are ECO runs on the base of run 12, and their hold figures are at the ECO's 10 ps of uncertainty.
 
 ``signoff.csv`` holds the figures of run 12, written by ``signoff run signoff/sre.toml --record``, against which
 later sign-off runs hold their main figures.
