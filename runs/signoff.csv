@@ -16,3 +16,20 @@ sre,setup_slack_ns,0.024387
 sre,synth_cells,90064
 sre,timed_endpoints,119502
 sre,wire_length_um,1.32308e+06
+sre_eco,bench_cycles,35532
+sre_eco,bench_iteration_cycles,2092
+sre_eco,bench_lanes,64
+sre_eco,cell_area_um2,20381.1
+sre_eco,core_area_um2,83123.8
+sre_eco,die_area_um2,85702.7
+sre_eco,excepted_endpoints,16
+sre_eco,exceptions,8
+sre_eco,hold_slack_ns,0.001564
+sre_eco,iteration_cycles_at_64_lanes,2092
+sre_eco,max_delays_ns,12
+sre_eco,period_ns,0.66665
+sre_eco,power_mw,168.026
+sre_eco,setup_slack_ns,0.024387
+sre_eco,synth_cells,90064
+sre_eco,timed_endpoints,119502
+sre_eco,wire_length_um,1.32545e+06
