@@ -174,10 +174,31 @@ named in the last column give the paths, the diagnosis and the fix.
      - 20,381
      - ``eco_1.rst``
 
-Rows 14 to 17 are ECO runs on the base of run 12, and their hold figures are at the ECO's 10 ps of uncertainty.
+   * - 18
+     - ``make signoff`` from a clean checkout, base sign-off with ``--record``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,260
+     - ``signoff_4.rst``
+   * - 19
+     - the same ``make signoff``, ECO sign-off with ``--record``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,381
+     - ``signoff_4.rst``
 
-``signoff.csv`` holds the figures of run 12, written by ``signoff run signoff/sre.toml --record``, against which
-later sign-off runs hold their main figures.
+Rows 14 to 17 are ECO runs on the base of run 12, and they and row 19 give hold at the ECO's 10 ps of uncertainty.
 
-``layout.png`` is the routed layout of the last run in the table, without the supply mesh above M7, drawn by
+``signoff.csv`` holds the figures of runs 18 (``sre``) and 19 (``sre_eco``), written with ``--record``, against
+which later sign-off runs hold their main figures. ``timing_base.rst`` and ``timing_eco.rst`` are the timing
+summaries of the two databases, made from those runs by ``make timing-summary``.
+
+``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
+``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by
 ``make layout-picture``.

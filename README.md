@@ -13,48 +13,60 @@ The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
-The base design is signed off. Sign-off run 4 of `runs/` (`signoff run signoff/sre.toml --record`) gave
-SIGNOFF PASS on the layout that the RTL, constraints and flow of commit ea77c55 build, and the project's own checks
-(`make own-checks`) pass on the same layout. The figures below come from that run. The RTL is frozen at commit
-eb5c157. The ECO at the raised hold margin and the tighter transition limit is not built yet.
+Both databases are signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 47f9b0d
+rebuilt the base to GDS and the ECO from it to its GDS, and gave `SIGNOFF PASS sre` (run 18 of `runs/`) and
+`SIGNOFF PASS sre_eco` (run 19), and every own check of the project passed on each database. The figures below come
+from those two runs, and later commits change only documents and records. The RTL is frozen at commit eb5c157;
+the only later RTL change, to the assertions' reset condition, leaves the synthesized netlist byte-identical.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock | 666.65 ps | setup slack +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | sign-off, func |
-| hold, 5 ps uncertainty | 0 ps | +0.7 ps worst (shift, FF), +1.1 ps func FF | sign-off |
-| max data transition | 120 ps | met at every corner and mode | sign-off `electrical` |
-| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | `make clock-report` |
-| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | `make clock-report` |
-| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | `make clock-report` |
-| port budgets | locked limits | met, port register skew 12.7 ps | sign-off `clocks`, `slack` |
-| SLVT share | 25% of cells | 10.9% | `make check-cell-mix` |
-| hold buffers | under 7% of cell area, after the ECO | 5.0% on the base | `make check-cell-mix` |
-| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate on typical-only SRAM views | sign-off `ir` |
-| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | `make check-floorplan` |
-| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | bench figure `iteration_cycles` |
-| router and deck violations | 0 | 0 router, 0 deck markers beyond a stock block's | sign-off `routing`, `drc` |
-| equivalence with the RTL | proved | proved | sign-off `equiv`, `rtl`, and `make eq` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | `make check-scan` |
-| line and branch coverage | 90% | 99.5% and 99.4% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
+transition. The next stepping takes the ECO database, which the scripts in `eco/` make from the routed base and
+which is signed off at 10 ps and 90 ps. The integration notes say what differs between the two.
 
-Other figures of that run: 90,064 cells after synthesis, 129,312 placed instances with taps, tree and repair,
-20,260 um2 of cell area, 69.1% final utilization, die 369.09 x 232.20 um, 167.9 mW of workload power at SS (an
-estimate, since 121.3 mW of it is SRAM power from typical-only views and the 1.2 mW per macro that sign-off adds).
+| Target | Limit | Base, run 18 | ECO, run 19 | Source |
+|---|---|---|---|---|
+| core clock | 666.65 ps | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | sign-off `slack`, func |
+| hold | 0 ps at 5 ps (base), 10 ps (ECO) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | sign-off `slack` |
+| max data transition | 120 ps (base), 90 ps (ECO) | met at every corner and mode | met at every corner and mode | sign-off `electrical` |
+| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | `make clock-report` |
+| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | `make clock-report` |
+| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | `make clock-report` |
+| port budgets | locked limits | met | met | sign-off `clocks`, `slack` |
+| SLVT share | 25% of cells | 10.9% | 10.8% | `make check-cell-mix` |
+| hold buffers | under 7% of cell area after the ECO | 5.03% | 5.02% | `make check-cell-mix` |
+| ECO cells | 3% of the base's 129,312 cells, 3,879 | | 1,669 added, 0 resized, 1.29% | `make check-eco-changes` |
+| frozen against the base | ports, pins, pin order, outline, clock tree, logic, placement | | kept | sign-off `frozen` |
+| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | sign-off `ir` |
+| die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | sign-off `goals` |
+| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | `make check-floorplan` |
+| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
+| router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
+| equivalence with the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make eq`, `make eq-eco` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | `make check-scan` |
+| four states after reset | no unknown control output | none, every assertion on | none | `make check-fourstate` |
+| line and branch coverage | 90% | 99.5% and 99.4% | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
 
-Open items:
+Other figures of run 18: 90,064 cells after synthesis, 129,312 placed cells with taps, tree and repair, 20,260 um2
+of cell area, 69.1% final utilization and 167.9 mW of workload power at SS, an estimate, since most of it is SRAM
+power from typical-only views and the 1.2 mW per macro that sign-off adds. Every figure on a path through an SRAM
+rests on the kit's typical-only SRAM views and is an estimate. The timing summaries with the worst paths are
+[runs/timing_base.rst](runs/timing_base.rst) and [runs/timing_eco.rst](runs/timing_eco.rst).
 
-- The ECO database at 10 ps hold uncertainty and a 90 ps data transition limit. The dry run on the base counts
-  259 instances to touch against a cap of 3,880 (`make check-eco`).
-- Four mutants survive. Two change a threshold or one probability entry of the estimator so little that no case
-  puts a table entry on a rounding boundary. One swaps column positions ``j`` and ``j ^ 8`` of the code table,
-  which min-sum's independence of the order within a row makes equivalent. One changes ``TUSER[7:1]`` only while
-  ``TVALID`` is low, which the interface does not constrain.
-- Weaknesses seen by the model and by probes: with estimation off, member B can still collapse when it starts
-  from A's wrong but saturated extrinsic output, and decoding fails above about 0.5 of noise. From an unknown
-  start in four-state simulation, 12 RTL assertions whose ``disable iff`` reads a reset register that is still
-  unknown report on the first edge, so the four-state check runs without assertions. ``DROPPED`` saturation is
-  not reached by any test.
+Open items, none of which fails a check:
+
+- Two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table swap of column
+  positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame starts, while
+  `TVALID` is low.
+- Decoding weaknesses that the reference model shows, with the RTL as frozen: with 7 reads the decoder recovers 47
+  of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B collapses in 22 of 188
+  stripes, where A had partly converged, because B's start counts A's check evidence twice. The integration notes
+  give firmware a rerun that recovers more of them; limiting A's extrinsic output would need an RTL change.
+- Sign-off's deck samples 178 of the die's 888 windows, and the lock check was not applicable in runs 18 and 19,
+  which ran from a checkout without the lock beside it. The hold margin at FF is thin on both databases (+0.7 ps and
+  +1.6 ps).
+- The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
+  1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
 
 ## Documents
 
@@ -78,17 +90,21 @@ Open items:
 | `tests/unit/` | unit benches of the decoder, front store, estimator and control |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the layout stages, one Tcl script each |
+| `eco/` | the ECO's stages on the routed base, and the patches of its constraints |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of both databases and the locked limits |
 | `tools/` | everything that names the four tools below |
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `mutants` and `coverage` checks, the flow at full size through detailed routing, `signoff run --early` on the
-placed design, the floorplan and scan check (and its failing case), and the equivalence proof of the last netlist.
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own
-checks, and fails where any of them fails. `.ci/run` installs what the tests need and calls `make ci`.
+placed design, the floorplan and scan check (and its failing case), the equivalence proof of the routed netlist,
+the bad cases of the own checks, and the ECO through its routing, its cell count and its equivalence proof.
+`make signoff` rebuilds both databases from a clean checkout to GDS, runs both sign-offs and every own check on
+each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-offs.
+`make views` writes the hand-off views of both databases into `build/views/base` and `build/views/eco`.
+`.ci/run` installs what the tests need and calls `make ci`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
