@@ -58,10 +58,11 @@ Open items, none of which fails a check:
 - Two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table swap of column
   positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame starts, while
   `TVALID` is low.
-- Decoding weaknesses that the reference model shows, with the RTL as frozen: with 7 reads the decoder recovers 47
-  of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B collapses in 22 of 188
-  stripes, where A had partly converged, because B's start counts A's check evidence twice. The integration notes
-  give firmware a rerun that recovers more of them; limiting A's extrinsic output would need an RTL change.
+- Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes), with the RTL as
+  frozen: with 7 reads the decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When
+  member A fails, member B collapses in 22 of 188 stripes, where A had partly converged, because B's start counts
+  A's check evidence twice. The integration notes give firmware a rerun that recovers more of them. Limiting A's
+  extrinsic output would need an RTL change.
 - Sign-off's deck samples 178 of the die's 888 windows, and the lock check was not applicable in runs 18 and 19,
   which ran from a checkout without the lock beside it. The hold margin at FF is thin on both databases (+0.7 ps and
   +1.6 ps).
