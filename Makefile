@@ -211,14 +211,17 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status
 
-# timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/
+# timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/;
+# BASE_RUN and ECO_RUN name the two runs in the summaries' text
+BASE_RUN ?= the base's sign-off in make signoff
+ECO_RUN ?= the ECO's sign-off in make signoff
 timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre --clock $(FLOW)/clock \
-		--title "Timing summary of the base database" --run "the base's sign-off in make signoff" \
+		--title "Timing summary of the base database" --run "$(BASE_RUN)" \
 		--note "The flow reads hold at FF some ps better than sign-off, on port paths alone: see hold_gap.rst." \
 		> runs/timing_base.rst.new && mv runs/timing_base.rst.new runs/timing_base.rst
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco --clock $(ECO)/clock \
-		--title "Timing summary of the ECO database" --run "the ECO's sign-off in make signoff" \
+		--title "Timing summary of the ECO database" --run "$(ECO_RUN)" \
 		> runs/timing_eco.rst.new && mv runs/timing_eco.rst.new runs/timing_eco.rst
 
 # layout picture; openroad reads the DEF
