@@ -193,7 +193,26 @@ named in the last column give the paths, the diagnosis and the fix.
      - 20,381
      - ``signoff_4.rst``
 
-Rows 14 to 17 are ECO runs on the base of run 12, and they and row 19 give hold at the ECO's 10 ps of uncertainty.
+   * - 20
+     - base sign-off with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,260
+     - ``release_1.rst``
+   * - 21
+     - ECO sign-off with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,381
+     - ``release_1.rst``
+
+Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19 and 21 give hold at the ECO's 10 ps of uncertainty.
 
 ``signoff.csv`` holds the figures of runs 18 (``sre``) and 19 (``sre_eco``), written with ``--record``, against
 which later sign-off runs hold their main figures. ``timing_base.rst`` and ``timing_eco.rst`` are the timing

@@ -63,11 +63,22 @@ Open items, none of which fails a check:
   member A fails, member B collapses in 22 of 188 stripes, where A had partly converged, because B's start counts
   A's check evidence twice. The integration notes give firmware a rerun that recovers more of them. Limiting A's
   extrinsic output would need an RTL change.
-- Sign-off's deck samples 178 of the die's 888 windows, and the lock check was not applicable in runs 18 and 19,
-  which ran from a checkout without the lock beside it. The hold margin at FF is thin on both databases (+0.7 ps and
+- Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
+  which ran from a checkout without the lock beside it, and passed in CI and in runs 20 and 21. The hold margin at FF is thin on both databases (+0.7 ps and
   +1.6 ps).
 - The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
   1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
+
+## Release 1.0
+
+Release 1.0 is the base and ECO databases that the scripts of commit 47f9b0d build, with the figures above.
+After runs 18 and 19, both configurations ran again with `--release`, which fails any open item, on the same build
+and on commit b640ea8, which adds only documents, records and the recorded figures: `SIGNOFF PASS sre: 29 passed`
+(run 20) and `SIGNOFF PASS sre_eco: 30 passed` (run 21), with the lock compared and every main figure equal to the
+recorded one ([runs/release_1.rst](runs/release_1.rst)). What stays open is listed above: two mutants argued
+equivalent rather than caught, the decoding weaknesses that the model shows, the thin hold margin at FF, the
+deck's sampled windows, and every power, IR-drop and SRAM-path timing figure, which rests on the kit's
+typical-only SRAM views and is an estimate.
 
 ## Documents
 
