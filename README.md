@@ -116,8 +116,8 @@ the bad cases of the own checks, and the ECO through its routing, its cell count
 `make signoff` rebuilds both databases from a clean checkout to GDS, runs both sign-offs and every own check on
 each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-offs.
 `make views` writes the hand-off views of both databases into `build/views/base` and `build/views/eco`.
-`.ci/run` installs what the tests need and calls `make ci`, which took 22 minutes with `THREADS=4` on a clean
-checkout of commit ec40d66, beside a sign-off run.
+`.ci/run` installs what the tests need and calls `make ci`, which took 14 minutes on a clean checkout of commit
+b4d2851 with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
