@@ -65,17 +65,19 @@ $(ECO)/final.gds: $(ECO)/final.def flow/gds.py
 		|| (tail -20 $(ECO)/gds.log; exit 1)
 	grep "^gds:" $(ECO)/gds.log
 
-# cells added and resized against the base, at most 3% of its cells
+# cells added, removed and resized against the base, at most 3% of its cells
 check-eco-changes: $(FLOW)/final.def $(ECO)/final.def scripts/eco_changes.py
 	python3 scripts/eco_changes.py --base $(FLOW)/final.def --eco $(ECO)/final.def
 
 check-eco-changes-fails:
 	@mkdir -p $(CHECKS)/cases
-	@case=tests/cases/checks/eco_cap; report=$(CHECKS)/cases/eco_cap.txt; \
-	if python3 scripts/eco_changes.py --base $$case/base.def --eco $$case/eco.def > $$report 2>&1; then \
-		echo "the check passed the bad case $$case"; exit 1; \
-	fi; \
-	$(call expected_lines,$$case,$$report)
+	@for name in eco_cap eco_removed; do \
+		case=tests/cases/checks/$$name; report=$(CHECKS)/cases/$$name.txt; \
+		if python3 scripts/eco_changes.py --base $$case/base.def --eco $$case/eco.def > $$report 2>&1; then \
+			echo "the check passed the bad case $$case"; exit 1; \
+		fi; \
+		$(call expected_lines,$$case,$$report); \
+	done
 
 # the project's own checks on the ECO layout
 ECO_CHECKS = CHECKS=build/checks_eco CHECK_NETLIST=$(ECO)/final.v CHECK_DEF=$(ECO)/final.def \

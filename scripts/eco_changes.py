@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the cells that an ECO added or resized against its base layout, and holds them to the cap."""
+"""Counts the cells that an ECO added, removed or resized against its base layout, and holds them to the cap."""
 
 import argparse
 import os
@@ -48,11 +48,12 @@ def main():
     resized = [name for name in eco if name in base and eco[name] != base[name]]
     removed = [name for name in base if name not in eco]
     cap = int(CAP_PCT / 100.0 * len(base))
-    changed = len(added) + len(resized)
+    changed = len(added) + len(removed) + len(resized)
     good = changed <= cap
-    print(f"{'pass' if good else 'FAIL'} eco changes: {len(added)} cells added and {len(resized)} resized, "
-          f"{changed} of {len(base)} base cells, {100.0 * changed / len(base):.2f}% (cap {cap}, {CAP_PCT:g}%)")
-    print(f"eco changes: {len(removed)} base cells removed, {len(eco)} cells after the ECO")
+    print(f"{'pass' if good else 'FAIL'} eco changes: {len(added)} cells added, {len(removed)} removed and "
+          f"{len(resized)} resized, {changed} of {len(base)} base cells, {100.0 * changed / len(base):.2f}% "
+          f"(cap {cap}, {CAP_PCT:g}%)")
+    print(f"eco changes: {len(eco)} cells after the ECO")
     return 0 if good else 1
 
 
