@@ -236,7 +236,8 @@ and reads return 0.
      - ``DEC_CFG``
      - RW
      - [7:0] ``MAX_ITER`` (0 is taken as 1), [15:8] ``EM_AFTER`` (0 disables estimation), [19:16] ``EM_ROUNDS``,
-       [25:24] ``OFFSET`` (the min-sum offset). Reset 0x0100_0014.
+       [20] ``EXT_LIMIT`` (next stepping only, reserved in release 1.0), [25:24] ``OFFSET`` (the min-sum offset).
+       Reset 0x0100_0014 in release 1.0 and 0x0110_0014 in the next stepping.
    * - 0x014
      - ``JOB_TAG``
      - RW
@@ -295,6 +296,18 @@ that it rebuilds, so firmware reads the rebuilt tables after the job.
 Writes to ``JOB_CFG``, ``DEC_CFG``, ``JOB_TAG`` and the tables while ``STATUS.busy`` is 1 are ignored and answered
 with ``SLVERR``.
 
+Next stepping
+-------------
+
+The next controller stepping adds one field to ``DEC_CFG`` and changes nothing else at the ports. ``EXT_LIMIT``
+(bit 20) limits member A's extrinsic ``E_A`` to -4 .. 4 as the stripe combiner writes it into the extrinsic
+macros, after the saturation to -15 .. 15. Member B's start, and every restart of B after an estimation round,
+then read the limited values. The field has no effect on member A, on a one-member job or on the corrected stream's
+format. It is 1 after a core reset, and writing it to 0 gives release 1.0's decoding exactly. Like every field of
+``DEC_CFG``, it ignores a write while ``STATUS.busy`` is 1, which is answered with ``SLVERR``. Release 1.0 reads the
+bit as 0 and ignores writes to it, so firmware that writes ``DEC_CFG`` in full must set the bit on the next stepping
+to keep the limit on. The reason for the limit and the figures behind its reset value are in the specification.
+
 Interrupt
 ---------
 
@@ -329,6 +342,9 @@ Requests that meet
      - ignored, answered with ``OKAY``
    * - the estimator and firmware on one table
      - cannot meet, because firmware writes to the tables are ignored while busy
+   * - a write to ``DEC_CFG.EXT_LIMIT`` and the stripe combiner's write of ``E_A`` (next stepping)
+     - cannot meet, because the write is ignored while busy. A job runs with the value that the field held when it
+       started.
 
 Only one AXI4-Lite transaction is in flight at a time. The front end takes a write when both ``AWVALID`` and
 ``WVALID`` are high, and answers it before it takes another request.

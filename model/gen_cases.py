@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members
 from gen_tables import threshold
-from sre_model import (CELLS, LANES, PROBABILITY, Beat, Code, Config, Decoder, beat_word, describe, info_words,
-                       run_job)
+from sre_model import (CELLS, LANES, PROBABILITY, Beat, Code, Config, Decoder, beat_word, describe, hard_decision,
+                       info_words, ingest, run_job)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -37,6 +37,7 @@ class Case:
     stray_beats: int = 0
     boundary_bin: int = None
     boundary_magnitude: int = 1
+    ext_limit: bool = False
 
     @property
     def two_members(self):
@@ -52,7 +53,7 @@ def build(case, code):
               for count in (case.reads_a, case.reads_b)]
     config = Config(case.two_members, case.reads_a, case.reads_b, case.good, case.max_iter, case.em_after,
                     case.em_rounds, case.offset, case.tag,
-                    case.table_a or tables[0], case.table_b or tables[1])
+                    case.table_a or tables[0], case.table_b or tables[1], case.ext_limit)
     if case.boundary_bin is not None:
         place_on_boundary(config, reads[0], code, case.boundary_bin, case.boundary_magnitude)
     beats = job_frames(reads[0], reads[1] if case.two_members else [], goods, rng, noise_user=case.noise_user)
@@ -210,6 +211,36 @@ def check_em_boundary(outcome, failing, case, code):
     assert old[chosen - 1] == old[chosen] and counts[chosen - 1] > 0
 
 
+# B collapses when it ends worse than its own reads, and A's frame, hd(B) xor S, then carries as many wrong bits
+def collapsed(outcome, failing, case, code):
+    assert len(outcome.members) == 2 and not any(trace.converged for trace in outcome.members)
+    config, beats, _ = build(case, code)
+    own = hard_decision(np.asarray(config.table_b)[ingest(config, beats).bins_b])
+    return int((outcome.frames[1][2] != failing[1]).sum()) > int((own != failing[1]).sum())
+
+
+def recovered(outcome, failing, case):
+    a, b = outcome.members
+    return (not a.converged and a.iterations == case.max_iter and b.converged and len(outcome.frames) == 2
+            and all(delivered(outcome, failing)))
+
+
+def check_ext_limit_on(outcome, failing, case, code):
+    config = outcome.config
+    assert case.two_members and config.ext_limit
+    assert abs(outcome.extrinsic).max() <= 4 < max(abs(entry) for entry in config.table_b)
+    assert recovered(outcome, failing, case)
+    off = replace(case, ext_limit=False)
+    assert collapsed(run_job(*build(off, code)[:2], code), failing, off, code), "B does not collapse without the limit"
+
+
+def check_ext_limit_off(outcome, failing, case, code):
+    assert case.two_members and not outcome.config.ext_limit
+    assert collapsed(outcome, failing, case, code)
+    on = replace(case, ext_limit=True)
+    assert recovered(run_job(*build(on, code)[:2], code), failing, on), "the limit does not recover the stripe"
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -228,11 +259,15 @@ CASES = [
           em_rounds=1, tag=18), check_em_member_b),
     (Case("em_boundary", seed=71, sigma=0.45, reads_a=7, max_iter=8, em_after=1, em_rounds=1, tag=25,
           table_a=[10, 6, 4, 0, 0, -4, -6, -10], boundary_bin=4), check_em_boundary),
+    (Case("ext_limit_on", seed=1028, sigma=0.7, reads_a=7, reads_b=7, good=3, max_iter=20, tag=22, ext_limit=True),
+     check_ext_limit_on),
+    (Case("ext_limit_off", seed=1028, sigma=0.7, reads_a=7, reads_b=7, good=3, max_iter=20, tag=22),
+     check_ext_limit_off),
 ]
 
 
-def write_case(case, config, beats, outcome):
-    prefix = CASES_DIR / case.name
+def write_case(case, config, beats, outcome, folder=CASES_DIR):
+    prefix = folder / case.name
     cfg = [f"{address:03x}{data:08x}" for address, data in config.writes()]
     stream_in = [f"{beat_word(beat):035x}" for beat in beats]
     stream_out = [f"{beat_word(beat):035x}" for beat in outcome.output_beats()]
@@ -244,10 +279,11 @@ def write_case(case, config, beats, outcome):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--folder", type=Path, default=CASES_DIR, help="folder to write them into")
     args = parser.parse_args()
 
     code = Code()
-    CASES_DIR.mkdir(parents=True, exist_ok=True)
+    args.folder.mkdir(parents=True, exist_ok=True)
     failures = 0
     for case, check in CASES:
         if args.names and case.name not in args.names:
@@ -263,7 +299,7 @@ def main():
             print(f"  does not show what its name says: {error}")
             failures += 1
             continue
-        write_case(case, config, beats, outcome)
+        write_case(case, config, beats, outcome, args.folder)
     return 1 if failures else 0
 
 

@@ -11,12 +11,11 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members  # noqa: E402
-from sre_model import (KIND_A, KIND_B, Code, Config, MemberTrace, decode_member, flip,  # noqa: E402
-                       hard_decision, run_job, saturate)
+from sre_model import (EXTRINSIC_LIMIT, KIND_A, KIND_B, Code, Config, MemberTrace, decode_member,  # noqa: E402
+                       flip, hard_decision, run_job, saturate)
 
 GOOD = 3
 SPACING = 0.25
-EXTRINSIC_LIMIT = 15
 TRIAL_LIMIT = 4
 
 # reads of each member, drift of the 0 level, noise
@@ -29,11 +28,13 @@ SETTINGS = [("iter 20", 20, 0, 0, 1, False), ("iter 8", 8, 0, 0, 1, False), ("it
 BASE = SETTINGS[0]
 
 code = None
+job_limit = 0
 
 
-def start_worker():
-    global code
+def start_worker(limit):
+    global code, job_limit
     code = Code()
+    job_limit = limit
 
 
 def make_frames(reads, drift, sigma, seed):
@@ -88,13 +89,14 @@ def study_frame(point_seed):
         order = [1, 0] if b_first else [0, 1]
         truth = [failing[k] for k in order]
         member_bins = [bins[k] for k in order]
-        config = Config(True, reads, reads, GOOD, max_iter, em_after, em_rounds, offset, 0, list(table), list(table))
-        outcome = run_job(config, job_frames(sensed[order[0]], sensed[order[1]], goods, None), code)
+        config = Config(True, reads, reads, GOOD, max_iter, em_after, em_rounds, offset, 0, list(table), list(table),
+                        job_limit > 0)
+        outcome = run_job(config, job_frames(sensed[order[0]], sensed[order[1]], goods, None), code, job_limit)
         entry = {"iterations": outcome.iterations,
                  "recovered": all(np.array_equal(bits, truth[member]) for member, _, bits in outcome.frames)}
         if not outcome.members[0].converged:
             second = outcome.members[1]
-            start, extrinsic = member_b_start(config, member_bins, stripe, EXTRINSIC_LIMIT)
+            start, extrinsic = member_b_start(config, member_bins, stripe, job_limit or EXTRINSIC_LIMIT)
             start_wrong = wrong_bits(hard_decision(start), truth[1])
             end_wrong = wrong_bits(outcome.frames[1][2], truth[1])
             entry["b"] = classify_b(second.converged, end_wrong, start_wrong)
@@ -172,15 +174,19 @@ def main():
     parser.add_argument("--frames", type=int, default=48, help="stripes per channel point")
     parser.add_argument("--seed", type=int, default=1000, help="seed of the first stripe of each point")
     parser.add_argument("--processes", type=int, default=4, choices=range(1, 5))
+    parser.add_argument("--ext-limit", type=int, default=0, choices=range(0, EXTRINSIC_LIMIT),
+                        help="limit of member A's extrinsic as it is written, 0 for none")
     parser.add_argument("--save", help="file for the results of every stripe, as JSON")
     args = parser.parse_args()
 
     work = [(point, args.seed + k) for point in POINTS for k in range(args.frames)]
     began = time.time()
-    with Pool(args.processes, initializer=start_worker) as pool:
+    with Pool(args.processes, initializer=start_worker, initargs=(args.ext_limit,)) as pool:
         results = pool.map(study_frame, work, chunksize=1)
     if args.save:
         Path(args.save).write_text(json.dumps([[point, seed, result] for (point, seed), result in zip(work, results)]))
+    if args.ext_limit:
+        print(f"member A's extrinsic limited to -{args.ext_limit} .. {args.ext_limit}")
     for n, point in enumerate(POINTS):
         print("\n".join(point_table(point, results[n * args.frames:(n + 1) * args.frames])))
     print("\n".join(state_table(results)))

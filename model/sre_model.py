@@ -22,6 +22,8 @@ ITERATION_GAP = 2
 ITERATION_CYCLES = ROW_GROUPS * POSITIONS + READ_TO_WRITE + ITERATION_GAP
 SWEEP_CYCLES = 512
 CHECK_INPUT_LIMIT = 12
+EXTRINSIC_LIMIT = 15
+LIMITED_EXTRINSIC = 4
 RECORD_START = 15
 
 KIND_A = 0
@@ -269,10 +271,11 @@ class Config:
     tag: int = 0
     table_a: list = field(default_factory=lambda: [0] * 8)
     table_b: list = field(default_factory=lambda: [0] * 8)
+    ext_limit: bool = True
 
     @classmethod
     def from_writes(cls, writes):
-        registers = {JOB_CFG: 0x0000_0002, DEC_CFG: 0x0100_0014, JOB_TAG: 0}
+        registers = {JOB_CFG: 0x0000_0002, DEC_CFG: 0x0110_0014, JOB_TAG: 0}
         config = cls()
         for address, data in writes:
             if TABLE_A <= address < TABLE_A + 32:
@@ -290,13 +293,15 @@ class Config:
         config.max_iter = max(decode & 0xFF, 1)
         config.em_after = (decode >> 8) & 0xFF
         config.em_rounds = (decode >> 16) & 15
+        config.ext_limit = bool(decode >> 20 & 1)
         config.offset = (decode >> 24) & 3
         config.tag = registers[JOB_TAG] & 31
         return config
 
     def writes(self):
         job = int(self.two_members) | self.reads_a << 1 | self.reads_b << 4 | self.good << 8
-        decode = self.max_iter | self.em_after << 8 | self.em_rounds << 16 | self.offset << 24
+        decode = (self.max_iter | self.em_after << 8 | self.em_rounds << 16 | int(self.ext_limit) << 20
+                  | self.offset << 24)
         result = [(JOB_CFG, job), (DEC_CFG, decode), (JOB_TAG, self.tag)]
         for b in range(8):
             result.append((TABLE_A + 4 * b, self.table_a[b] & 0xFFFF_FFFF))
@@ -396,6 +401,7 @@ class Outcome:
     members: list = field(default_factory=list)
     input_beats: int = 0
     estimated_cycles: int = 0
+    extrinsic: np.ndarray = None
 
     def output_beats(self):
         beats = []
@@ -427,7 +433,7 @@ def decode_member(config, code, member, tables, bins, initial, trace):
     return decoder
 
 
-def run_job(config, beats, code=None):
+def run_job(config, beats, code=None, limited_extrinsic=LIMITED_EXTRINSIC):
     code = Code() if code is None else code
     outcome = Outcome(config, input_beats=len(beats))
     tables = {KIND_A: list(config.table_a), KIND_B: list(config.table_b)}
@@ -465,9 +471,12 @@ def run_job(config, beats, code=None):
     posterior_a = decoder.posterior_natural()
     last = trace_a
 
-    # member B with A's extrinsic
+    # member B with A's extrinsic, limited as it is written
     if config.two_members and not trace_a.converged:
-        extrinsic = saturate(posterior_a - flip(stripe, llr(KIND_B, bins_b)), 15)
+        extrinsic = saturate(posterior_a - flip(stripe, llr(KIND_B, bins_b)), EXTRINSIC_LIMIT)
+        if config.ext_limit:
+            extrinsic = saturate(extrinsic, limited_extrinsic)
+        outcome.extrinsic = extrinsic
 
         def initial_b():
             return llr(KIND_B, bins_b) + flip(stripe, extrinsic)

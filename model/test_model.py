@@ -350,10 +350,109 @@ def test_member_b_collapse_and_the_estimating_rerun(code):
     reads = [sense_reads(member, Channel(0.59, 7, 0.25, -0.3), rng) for member in failing]
     table = default_table(Channel(0.59, 7))
     beats = job_frames(reads[0], reads[1], goods, None)
-    outcome = run_job(Config(True, 7, 7, 3, 20, 0, 0, 1, 0, list(table), list(table)), beats, code)
+    outcome = run_job(Config(True, 7, 7, 3, 20, 0, 0, 1, 0, list(table), list(table), False), beats, code)
     assert not any(trace.converged for trace in outcome.members)
     assert (outcome.frames[1][2] != failing[1]).sum() > 20_000
 
-    rerun = run_job(Config(True, 7, 7, 3, 60, 15, 1, 1, 0, list(table), list(table)), beats, code)
+    rerun = run_job(Config(True, 7, 7, 3, 60, 15, 1, 1, 0, list(table), list(table), False), beats, code)
     assert rerun.result >> 1 & 1
     assert all((bits == failing[member]).all() for member, _, bits in rerun.frames)
+
+
+def committed_case(code, name, ext_limit=None):
+    from gen_cases import CASES_DIR
+    from sre_model import read_case
+    config, beats = read_case(CASES_DIR / name)
+    if ext_limit is not None:
+        config.ext_limit = ext_limit
+    return config, beats, run_job(config, beats, code)
+
+
+def test_ext_limit_field_and_reset_value():
+    from sre_model import DEC_CFG
+    config = Config(True, 7, 7, 3, 20, 0, 0, 1, 0, [0] * 8, [0] * 8, True)
+    decode = dict(config.writes())[DEC_CFG]
+    assert decode == 0x0110_0014
+    assert Config.from_writes(config.writes()) == config
+    assert not Config.from_writes([(DEC_CFG, decode & ~(1 << 20))]).ext_limit
+    assert Config.from_writes([]).ext_limit and Config().ext_limit
+
+
+@pytest.mark.parametrize("name", ["second_only", "neither", "em_member_b"])
+def test_release_cases_run_without_the_limit(code, name):
+    config, _, outcome = committed_case(code, name)
+    assert not config.ext_limit
+    assert np.abs(outcome.extrinsic).max() > 4
+
+
+def test_limit_bounds_the_stored_extrinsic(code):
+    _, _, free = committed_case(code, "second_only", False)
+    _, _, limited = committed_case(code, "second_only", True)
+    assert np.count_nonzero(np.abs(free.extrinsic) > 4) > 1000
+    assert np.abs(limited.extrinsic).max() == 4
+    assert (limited.extrinsic == np.clip(free.extrinsic, -4, 4)).all()
+
+
+def test_limit_leaves_member_a_and_its_prepass_alone(code):
+    # B's table is doubled, so that A's start and its restart after the estimate see |L_B| up to 8
+    config, beats, _ = committed_case(code, "em_member_b")
+    config.table_b = [2 * entry for entry in config.table_b]
+    outcomes = []
+    for ext_limit in (False, True):
+        config.ext_limit = ext_limit
+        outcomes.append(run_job(config, beats, code))
+    free, limited = outcomes
+    assert max(abs(entry) for entry in config.table_b) > 4
+    assert free.members[0].rounds == 1 and not free.members[0].converged
+    assert free.members[0] == limited.members[0]
+    assert (limited.extrinsic == np.clip(free.extrinsic, -4, 4)).all()
+
+
+def test_every_start_of_member_b_reads_the_limited_extrinsic(code):
+    from sre_model import KIND_B, MemberTrace, decode_member, flip
+    config, beats, limited = committed_case(code, "em_member_b", True)
+    _, _, free = committed_case(code, "em_member_b", False)
+    b = limited.members[1]
+    assert b.rounds == 1 and b.iterations > config.em_after
+
+    received = ingest(config, beats)
+    tables = {KIND_B: list(config.table_b)}
+    extrinsic = np.clip(free.extrinsic, -4, 4)
+    trace = MemberTrace(KIND_B)
+    decode_member(config, code, KIND_B, tables, received.bins_b,
+                  lambda: np.asarray(tables[KIND_B])[received.bins_b] + flip(received.stripe, extrinsic), trace)
+    assert trace == b
+    assert free.members[1] != b
+
+
+def test_limit_leaves_a_one_member_job_alone(code):
+    from sre_model import beat_word, info_words
+    _, _, free = committed_case(code, "one_member", False)
+    _, _, limited = committed_case(code, "one_member", True)
+    assert free.extrinsic is None and limited.extrinsic is None
+    assert info_words(free) == info_words(limited)
+    assert [beat_word(beat) for beat in free.output_beats()] == [beat_word(beat) for beat in limited.output_beats()]
+
+
+def test_limit_cases_differ_only_in_the_limit():
+    from gen_cases import CASES_DIR
+    from sre_model import DEC_CFG, read_hex_lines
+    on, off = (CASES_DIR / "ext_limit_on", CASES_DIR / "ext_limit_off")
+    assert read_hex_lines(f"{on}.in") == read_hex_lines(f"{off}.in")
+    writes_on, writes_off = (read_hex_lines(f"{prefix}.cfg") for prefix in (on, off))
+    assert [word ^ on_word for word, on_word in zip(writes_off, writes_on)] == [
+        1 << 20 if word >> 32 == DEC_CFG else 0 for word in writes_off]
+    assert read_hex_lines(f"{on}.out") != read_hex_lines(f"{off}.out")
+
+
+@pytest.mark.parametrize("name, ext_limit, wrong_check", [("second_only", True, "ext_limit_on"),
+                                                          ("em_member_b", False, "ext_limit_off")])
+def test_limit_case_checks_need_a_collapse(code, name, ext_limit, wrong_check):
+    from dataclasses import replace
+    from gen_cases import CASES, build
+    cases = {case.name: (case, check) for case, check in CASES}
+    case = replace(cases[name][0], ext_limit=ext_limit)
+    _, check = cases[wrong_check]
+    config, beats, failing = build(case, code)
+    with pytest.raises(AssertionError):
+        check(run_job(config, beats, code), failing, case, code)
