@@ -251,13 +251,15 @@ early: $(FLOW)/placed.def
 # equivalence of the routed netlist with the RTL, scan held off and its outputs set aside
 EQ_NETLIST ?= $(FLOW)/route.v
 EQ_DIR ?= $(FLOW)/eq
+EQ_SOURCES ?= $(SYNTH_SOURCES)
+EQ_STAGES ?= $(FLOW)/synth/stages
 
 eq: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call reference,$(EQ_DIR)/in/ref.v,$(TOP),$(SLOW_LIBS),$(SYNTH_SOURCES)) > $(EQ_DIR)/ref.log 2>&1 \
+	$(call reference,$(EQ_DIR)/in/ref.v,$(TOP),$(SLOW_LIBS),$(EQ_SOURCES)) > $(EQ_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	python3 scripts/remove_outputs.py $(EQ_NETLIST) scan_out > $(EQ_DIR)/in/net.v
-	cp -r $(FLOW)/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	$(call prove,$(EQ_DIR),$(SLOW_LIBS)) > $(EQ_DIR)/run.log 2>&1 || (tail -30 $(EQ_DIR)/run.log; exit 1)
 	tail -5 $(EQ_DIR)/run.log
 
@@ -271,4 +273,4 @@ ci: function place check-floorplan check-floorplan-fails early route check-route
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk
+include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk eco2/eco2.mk

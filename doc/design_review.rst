@@ -165,3 +165,186 @@ every posterior is at 31 and every message at 14, although a bit of column weigh
 weak bit lowers ``min1`` of its checks, the other 31 bits of each check drop from 31 to about 18, their ``Q`` in the
 next row is about 4, and the error spreads over the graph. 12 of 100 such frames ended with more than 2,000 wrong
 bits.
+
+Limited extrinsic of the next stepping
+--------------------------------------
+
+The next stepping's limit on member A's extrinsic (``DEC_CFG.EXT_LIMIT``, bit 20, reset 1) and the functional ECO that
+brings it to the ECO database were reviewed in the same way. The cases were worked through the specification, the
+interface, the reference model, ``eco2/rtl.patch``, ``eco2/tb.patch`` and the report of ``make eco2-patch``. Rows N1
+to N15 hold every case that was worked, including those in which the design holds, which have the severity none.
+Two runs made for this review alone are quoted as evidence but cover nothing: a simulation of the patched
+``sre_stripe`` over every sum from -31 to 31, and the model run on committed cases with the clamp altered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 10 30 28
+
+   * - No.
+     - Case
+     - Severity
+     - Finding and resolution
+     - Covered by
+   * - N1
+     - ``EXT_LIMIT`` written while a job runs, in ingest, in member A, during the extrinsic sweep and at member B's
+       start
+     - none
+     - The write is answered with ``SLVERR`` and changes nothing, because ``STATUS.busy`` is 1 from the second cycle
+       after the start until after the last extrinsic write and the drain of an abort. A job keeps the value that it
+       started with, as the interface states.
+     - bench run ``ext_limit`` (refused writes in four phases, jobs started with each value, every frame and result
+       against the model), assertion ``no_config_change_while_busy``, which reads bit 20 through ``dec_cfg_value``
+   * - N2
+     - A ``DEC_CFG`` write in the cycle of ``CTRL.start``, and one just before a start while the previous job's
+       interrupt is pending
+     - none
+     - The first cannot happen. The front end passes one access at a time, the next access comes 8 core cycles
+       after the start's at the earliest, and ``busy`` is 1 from the second. The second is taken with ``OKAY`` and
+       the job runs with it, because ``busy`` falls on the edge that sets the interrupt and the write path does not
+       read the interrupt state.
+     - every bench case writes ``DEC_CFG`` just before ``CTRL``. No run writes the field with an interrupt pending,
+       so that order is not covered.
+   * - N3
+     - Member B's start with ``E_A`` at the ends of the limit: 15, 5, -5 and -15 stored as 4 or -4, 4 and -4 kept
+     - serious
+     - The RTL clamps correctly, and B's start ``L_B + flip(S, E_A)`` stays within -19 to 19. The bench does not
+       check the clamp. ``ext_limit_on`` ends with the same frames, ``RESULT`` and ``ITERATIONS`` when 5 and -5 or
+       15 and -15 are left unlimited, or when positive values are not limited, so a wrong compare in
+       ``sre_stripe`` passes every run. Open: the bench must compare the extrinsic write data of ``ext_limit_on``
+       with the model's ``E_A``, or at least hold every cell written while the field is 1 to -4 .. 4.
+     - not covered. ``test_limit_bounds_the_stored_extrinsic`` in ``model/test_model.py`` checks the model alone.
+   * - N4
+     - B restarts after an estimation round with the limit
+     - moderate
+     - Only A's prepass and the extrinsic sweep write the extrinsic macros, so every load of B reads the same
+       limited ``E_A``. No bench run has B restart with the field at 1, since ``em_member_b`` runs with it at 0 and
+       ``ext_limit_on`` has no estimation. Open: ``em_member_b`` generated with the limit (``RESULT`` 0x0005_0201)
+       and run in ``ext_limit``.
+     - model test ``test_every_start_of_member_b_reads_the_limited_extrinsic``. The bench does not cover it.
+   * - N5
+     - The prepass that writes ``flip(S, L_B)`` for member A is limited as well
+     - none
+     - The flags follow the sweep's saturate setting, which is 0 in every load, so the prepass keeps -15 .. 15. A
+       limited prepass would end ``ext_limit_on`` with ``RESULT`` 0x0014_0001 instead of 0x0006_0003.
+     - bench run ``ext_limit`` (``ext_limit_on``, whose tables hold 5 and -5), model test
+       ``test_limit_leaves_member_a_and_its_prepass_alone``
+   * - N6
+     - A one-member job, and a two-member job in which A converges
+     - none
+     - The sequencer runs the extrinsic sweep only after a member A of a two-member job that did not converge, so
+       the field has no effect. With the field at 1 the model also leaves ``second_only`` and ``neither``
+       unchanged, and ends ``em_member_b`` with ``RESULT`` 0x0005_0201, as the specification states.
+     - bench run ``ext_limit`` (``one_member`` and ``workload`` with the field at 1 against their release outputs),
+       model test ``test_limit_leaves_a_one_member_job_alone``
+   * - N7
+     - A's write-back of ``E_A`` against B's read at B's start
+     - none
+     - The last word is written 5 cycles before B's load reads address 0, and B reads that word about 510 cycles
+       after it was written, so no word is read before it is written.
+     - sweep assertion that no sweep starts while one is busy, bench run ``ext_limit``
+   * - N8
+     - The limit flags against the data that they limit while the sweep pauses with the gate closed
+     - none
+     - The flags are taken on the combiner's gated clock with the sums, so the gate holds both through the pause
+       after every fourth drain, and their inputs are static through the sweep anyway. In the simulation of the
+       combiner the field changed in every pause and flags and data stayed together, while a variant with the
+       flags on the free clock failed.
+     - bench run ``ext_limit``, equivalence proof of the placed patch against the patched RTL
+       (``make eq-eco2-placed``, equivalent)
+   * - N9
+     - New flip-flops on the scan chains
+     - serious
+     - Ten flip-flops are new and follow the last flip-flop of chains 1, 2, 4 and 5, and the order of the others is
+       unchanged. Chains 1 and 2 grow to 1,855 and still invert. Chain 4 grows to 86 and chain 5 to 1,852, and
+       neither inverts any more. The plan, the integration notes and the README give neither change, and the
+       integration notes still say that the next stepping has the release's function and scan order. Open: state
+       the new lengths and polarities there, or keep the polarity of chains 4 and 5 with an inverter at their
+       tail.
+     - ``make check-scan-eco2`` traces and shifts every chain (16 of 16 pass on the routed patch netlist) but takes
+       length and polarity from the netlist. Nothing holds the chains to the delivered description, so this is
+       not covered.
+   * - N10
+     - Shift-mode hold and clock of the new flip-flops
+     - none
+     - Each new flip-flop takes the clock leaf and the scan enable of the nearest flip-flop with the same clock
+       source. The new scan hops run from about 2.3 to 40.9 um between leaves of different gates, so their hold at
+       FF rests on the ECO's hold stages, which ``eco2/eco2.mk`` runs in both modes on the patched database.
+     - hold stages of ``make eco2`` and sign-off timing of ``sre_eco2`` in the shift mode, not yet run
+   * - N11
+     - Reset of the new flip-flops
+     - none
+     - ``group_limit`` resets to 0 behind a gate that the reset holds open. ``cfg_ext_limit`` resets to 1 with the
+       core and keeps its value through a lite reset alone. ``request_wdata[20]`` resets with the AXI4-Lite domain
+       and is read only under a request.
+     - bench run ``ext_limit`` (a lite reset keeps 0x0100_0014, a core reset gives 0x0110_0014), bench run
+       ``regs``, four-state check of the patched RTL and netlist in ``make own-checks-eco2``, not yet run
+   * - N12
+     - The new AXI4-Lite write-data bit that crosses to the core
+     - none
+     - ``request_wdata[20]`` is new in the netlist because synthesis of the release removed the unused bit. It loads
+       with the other data bits, is held from request to acknowledge (assertion ``request_stable``) and reaches
+       ``cfg_ext_limit`` on a single-cycle path between the synchronous clocks, like every other configuration
+       bit. It stands on the AXI4-Lite chain.
+     - equivalence proof of the placed patch, bench runs ``regs`` and ``ext_limit``, sign-off crossings and timing
+       of ``sre_eco2``, not yet run
+   * - N13
+     - Sign-off configuration of the stepping
+     - serious
+     - ``signoff/sre_eco2.toml`` freezes ``logic``, ``placement`` and ``clock_tree`` against the ECO database, as
+       the hold ECO does, but the patch adds logic cells and clock sinks and removes cells of that database, so the
+       ``frozen`` check must fail. Open: freeze what the patch keeps (ports, pins, pin order, outline) or list the
+       patch's cells as exceptions with their reason, and count the change with ``make check-eco2-changes``.
+     - sign-off ``frozen`` of ``sre_eco2``, not run. It fails as configured, so this is not covered.
+   * - N14
+     - Firmware's first job after a rerun on the next stepping
+     - moderate
+     - The rerun value 0x0101_0F3C clears ``EXT_LIMIT``, as the specification intends, but the integration notes
+       give the first job's value by its fields without the new one. Firmware that writes it back as 0x0100_0014
+       decodes every later job as release 1.0 until a core reset. Open: the integration notes give both values for
+       the next stepping.
+     - not covered (document)
+   * - N15
+     - Specification text beside the new subsection
+     - moderate
+     - The member decoding table and the units table give ``E_A`` and the combiner without the limit, the study
+       paragraph still says that the RTL stays frozen, and the ECO section says that the ECO changes no function
+       and keeps the scan order, with nothing on the functional ECO, its stages, checks and sign-off. Open.
+     - not covered (document)
+
+Worked cases
+~~~~~~~~~~~~
+
+N2. The start's register access is in core cycle ``t``. ``ctrl_start`` is 1 in ``t + 1`` and ``busy`` from
+``t + 2``. The AXI4-Lite front end sees the acknowledge at its edge ``t + 2``, answers the write and is idle again
+at ``t + 4``. The acknowledge has fallen at ``t + 3``, so the next write is taken at ``t + 6`` and reaches the
+register file at ``t + 8`` at the earliest. The interrupt is set on the edge that clears ``busy`` and reaches
+``irq`` two or more cycles later, so a write issued on the interrupt always finds the engine idle.
+
+N3. In ``ext_limit_on`` member A's extrinsic before the limit holds 591 cells at 15, 620 at -15, 1,468 at 5, 1,460
+at -5, 1,054 at 4 and 939 at -4. With 5 and -5 left unlimited, with 15 and -15 left unlimited, or with only negative
+values limited, the model gives ``RESULT`` 0x0006_0003, 26 iterations and the frames of the specified clamp. Limits
+of 3 and 5, a clamp of positive values alone and a limited prepass are seen (``RESULT`` 0x0008_0003, 0x0014_0001,
+0x0014_0001 and 0x0014_0001). The simulation of the patched combiner stored 4 for sums of 4, 5, 15 and 31 and -4 for
+-4, -5, -15 and -31.
+
+N7. The extrinsic sweep issues the drain of address 255 in cycle ``d``. The combiner takes the sums and their flags
+on the edge that ends ``d + 4``, the write enable of the extrinsic macros is high in ``d + 5``, and the word is
+written on the edge that ends ``d + 5``. ``unload_done`` follows in ``d + 6``, the sequencer starts B's load in
+``d + 7``, its first fill issues in ``d + 8``, and the macros read address 0 on the edge that ends ``d + 10``. Fills
+follow every 8 cycles, so address 255 is read on the edge that ends ``d + 517``.
+
+N9. Traced with ``scripts/scan_shift.py`` on the netlists of the ECO database and the routed patch. The ECO
+database has 15 chains of 1,851 flip-flops and chain 4 of 85, all inverting. The patch appends ``group_limit[1]``,
+``[2]``, ``[3]`` and ``[7]`` to chain 1 and ``group_limit[0]``, ``[4]``, ``[5]`` and ``[6]`` to chain 2 (the
+combiner's gated clock), ``request_wdata[20]`` to chain 4 (the AXI4-Lite clock) and ``cfg_ext_limit`` to chain 5 (the
+core clock). A pattern set made for the ECO database expects chain 5 to return the complement after 1,851 shifts.
+On the next stepping it returns the bit shifted in 1,852 cycles earlier, uncomplemented, so about half of its
+compares fail.
+
+N13. The report of ``make eco2-patch`` gives 914 cells added (904 logic, 10 flip-flops) and 145 removed, 1,059
+changes or 0.81% of the ECO database's 131,007 cells. In the ``frozen`` check, ``logic`` allows only sizes, buffers,
+inverter pairs, cloned gates and swaps of like pins, ``placement`` fails on a removed start cell, and
+``clock_tree`` includes the tree's sinks.
+
+N14. At the reset setting the specification's study counts 22 collapses of member B with release 1.0's decoding and
+2 with the limit, over the same 288 stripes.
