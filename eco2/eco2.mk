@@ -99,7 +99,7 @@ $(ECO2)/final.gds: $(ECO2)/final.def flow/gds.py
 # cells added, removed and resized against the ECO database, at most 3% of its cells
 .PHONY: check-eco2-changes own-checks-eco2
 check-eco2-changes: $(ECO)/final.def $(ECO2)/final.def scripts/eco_changes.py
-	python3 scripts/eco_changes.py --base $(ECO)/final.def --eco $(ECO2)/final.def
+	python3 scripts/eco_changes.py --base $(ECO)/final.def --eco $(ECO2)/final.def --removed $(ECO2)/removed.txt
 
 # the project's own checks on the stepping's layout
 ECO2_CHECKS = CHECKS=build/checks_eco2 CHECK_NETLIST=$(ECO2)/final.v CHECK_DEF=$(ECO2)/final.def \

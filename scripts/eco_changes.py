@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--eco", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--removed", help="file to list the removed cells in, one name a line")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -54,6 +55,9 @@ def main():
           f"{len(resized)} resized, {changed} of {len(base)} base cells, {100.0 * changed / len(base):.2f}% "
           f"(cap {cap}, {CAP_PCT:g}%)")
     print(f"eco changes: {len(eco)} cells after the ECO")
+    if args.removed:
+        with open(args.removed, "w") as handle:
+            handle.writelines(f"{name}\n" for name in sorted(removed))
     return 0 if good else 1
 
 

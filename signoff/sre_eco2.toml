@@ -33,6 +33,55 @@ gds = "build/eco2/final.gds"
 [frozen]
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = [
+    # new flip-flops, on existing leaf nets of the clock tree
+    "u_axil.request_wdata[20]*", "u_front.u_stripe.group_limit[*", "u_regs.cfg_ext_limit*",
+    # endpoints whose function the stepping changes: extrinsic write data of bit-planes 0 to 3, DEC_CFG read data
+    "u_front.u_ext0.u_ram", "u_front.u_ext1.u_ram", "u_front.u_ext2.u_ram", "u_front.u_ext3.u_ram",
+    "u_regs.response_rdata[20]*",
+    # scan chains that end in a new flip-flop
+    "scan_out[1]", "scan_out[3]", "scan_out[4]",
+    # cells of the replaced cones left without loads and removed, as make check-eco2-changes lists them
+    "load_slew39472", "load_slew39493", "load_slew39494", "load_slew39761", "load_slew39763", "load_slew76691",
+    "load_slew76697", "rebuffer10609", "rebuffer10629", "rebuffer10634", "rebuffer10664", "rebuffer10686",
+    "rebuffer10712", "rebuffer10788", "rebuffer10795", "rebuffer10796", "rebuffer10809", "rebuffer10810",
+    "rebuffer10826", "rebuffer10840", "rebuffer10853", "rebuffer10866", "rebuffer10871", "rebuffer10890",
+    "rebuffer10892", "rebuffer10954", "rebuffer10977", "rebuffer10982", "rebuffer11009", "rebuffer11013",
+    "rebuffer11022", "rebuffer11023", "rebuffer11025", "rebuffer11033", "rebuffer11036", "rebuffer11037",
+    "rebuffer11047", "rebuffer11094", "rebuffer11133", "rebuffer11135", "rebuffer11148", "rebuffer11182",
+    "rebuffer11219", "rebuffer11221", "rebuffer11246", "rebuffer11256", "rebuffer11293", "rebuffer11295",
+    "rebuffer11315", "rebuffer11329", "rebuffer11343", "rebuffer11406", "rebuffer11443", "rebuffer11448",
+    "rebuffer11457", "rebuffer11470", "rebuffer11478", "rebuffer11497", "rebuffer11540", "rebuffer11548",
+    "rebuffer11563", "rebuffer11585", "rebuffer11589", "rebuffer11598", "rebuffer11600", "rebuffer11629",
+    "rebuffer11633", "rebuffer11650", "rebuffer11719", "rebuffer11733", "rebuffer11735", "rebuffer11745",
+    "rebuffer11757", "rebuffer11758", "rebuffer11763", "rebuffer11771", "rebuffer11791", "rebuffer11801",
+    "rebuffer11847", "rebuffer11857", "rebuffer11886", "rebuffer11900", "rebuffer11907", "rebuffer11921",
+    "rebuffer11931", "rebuffer11935", "rebuffer11940", "rebuffer11948", "rebuffer11954", "rebuffer11957",
+    "rebuffer11968", "rebuffer11980", "rebuffer11997", "rebuffer12007", "rebuffer12019", "rebuffer12029",
+    "rebuffer12040", "rebuffer12044", "rebuffer12053", "rebuffer12065", "rebuffer12068", "rebuffer12075",
+    "rebuffer12079", "rebuffer12092", "rebuffer12101", "rebuffer12105", "rebuffer12118", "rebuffer12126",
+    "rebuffer12128", "rebuffer12137", "rebuffer12139", "rebuffer25876", "rebuffer25883", "rebuffer25888",
+    "rebuffer25889", "rebuffer25929", "rebuffer25979", "rebuffer25999", "rebuffer26007", "rebuffer26021",
+    "rebuffer26086", "rebuffer26101", "rebuffer26103", "rebuffer26113", "rebuffer26141", "rebuffer26165",
+    "rebuffer26173", "rebuffer26191", "rebuffer26193", "rebuffer26244", "rebuffer26265", "rebuffer26272",
+    "rebuffer26331", "rebuffer26409", "rebuffer26411", "rebuffer26713", "rebuffer26746", "rebuffer26756",
+    "rebuffer26775", "rebuffer26780", "rebuffer26791", "rebuffer26810", "rebuffer33941", "rebuffer33943",
+    "rebuffer33945", "rebuffer33946", "rebuffer33951", "rebuffer33952", "rebuffer33953", "rebuffer33955",
+    "rebuffer33956", "rebuffer33958", "rebuffer33960", "rebuffer33978", "rebuffer33979", "rebuffer33981",
+    "rebuffer33987", "rebuffer33989", "rebuffer33992", "rebuffer33995", "rebuffer33996", "rebuffer33998",
+    "rebuffer34000", "rebuffer34002", "rebuffer34007", "rebuffer34018", "rebuffer34021", "rebuffer34024",
+    "rebuffer34033", "rebuffer34036", "rebuffer34038", "rebuffer34047", "rebuffer34050", "rebuffer34052",
+    "rebuffer34054", "rebuffer34058", "rebuffer34059", "rebuffer34060", "rebuffer34061", "rebuffer46766",
+    "rebuffer47152", "rebuffer47300", "u_front._05954_", "u_front._06334_", "u_front._06349_", "u_front._06360_",
+    "u_front._06367_", "u_front._06370_", "u_front._06447_", "u_front._06457_", "u_front._06481_", "u_front._06595_",
+    "u_front._06597_", "u_front._06603_", "u_front._06621_", "u_front._06726_", "u_front._06727_", "u_front._06731_",
+    "u_front._06740_", "u_front._06746_", "u_front._06763_", "u_front._06804_", "u_front._06810_", "u_front._06845_",
+    "u_front._06852_", "u_front._06874_", "u_front._07053_", "u_front._07092_", "u_front._07096_",
+    "u_front.u_ext0._007_", "u_front.u_ext0._008_", "u_front.u_ext0._009_", "u_front.u_ext0._010_",
+    "u_front.u_ext1._008_", "u_front.u_ext1._009_", "u_front.u_ext1._010_", "u_front.u_ext1._011_",
+    "u_front.u_ext1._012_", "u_front.u_ext1._014_", "u_front.u_ext2._005_", "u_regs._1308_", "u_regs._1309_",
+]
+reason = "the functional ECO adds the limit's flip-flops on existing leaf clock nets and at the ends of scan chains, replaces the cones of the endpoints whose function changes, and removes the cells that the old cones leave without loads"
 
 # the kit's macros; the 64x256 one ships an empty stub, so the project's model stands in
 [[macro]]
