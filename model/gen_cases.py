@@ -198,6 +198,24 @@ def check_em_member_b(outcome, failing, case, code):
     assert outcome.estimated_cycles < 40_000
 
 
+# B's rebuilt table must differ from A's final one, and bit 0 of the even TABLE_B[3] must reach the results.
+# Programming the entry odd stands in for that bit stuck at 1 as long as no rebuild of B writes it even.
+def check_em_two_tables(outcome, failing, case, code):
+    config = outcome.config
+    assert case.two_members and not config.ext_limit and len(outcome.members) == 2
+    a, b = outcome.members
+    assert not a.converged and a.iterations == case.max_iter and a.rounds == 1
+    assert b.rounds == 1 and b.converged and all(delivered(outcome, failing))
+    assert outcome.table_b != config.table_b, "TABLE_B reads back as programmed"
+    assert outcome.table_a != outcome.table_b, "B's rebuilt table equals A's final one"
+    assert config.table_b[3] % 2 == 0
+    odd = replace(case, table_b=[entry | 1 if index == 3 else entry for index, entry in enumerate(config.table_b)])
+    changed = run_job(*build(odd, code)[:2], code)
+    assert all(new[3] % 2 == 1 for _, new, _, _ in changed.members[-1].estimates)
+    assert info_words(changed)[:5] != info_words(outcome)[:5], "bit 0 of TABLE_B[3] changes no result"
+    assert outcome.estimated_cycles < 25_000
+
+
 def check_em_boundary(outcome, failing, case, code):
     assert not case.two_members and case.em_rounds == 1
     a = outcome.members[0]
@@ -257,6 +275,8 @@ CASES = [
     (Case("iter_limit", seed=61, sigma=0.48, reads_a=7, max_iter=5, tag=1), check_iter_limit),
     (Case("em_member_b", seed=50, sigma=0.6, drift=-0.1, reads_a=4, reads_b=4, good=2, max_iter=5, em_after=2,
           em_rounds=1, tag=18), check_em_member_b),
+    (Case("em_two_tables", seed=203, sigma=0.55, drift=-0.1, reads_a=3, reads_b=4, good=1, max_iter=3, em_after=1,
+          em_rounds=1, tag=14), check_em_two_tables),
     (Case("em_boundary", seed=71, sigma=0.45, reads_a=7, max_iter=8, em_after=1, em_rounds=1, tag=25,
           table_a=[10, 6, 4, 0, 0, -4, -6, -10], boundary_bin=4), check_em_boundary),
     (Case("ext_limit_on", seed=1028, sigma=0.7, reads_a=7, reads_b=7, good=3, max_iter=20, tag=22, ext_limit=True),
