@@ -23,7 +23,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: timing-summary all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: function-eco2 timing-summary all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -197,18 +197,21 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 		&& { echo "the clock report passed a skew limit of 1 ps"; exit 1; }; \
 	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
 
-# sign-off: the command's whole run and the project's own checks on the base, then on the ECO; add further checks
-# to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release.
+# sign-off: the command's whole run and the project's own checks on the base, then on the ECO, then on the next
+# stepping's functional ECO; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release.
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 SIGNOFF_FLAGS ?=
 own-checks: $(OWN_CHECKS)
 
-signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc views
+signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc $(ECO2)/final.gds \
+		$(ECO2)/final.def eco2-sources eco2-bench-sources views
 	@status=0; \
 	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run signoff/sre_eco.toml --out build/signoff/sre_eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
+	signoff run signoff/sre_eco2.toml --out build/signoff/sre_eco2 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco2 || status=1; \
 	exit $$status
 
 # timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/;
@@ -268,7 +271,12 @@ function:
 	python3 -m pytest -q model
 	signoff run signoff/sre.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
-ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail eco check-eco-changes eq-eco
+# the next stepping's patched RTL and bench; its mutants run in its sign-off only, to keep CI near half an hour
+function-eco2: eco2-sources eco2-bench-sources
+	signoff run signoff/sre_eco2.toml --only design,bench,coverage --out build/signoff/function_eco2 -j $(THREADS)
+
+ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail eco check-eco-changes eq-eco \
+	function-eco2 eco2 check-eco2-changes eq-eco2
 
 clean:
 	rm -rf $(FLOW)

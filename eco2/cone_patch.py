@@ -424,6 +424,9 @@ def clock_source(netlist, net):
         net = netlist.cells[name][1]["A"]
 
 
+PORT_BUFFER = "BUFx2_ASAP7_75t_L"
+
+
 class Patch:
     def __init__(self, patched, patched_cones, layout, layout_cones, prefix):
         self.patched = patched
@@ -438,6 +441,7 @@ class Patch:
         self.new_nets = []
         self.new_flops = {}
         self.reused = 0
+        self.port_buffers = {}
         self.excluded = set()
         self.count = 0
         self.index = None
@@ -464,10 +468,27 @@ class Patch:
                 index[value] = (root, net)
         self.index = {value: net for value, (_, net) in index.items()}
 
+    def port_input(self, port):
+        """The layout net behind the port's input buffer, with a new buffer where the released layout left the
+        port unread, so that no port meets logic directly."""
+        loads = self.layout.loads.get(port, [])
+        if len(loads) == 1 and loads[0][0] != "<port>" and self.layout.kind(loads[0][0]) == "buffer":
+            return self.layout.cells[loads[0][0]][1]["Y"]
+        if loads:
+            raise SystemExit(f"cone_patch: input port {port} has loads other than one buffer")
+        if port not in self.port_buffers:
+            buffer = self.fresh("input")
+            net = self.fresh("net")
+            self.new_nets.append(net)
+            self.new_cells[buffer] = (PORT_BUFFER, {"A": port, "Y": net})
+            self.added[self.label] += 1
+            self.port_buffers[port] = net
+        return self.port_buffers[port]
+
     def leaf(self, net):
         name, pin = self.patched.drivers[net]
         if name == "<port>":
-            return pin
+            return self.port_input(pin)
         master, _ = self.patched.cells[name]
         kind = cell_kind(master)
         if kind == "register":
