@@ -124,20 +124,66 @@ are missing.
      - Copy of the final netlist.
      - Tap and filler cells, and supply connections.
    * - ``sre.spef``
-     - Copy of the final extraction.
+     - Extracted again from the final DEF by OpenROAD with the kit's extraction rules and the platform's via
+       resistances, exactly as sign-off extracts the layout.
      - Corner-specific parasitics, because one extraction serves every corner.
    * - ``sre.gds``
      - Copy of the final GDS, with the kit's cell layouts merged in.
      - The SRAMs, which stay black boxes because the kit has no layout of them.
-   * - ``sre_func.sdc``, ``sre_shift.sdc``
-     - Copies of the database's constraints for each mode.
-     - Nothing. Note that they source the sign-off command's ``sdc.tcl`` for the mean clock arrival that the port
-       budgets count from, so they load only where that file is installed.
+   * - ``sre_func_SS.sdc`` to ``sre_shift_FF.sdc``
+     - The database's constraints for each mode and corner, with the port budgets' reference registers written
+       out by ``scripts/view_sdc.tcl`` (see below).
+     - Nothing that the database's constraints state. They read on their own, in any timer that takes
+       ``-reference_pin``.
 
 The timing models drop the driving cell, so that no arc counts the clock port's driver and the chip level adds its
 own. Each corner is written in a session of its own, because with several corners loaded the fast model takes the
 slow corner's minimum period. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
 Sign-off times the block at SS and FF only, so the TT model is not checked by it.
+
+Constraints of the views
+------------------------
+
+Each port budget of the block's SDC counts from the mean clock arrival at the block's registers. In the database's
+own constraints, the sign-off command's ``at_mean_arrival`` measures that mean when the SDC is read, and it returns
+the clock pin of the register nearest to it as the budget's ``-reference_pin``. The register is a rising-edge
+flip-flop of that clock, and its arrival is taken midway between early and late. Macros and clock gates are not
+counted. Sign-off reads each corner in a session of its own, and the nearest register differs between corners, so
+the views hold one SDC for each mode and corner. ``scripts/view_sdc.tcl`` reads the view netlist and ``sre.spef``
+in OpenROAD at one corner, sources the mode's SDC behind the built tree, and writes it again with three changes:
+
+- The line that sources ``sdc.tcl`` becomes ``set_propagated_clock [all_clocks]``.
+- Each ``at_mean_arrival`` call becomes a variable (``core_reference``, ``lite_reference`` or ``shift_reference``)
+  that holds the clock pin of one flip-flop of the block, with the clock's mean arrival at that corner in a comment
+  above it.
+- Each ``set_input_delay`` and ``set_output_delay`` names the clock and that pin in place of the helper's words.
+
+Clocks, uncertainty, derates, case analysis, design rules, driving cells, loads and the reset exceptions stay as the
+database's SDC states them. Each SDC must be used at its own corner. At another corner its reference is still near
+the mean, but a port path can move by about a picosecond, because flip-flops with the same midpoint differ in their
+early and late arrivals.
+
+``make check-views`` times each mode at SS, TT and FF, one corner a session, from the view netlist, ``sre.spef``,
+the corner's view SDC and the kit's Liberty alone. It fails where a worst setup or hold slack is more than 0.5 ps
+from the database's sign-off run, or cannot be read. ``make check-views-fails`` shows it failing on a copy of the
+base's constraints with one budget changed, and ``runs/view_timing.rst`` records the last comparison. The session
+runs on-chip variation with recovery, removal and clock-gating checks, as sign-off does. Shift mode holds
+``scan_en`` at 1, and OpenSTA then passes no clock through the kit's ``ICGx1`` with the condition that the Liberty
+puts on its falling clock arc. The session therefore reads run-time copies of the kit's sequential libraries without
+that condition, as sign-off reads them, and an integrator who times shift mode in OpenSTA must do the same.
+
+Because each reference is a clock pin inside the block, a budget follows whatever latency reaches ``clk_core`` or
+``s_axil_aclk`` at the top, and it assumes that the neighbour at the other end of the port is clocked at the same
+time as the block's mean register. The integrator changes the constraints in these cases:
+
+- A neighbour that is not balanced to the block's mean arrival. Let d be the neighbour's clock arrival minus the
+  block's mean arrival at the same corner. Its interface's input delays then grow by d, both ``-max`` and ``-min``,
+  and its output delays shrink by d.
+- A timer without ``-reference_pin``. Each budget then becomes a plain delay on the clock, with the mean arrival of
+  the comment added to it, because an input delay on a propagated clock otherwise counts from the clock's edge at
+  the port.
+- Another netlist. The reference is a flip-flop of this database's netlist, and each database's views name their
+  own, so the SDC of one database must not be used with the netlist of the other.
 
 Firmware
 --------

@@ -1,0 +1,197 @@
+Timing of the hand-off views against sign-off
+=============================================
+
+The views of each database must time as sign-off timed that database, from the view files alone. ``make
+check-views`` reads the view netlist, ``sre.spef``, one view SDC and the kit's Liberty in one OpenSTA session for
+each mode and corner, and holds the worst setup and hold slack to the database's sign-off run within 0.5 ps. The
+base is held to sign-off run 18 (``timing_base.rst``) and the ECO to run 19 (``timing_eco.rst``), whose figures
+runs 20 and 21 repeated with ``--release``. Both summaries round to 0.1 ps. The timing-only sign-off runs kept in
+``build/signoff/base_timing`` and ``build/signoff/eco_try5`` read the same DEF and SDC files (equal hashes) and give
+every figure to the femtosecond, and the views give the same figures to the femtosecond.
+
+Final comparison
+----------------
+
+Slacks in ps, from ``make check-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, views
+     - Hold, sign-off
+     - Hold, views
+   * - base
+     - func
+     - SS
+     - +24.4
+     - +24.39
+     - +11.8
+     - +11.82
+   * - base
+     - func
+     - TT
+     - +129.6
+     - +129.63
+     - +4.2
+     - +4.25
+   * - base
+     - func
+     - FF
+     - +172.5
+     - +172.52
+     - +1.1
+     - +1.15
+   * - base
+     - shift
+     - SS
+     - +6651.9
+     - +6651.93
+     - +11.2
+     - +11.17
+   * - base
+     - shift
+     - TT
+     - +6733.3
+     - +6733.31
+     - +4.6
+     - +4.57
+   * - base
+     - shift
+     - FF
+     - +6775.5
+     - +6775.49
+     - +0.7
+     - +0.72
+   * - ECO
+     - func
+     - SS
+     - +24.4
+     - +24.39
+     - +10.4
+     - +10.42
+   * - ECO
+     - func
+     - TT
+     - +129.3
+     - +129.29
+     - +7.1
+     - +7.12
+   * - ECO
+     - func
+     - FF
+     - +172.6
+     - +172.60
+     - +1.6
+     - +1.56
+   * - ECO
+     - shift
+     - SS
+     - +6653.2
+     - +6653.25
+     - +10.4
+     - +10.42
+   * - ECO
+     - shift
+     - TT
+     - +6734.2
+     - +6734.19
+     - +7.1
+     - +7.12
+   * - ECO
+     - shift
+     - FF
+     - +6775.6
+     - +6775.63
+     - +1.6
+     - +1.56
+
+No figure differs beyond the rounding of the summaries. Each view SDC names the same reference register as the
+sign-off run at that mode and corner, for instance ``u_dec.lanes[40].u_lane.old_record[0]$_DFF_P_/CLK`` for
+``core_clk`` in the base's ``func`` at SS and ``u_front.u_xpose.g_row[3].data[728]$_DFF_P_/CLK`` at FF.
+
+Two attempts came first, and each missed.
+
+The flow's extraction
+---------------------
+
+The first views copied the flow's own extraction, as ``sre.spef`` had always been made. With that SPEF the base's
+``func`` mode read as below, against sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, flow's SPEF
+     - Hold, sign-off
+     - Hold, flow's SPEF
+   * - SS
+     - +24.4
+     - +21.60
+     - +11.8
+     - +10.89
+   * - FF
+     - +172.5
+     - +176.24
+     - +1.1
+     - +0.71
+
+Sign-off extracts the layout again in OpenROAD with the kit's rules and the platform's via resistances. The worst
+setup path at SS is the same in both (``u_em.u_search.total[1]`` to ``quotient[30]``), but its clock arrives 4.7 ps
+earlier at the launch flip-flop and 3.9 ps earlier at the capture one on the flow's extraction, and the slack moves
+by 2.8 ps. ``sre.spef`` is now extracted by ``scripts/view_spef.tcl`` as sign-off extracts it, and the result
+equals sign-off's ``SS.spef`` of the base line for line, apart from its date. The extraction takes 96 s.
+
+One reference for all corners
+-----------------------------
+
+The second views held one SDC for each mode, with the reference register chosen by ``at_mean_arrival`` in one
+session with SS, TT and FF loaded, so the register nearest the mean at all three. The SPEF was already sign-off's.
+Two port figures still missed.
+
+::
+
+   base: worst slack of the views against runs/timing_base.rst, in ps, within 0.5 ps
+   shift  FF     setup  +6775.50  +6776.09   +0.59  FAIL
+   shift  FF     hold      +0.70     +1.11   +0.41  pass
+   eco: worst slack of the views against runs/timing_eco.rst, in ps, within 0.5 ps
+   shift  SS     setup  +6653.20  +6652.40   -0.80  FAIL
+
+The worst ``shift`` setup path runs from ``m_axis_cd_tready``, 3000 ps after the reference register's late clock
+arrival, to the enable of the output's clock gate. Sign-off names the flip-flop nearest the mean at each corner, in a
+session of its own, and flip-flops with the same midpoint differ in their early and late arrivals by up to about a
+picosecond. The same effect moves sign-off's own figures between the base and the ECO (+6651.9 and +6653.2 ps at
+SS), whose trees are the same. The views therefore hold one SDC for each mode and corner, each resolved in a session
+of that corner alone, and so name the register that sign-off names.
+
+Checks of the check
+-------------------
+
+``make check-views-fails`` raises the ``-min`` budget of ``scan_en`` and ``scan_in`` from 0 to 20 ps in a copy of
+the base's ``sre_func_FF.sdc`` and fails as it must:
+
+::
+
+   func   FF     hold      +1.10     +5.52   +4.42  FAIL
+   FAIL bad func FF hold: the views give +5.52 ps, sign-off +1.10 ps, +4.42 ps apart
+
+A missing session result, a missing or unreadable sign-off summary, and an SDC pin that matches nothing each fail
+the comparison as well. Read with the kit's own sequential Liberty, the base's ``shift`` mode at FF gave +9630.2 ps
+of setup and +8.84 ps of hold. No clock passed the clock gates with ``scan_en`` at 1, so the worst hold path
+(``scan_in[9]`` into ``u_dec.u_ctrl.timeline[3]``, behind the decoder's gate) and the worst setup path were no
+longer timed. The views' sessions read copies without the condition on the gate's falling clock arc, equal to
+sign-off's copies.
+
+``make views`` took 761 s for both databases from an empty ``build/views``, two sessions side by side, and ``make
+check-views`` 483 s for its 24 sessions once the views stood. Neither count includes the GDS merge, which make
+repeats when ``flow/gds.py`` is newer than the layout's GDS.
+
+Not checked
+-----------
+
+The Liberty timing models are still written from the flow's extraction, so they carry the few picoseconds of the
+first attempt, and nothing compares them with sign-off. The views were not read by any timer other than OpenSTA.
