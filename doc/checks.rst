@@ -229,3 +229,22 @@ previous frame's member. ``TVALID`` is low in that cycle. The previous frame's l
 ``frame_start`` at the earliest. The interface leaves ``TUSER`` undefined while ``TVALID`` is low, and the testbench
 samples it only on transfers, so no test that keeps to the interface can catch this mutant. Sign-off judges every
 output in every cycle and keeps it as a survivor.
+
+Mutants of the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/sre_eco2.toml`` keeps the units that the next stepping leaves unchanged out of the draw, so its 30 and 20
+mutants fall on the changed units (the register block, the front end with the stripe combiner, the top) and on the
+AXI4-Lite front end and reset synchronizers around them. ``sre_reset`` and ``sre_axil`` stay in the draw, because
+keeping them as written stops the reset runs, and a kept ``sre_axil`` cuts out proofs that the bar needs. Two
+register-block mutants survived the first draw: the estimator's table write-back going to table A for both
+members, and bit 0 of ``TABLE_B`` entry 3 stuck at 1. The case ``em_two_tables`` catches both, since B's rebuilt
+table there differs from A's and entry 3 of B's table is even. With it the bench catches 29 of 30 and 19 of 20.
+Two survive, and neither has been proved unobservable:
+
+- Bit 5 of the reset value of the extrinsic macros' address register inverted. The address reaches the macros only
+  while their enable is low after reset, so no port shows it, but sign-off did not set it aside as an idle RAM pin.
+- The match on the write-accept state of the AXI4-Lite write response inverted, which loses ``SLVERR`` for a write
+  accepted while the core is in reset. The core-reset run accepts either response for an access in the window in
+  which the front end has not yet seen the reset, as the interface allows. Why no run catches the mutant later in
+  the reset has not been analysed, and a better test is open.

@@ -67,33 +67,58 @@ shift mode. No chain mixes the two functional clocks. The four reset synchronize
 Databases
 ---------
 
-Two databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of hold
-uncertainty and a data transition limit of 120 ps. The next stepping takes the ECO database, which the script in
-``eco/`` makes from the routed base database and which is signed off with 10 ps of hold uncertainty and a data
-transition limit of 90 ps. Both have the same function, ports, pin shapes, outline, macros, clock tree and scan
-order, and the ECO moves no cell of the base.
+Three databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of
+hold uncertainty and a data transition limit of 120 ps. The ECO database, which the script in ``eco/`` makes from
+the routed base database, has the base's function and is signed off with 10 ps of hold uncertainty and a data
+transition limit of 90 ps. The next stepping takes the third database, which the functional ECO in ``eco2/`` makes
+from the routed ECO database at the same limits, and which adds the ``EXT_LIMIT`` field and the limit on member
+A's extrinsic. All three have the same ports, pin shapes, outline, macros and clock tree buffers. The ECO moves no
+cell of the base, and the functional ECO moves no cell of the ECO database, removes 222 of its cells and adds ten
+flip-flops on existing leaf clock nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 16 26 29 29
 
    * -
      - Base
      - ECO
+     - Functional ECO
+   * - stepping
+     - current
+     - release 1.0's database for the next stepping, kept for a controller that needs 1.0's function
+     - next
    * - constraints
      - ``constraints/sre_func.sdc``, ``sre_shift.sdc``
      - the same files with ``eco/*.sdc.patch`` applied by make: hold uncertainty 10 ps, max transition 90 ps
+     - the ECO's constraints
+   * - RTL
+     - ``rtl/``
+     - ``rtl/``
+     - ``rtl/`` with ``eco2/rtl.patch``, in ``build/eco2/rtl``
    * - cells
      - the routed layout of the flow
      - the base cells in their places, plus about 1,700 buffers that the ECO adds for slews and hold
+     - the ECO's cells in their places, less the replaced cones, plus the new logic and its repair
+   * - scan
+     - 16 chains of 85 to 1,851 flip-flops
+     - the base's chains
+     - the base's chains, with the new flip-flops at the ends of chains 1, 3 and 4 (see below)
    * - views
      - ``build/views/base/``
-     - ``build/views/eco/``, made the same way from the ECO database and its own constraints
+     - ``build/views/eco/``
+     - ``build/views/eco2/``
    * - sign-off
      - ``signoff/sre.toml``
      - ``signoff/sre_eco.toml``, with a ``[frozen]`` table against the base
+     - ``signoff/sre_eco2.toml``, with a ``[frozen]`` table against the ECO database
 
-The timing models of the two differ by the ECO's buffers, so each stepping must use the models of its own database.
+Each database's views, timing models and SDCs belong to its own netlist. The functional ECO appends its new
+flip-flops at the ends of three chains. Chain 1 gains the eight group flags of the stripe combiner and grows from
+1,851 to 1,859 flip-flops, chain 3 gains ``EXT_LIMIT`` and grows to 1,852, and chain 4 gains the AXI4-Lite write data
+bit 20 and grows from 85 to 86. Every ASAP7 scan flip-flop inverts, so chains 3 and 4 change their polarity, and the
+test program of the next stepping must use the new lengths and polarities. ``make check-scan`` on the database
+traces every chain and prints both.
 
 Hand-off views
 --------------
@@ -264,3 +289,46 @@ against 21 at noise 0.70). A lower ``MAX_ITER`` makes A fail more often and B co
 8. Decoding B without A's extrinsic does not help. The registers do that only by swapping the members, with B's reads
 sent as member A's, and B's start is then the stripe image of A's start, which differs only where an LLR sum is 0,
 so it recovered the same stripes. A one-member job for B drops the stripe and recovered none.
+
+Next stepping
+~~~~~~~~~~~~~
+
+On the next stepping, ``DEC_CFG.EXT_LIMIT`` (bit 20) limits member A's extrinsic to -4 .. 4 and is 1 after reset,
+so the reset value of ``DEC_CFG`` is 0x0110_0014. Firmware that writes ``DEC_CFG`` in full must write bit 20 as well:
+0x0110_0014 for the first job, and the same value again after a rerun, or the limit stays off until the next
+write or core reset. Release 1.0 ignores the bit, so one firmware image can write it on both steppings.
+
+The advice stays the same. Firmware runs the first job with the limit on and reruns a job whose ``RESULT[1]`` is 0
+with ``DEC_CFG`` at 0x0101_0F3C, which turns the limit off. The table gives the jobs recovered out of 48 stripes at
+the points of the study, from ``python3 model/member_b_study.py --frames 48 --seed 1000 --ext-limit 4`` and the
+rerun pairs of the specification's study.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Setting
+     - 7 reads, noise 0.69
+     - 7 reads, noise 0.70
+     - 3 reads, noise 0.64
+     - 7 reads, noise 0.59, drift -0.3
+   * - reset value, limit on
+     - 47
+     - 27
+     - 44
+     - 0
+   * - reset value, limit on, then the rerun above
+     - 47
+     - 28
+     - 45
+     - 10
+   * - reset value, limit on, then the rerun with the limit on (0x0111_0F3C)
+     - 47
+     - 29
+     - 45
+     - 11
+
+The pair with the limit on in both jobs recovers one stripe more at 0.70 and on the drifted channel, but it loses a
+drifted stripe (seed 1002) that release 1.0's pair recovers, while the pair with the limit off in the rerun loses
+none. Firmware may choose either. With the limit on, a collapse that remains can end with more wrong bits than
+release 1.0's (up to 25,795 on the drifted channel), always with the converged flag clear.
