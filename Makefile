@@ -23,7 +23,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: function-eco2 timing-summary all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: function-eco2 timing-summary timing-summary-eco2 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -215,9 +215,10 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 	exit $$status
 
 # timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/;
-# BASE_RUN and ECO_RUN name the two runs in the summaries' text
+# BASE_RUN, ECO_RUN and ECO2_RUN name the runs in the summaries' text
 BASE_RUN ?= the base's sign-off in make signoff
 ECO_RUN ?= the ECO's sign-off in make signoff
+ECO2_RUN ?= the functional ECO's sign-off in make signoff
 timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre --clock $(FLOW)/clock \
 		--title "Timing summary of the base database" --run "$(BASE_RUN)" \
@@ -226,6 +227,12 @@ timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco --clock $(ECO)/clock \
 		--title "Timing summary of the ECO database" --run "$(ECO_RUN)" \
 		> runs/timing_eco.rst.new && mv runs/timing_eco.rst.new runs/timing_eco.rst
+	$(MAKE) --no-print-directory timing-summary-eco2
+
+timing-summary-eco2: scripts/timing_summary.py
+	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco2 --clock build/eco2/clock \
+		--title "Timing summary of the functional ECO database" --run "$(ECO2_RUN)" \
+		> runs/timing_eco2.rst.new && mv runs/timing_eco2.rst.new runs/timing_eco2.rst
 
 # layout picture; openroad reads the DEF
 picture: $(FLOW)/placed.png

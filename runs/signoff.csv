@@ -33,3 +33,20 @@ sre_eco,setup_slack_ns,0.024387
 sre_eco,synth_cells,90064
 sre_eco,timed_endpoints,119502
 sre_eco,wire_length_um,1.32545e+06
+sre_eco2,bench_cycles,35532
+sre_eco2,bench_iteration_cycles,2092
+sre_eco2,bench_lanes,64
+sre_eco2,cell_area_um2,20548.6
+sre_eco2,core_area_um2,83123.8
+sre_eco2,die_area_um2,85702.7
+sre_eco2,excepted_endpoints,16
+sre_eco2,exceptions,8
+sre_eco2,hold_slack_ns,0.001575
+sre_eco2,iteration_cycles_at_64_lanes,2092
+sre_eco2,max_delays_ns,12
+sre_eco2,period_ns,0.66665
+sre_eco2,power_mw,168.091
+sre_eco2,setup_slack_ns,0.024386
+sre_eco2,synth_cells,90347
+sre_eco2,timed_endpoints,119542
+sre_eco2,wire_length_um,1.34531e+06
