@@ -254,22 +254,20 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
    * - N9
      - New flip-flops on the scan chains
      - serious
-     - Ten flip-flops are new and follow the last flip-flop of chains 1, 2, 4 and 5, and the order of the others is
-       unchanged. Chains 1 and 2 grow to 1,855 and still invert. Chain 4 grows to 86 and chain 5 to 1,852, and
-       neither inverts any more. The plan, the integration notes and the README give neither change, and the
-       integration notes still say that the next stepping has the release's function and scan order. Open: state
-       the new lengths and polarities there, or keep the polarity of chains 4 and 5 with an inverter at their
-       tail.
-     - ``make check-scan-eco2`` traces and shifts every chain (16 of 16 pass on the routed patch netlist) but takes
-       length and polarity from the netlist. Nothing holds the chains to the delivered description, so this is
-       not covered.
+     - Ten flip-flops are new and follow the last flip-flop of a chain of their clock, and the order of the others
+       is unchanged. In the final patch chain 1 grows to 1,859 and still inverts, chain 3 grows to 1,852 and chain 4
+       to 86, and neither of those inverts any more. The integration notes now give the new lengths and
+       polarities for the test program of the next stepping.
+     - ``make check-scan`` in ``make own-checks-eco2`` traces and shifts every chain (16 of 16 pass) and prints
+       length and polarity. Nothing holds the chains to the delivered description automatically.
    * - N10
      - Shift-mode hold and clock of the new flip-flops
      - none
      - Each new flip-flop takes the clock leaf and the scan enable of the nearest flip-flop with the same clock
        source. The new scan hops run from about 2.3 to 40.9 um between leaves of different gates, so their hold at
        FF rests on the ECO's hold stages, which ``eco2/eco2.mk`` runs in both modes on the patched database.
-     - hold stages of ``make eco2`` and sign-off timing of ``sre_eco2`` in the shift mode, not yet run
+     - hold stages of ``make eco2``, sign-off ``slack`` of ``sre_eco2`` in the shift mode (run 24, hold +1.6 ps at
+       FF)
    * - N11
      - Reset of the new flip-flops
      - none
@@ -277,7 +275,7 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
        core and keeps its value through a lite reset alone. ``request_wdata[20]`` resets with the AXI4-Lite domain
        and is read only under a request.
      - bench run ``ext_limit`` (a lite reset keeps 0x0100_0014, a core reset gives 0x0110_0014), bench run
-       ``regs``, four-state check of the patched RTL and netlist in ``make own-checks-eco2``, not yet run
+       ``regs``, four-state check of the patched RTL and netlist in ``make own-checks-eco2`` (passed)
    * - N12
      - The new AXI4-Lite write-data bit that crosses to the core
      - none
@@ -285,8 +283,8 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
        with the other data bits, is held from request to acknowledge (assertion ``request_stable``) and reaches
        ``cfg_ext_limit`` on a single-cycle path between the synchronous clocks, like every other configuration
        bit. It stands on the AXI4-Lite chain.
-     - equivalence proof of the placed patch, bench runs ``regs`` and ``ext_limit``, sign-off crossings and timing
-       of ``sre_eco2``, not yet run
+     - equivalence proof of the placed patch, bench runs ``regs`` and ``ext_limit``, sign-off ``crossings`` and
+       ``slack`` of ``sre_eco2`` (run 24, passed)
    * - N13
      - Sign-off configuration of the stepping
      - serious
@@ -294,22 +292,25 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
        the hold ECO does, but the patch adds logic cells and clock sinks and removes cells of that database, so the
        ``frozen`` check must fail. Open: freeze what the patch keeps (ports, pins, pin order, outline) or list the
        patch's cells as exceptions with their reason, and count the change with ``make check-eco2-changes``.
-     - sign-off ``frozen`` of ``sre_eco2``, not run. It fails as configured, so this is not covered.
+     - The configuration now lists the new flip-flops, the changed endpoints, the three chain ends and the 222
+       removed cells under ``except``, with one reason, and ``make check-eco2-changes`` counts the change. Sign-off
+       ``frozen`` of ``sre_eco2`` passed in run 24.
    * - N14
      - Firmware's first job after a rerun on the next stepping
      - moderate
      - The rerun value 0x0101_0F3C clears ``EXT_LIMIT``, as the specification intends, but the integration notes
        give the first job's value by its fields without the new one. Firmware that writes it back as 0x0100_0014
-       decodes every later job as release 1.0 until a core reset. Open: the integration notes give both values for
-       the next stepping.
-     - not covered (document)
+       decodes every later job as release 1.0 until a core reset. The integration notes now give 0x0110_0014 for
+       the first job on the next stepping and say that it must be written again after a rerun.
+     - document, no test
    * - N15
      - Specification text beside the new subsection
      - moderate
      - The member decoding table and the units table give ``E_A`` and the combiner without the limit, the study
        paragraph still says that the RTL stays frozen, and the ECO section says that the ECO changes no function
-       and keeps the scan order, with nothing on the functional ECO, its stages, checks and sign-off. Open.
-     - not covered (document)
+       and keeps the scan order, with nothing on the functional ECO, its stages, checks and sign-off. The tables
+       and the study paragraph now give the limit, and a section on the functional ECO follows the ECO's.
+     - document, no test
 
 Worked cases
 ~~~~~~~~~~~~
@@ -333,16 +334,15 @@ written on the edge that ends ``d + 5``. ``unload_done`` follows in ``d + 6``, t
 ``d + 7``, its first fill issues in ``d + 8``, and the macros read address 0 on the edge that ends ``d + 10``. Fills
 follow every 8 cycles, so address 255 is read on the edge that ends ``d + 517``.
 
-N9. Traced with ``scripts/scan_shift.py`` on the netlists of the ECO database and the routed patch. The ECO
-database has 15 chains of 1,851 flip-flops and chain 4 of 85, all inverting. The patch appends ``group_limit[1]``,
-``[2]``, ``[3]`` and ``[7]`` to chain 1 and ``group_limit[0]``, ``[4]``, ``[5]`` and ``[6]`` to chain 2 (the
-combiner's gated clock), ``request_wdata[20]`` to chain 4 (the AXI4-Lite clock) and ``cfg_ext_limit`` to chain 5 (the
-core clock). A pattern set made for the ECO database expects chain 5 to return the complement after 1,851 shifts.
-On the next stepping it returns the bit shifted in 1,852 cycles earlier, uncomplemented, so about half of its
-compares fail.
+N9. Traced with ``scripts/scan_shift.py`` on the netlists of the ECO database and of the first routed patch. The ECO
+database has 15 chains of 1,851 flip-flops and chain 4 of 85, all inverting. That patch appended four flags each to
+chains 1 and 2, ``request_wdata[20]`` to chain 4 and ``cfg_ext_limit`` to chain 5. The final patch appends all
+eight flags to chain 1, ``cfg_ext_limit`` to chain 3 and ``request_wdata[20]`` to chain 4. A pattern set made for the
+ECO database expects chain 3 to return the complement after 1,851 shifts. On the next stepping it returns the bit
+shifted in 1,852 cycles earlier, uncomplemented, so about half of its compares fail.
 
-N13. The report of ``make eco2-patch`` gives 914 cells added (904 logic, 10 flip-flops) and 145 removed, 1,059
-changes or 0.81% of the ECO database's 131,007 cells. In the ``frozen`` check, ``logic`` allows only sizes, buffers,
+N13. The report of the first ``make eco2-patch`` gave 914 cells added (904 logic, 10 flip-flops) and 145 removed,
+1,059 changes or 0.81% of the ECO database's 131,007 cells. In the ``frozen`` check, ``logic`` allows only sizes, buffers,
 inverter pairs, cloned gates and swaps of like pins, ``placement`` fails on a removed start cell, and
 ``clock_tree`` includes the tree's sinks.
 

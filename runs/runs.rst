@@ -212,11 +212,43 @@ named in the last column give the paths, the diagnosis and the fix.
      - 20,381
      - ``release_1.rst``
 
+   * - 22
+     - functional ECO, trial 1 (inner layout nets reused), routed and extracted
+     - -208.1
+     - -9,252
+     - -16.7
+     - 0
+     - 0 router
+     -
+     - ``eco2_1.rst``
+   * - 23
+     - functional ECO, trial 2, through the ECO's repair stages; sign-off frozen, slack, electrical: fail
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - 0 router
+     - 20,543
+     - ``eco2_1.rst``
+   * - 24
+     - functional ECO, trial 3; ``sre_eco2`` sign-off with ``--record``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,549
+     - ``eco2_1.rst``
+
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19 and 21 give hold at the ECO's 10 ps of uncertainty.
 
-``signoff.csv`` holds the figures of runs 18 (``sre``) and 19 (``sre_eco``), written with ``--record``, against
-which later sign-off runs hold their main figures. ``timing_base.rst`` and ``timing_eco.rst`` are the timing
-summaries of the two databases, made from those runs by ``make timing-summary``.
+Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
+uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database of release 1.0 as the cache held it.
+
+``signoff.csv`` holds the figures of runs 18 (``sre``), 19 (``sre_eco``) and 24 (``sre_eco2``), written with
+``--record``, against which later sign-off runs hold their main figures. ``timing_base.rst``, ``timing_eco.rst``
+and ``timing_eco2.rst`` are the timing summaries of the three databases, made from those runs by
+``make timing-summary``.
 
 ``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
 ``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by
