@@ -168,6 +168,31 @@ picosecond. The same effect moves sign-off's own figures between the base and th
 SS), whose trees are the same. The views therefore hold one SDC for each mode and corner, each resolved in a session
 of that corner alone, and so name the register that sign-off names.
 
+Functional ECO database
+-----------------------
+
+The third database's views were made the same way, with the ECO's constraints, and ``make check-views
+VIEW_DATABASES=eco2`` compared them with the summary of run 24 (``runs/timing_eco2.rst``):
+
+::
+
+   mode   corner check  sign-off     views   apart
+   func   SS     setup    +24.40    +24.39   -0.01  pass
+   func   SS     hold     +10.20    +10.25   +0.05  pass
+   func   TT     setup   +129.90   +129.93   +0.03  pass
+   func   TT     hold      +7.10     +7.12   +0.02  pass
+   func   FF     setup   +172.90   +172.94   +0.03  pass
+   func   FF     hold      +1.60     +1.57   -0.03  pass
+   shift  SS     setup  +6650.30  +6650.27   -0.03  pass
+   shift  SS     hold     +10.20    +10.25   +0.05  pass
+   shift  TT     setup  +6733.30  +6733.27   -0.03  pass
+   shift  TT     hold      +7.10     +7.12   +0.02  pass
+   shift  FF     setup  +6776.30  +6776.31   +0.01  pass
+   shift  FF     hold      +1.60     +1.57   -0.03  pass
+   eco2: the views time as sign-off does
+
+Every figure is within the 0.05 ps rounding of the summary.
+
 Checks of the check
 -------------------
 

@@ -13,61 +13,83 @@ The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
-Both databases are signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 47f9b0d
-rebuilt the base to GDS and the ECO from it to its GDS, and gave `SIGNOFF PASS sre` (run 18 of `runs/`) and
-`SIGNOFF PASS sre_eco` (run 19), and every own check of the project passed on each database. The figures below come
-from those two runs, and later commits change only documents and records. The RTL is frozen at commit eb5c157;
-the only later RTL change, to the assertions' reset condition, leaves the synthesized netlist byte-identical.
+Release 1.0's two databases are signed off, and the next stepping's functional ECO database is signed off as well.
+Release 1.1 is not declared yet (see below).
+
+- Base and ECO: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 47f9b0d gave
+  `SIGNOFF PASS sre` (run 18 of `runs/`) and `SIGNOFF PASS sre_eco` (run 19), and every own check passed on each.
+  The RTL is frozen at commit eb5c157, and `rtl/` and `tb/` are locked as released.
+- Functional ECO: `signoff run signoff/sre_eco2.toml --record` gave `SIGNOFF PASS sre_eco2: 29 passed` (run 24) on
+  a build of commit 7f32810, and `make own-checks-eco2` passed on the same build. A clean checkout of commit f9d1b0d
+  rebuilt the ECO and functional ECO databases byte for byte in CI. Later commits change only documents,
+  records and the views' make rules.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
-transition. The next stepping takes the ECO database, which the scripts in `eco/` make from the routed base and
-which is signed off at 10 ps and 90 ps. The integration notes say what differs between the two.
+transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
+and which is signed off at 10 ps and 90 ps. It adds `DEC_CFG.EXT_LIMIT`, which limits member A's extrinsic to
+-4 .. 4 as it is written and is on after reset. The ECO database of release 1.0, made by `eco/` from the routed base
+at the same limits, keeps 1.0's function. The integration notes say what differs between the three.
 
-| Target | Limit | Base, run 18 | ECO, run 19 | Source |
-|---|---|---|---|---|
-| core clock | 666.65 ps | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | sign-off `slack`, func |
-| hold | 0 ps at 5 ps (base), 10 ps (ECO) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | sign-off `slack` |
-| max data transition | 120 ps (base), 90 ps (ECO) | met at every corner and mode | met at every corner and mode | sign-off `electrical` |
-| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | `make clock-report` |
-| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | `make clock-report` |
-| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | `make clock-report` |
-| port budgets | locked limits | met | met | sign-off `clocks`, `slack` |
-| SLVT share | 25% of cells | 10.9% | 10.8% | `make check-cell-mix` |
-| hold buffers | under 7% of cell area after the ECO | 5.03% | 5.02% | `make check-cell-mix` |
-| ECO cells | 3% of the base's 129,312 cells, 3,879 | | 1,669 added, 0 resized, 1.29% | `make check-eco-changes` |
-| frozen against the base | ports, pins, pin order, outline, clock tree, logic, placement | | kept | sign-off `frozen` |
-| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | sign-off `ir` |
-| die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | sign-off `goals` |
-| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | `make check-floorplan` |
-| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
-| router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
-| equivalence with the RTL | proved | proved | proved | sign-off `equiv`, `rtl`; `make eq`, `make eq-eco` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | `make check-scan` |
-| four states after reset | no unknown control output | none, every assertion on | none | `make check-fourstate` |
-| line and branch coverage | 90% | 99.5% and 99.4% | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
+| Target | Limit | Base, run 18 | ECO, run 19 | Functional ECO, run 24 | Source |
+|---|---|---|---|---|---|
+| core clock | 666.65 ps | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | sign-off `slack`, func |
+| hold | 0 ps at 5 ps (base), 10 ps (ECOs) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | sign-off `slack` |
+| max data transition | 120 ps (base), 90 ps (ECOs) | met at every corner and mode | met at every corner and mode | met at every corner and mode | sign-off `electrical` |
+| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 49.4 ps at TT | `make clock-report` |
+| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | core 320.4 ps, lite 307.4 ps at SS | `make clock-report` |
+| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | core 36.6 ps, lite 1.2 ps at SS | `make clock-report` |
+| port budgets | locked limits | met | met | met | sign-off `clocks`, `slack` |
+| SLVT share | 25% of cells | 10.9% | 10.8% | 10.8% | `make check-cell-mix` |
+| hold buffers | under 7% of cell area after an ECO | 5.03% | 5.02% | 5.08% | `make check-cell-mix` |
+| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312 | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981 | `make check-eco-changes`, `check-eco2-changes` |
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | sign-off `frozen` |
+| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | sign-off `ir` |
+| die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | sign-off `goals` |
+| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | `make check-floorplan` |
+| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
+| router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
+| equivalence with the RTL | proved | proved | proved | proved against the patched RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | `make check-scan` |
+| four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | `make check-fourstate` |
+| line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20, drawn from the changed units | sign-off `mutants` |
 
 Other figures of run 18: 90,064 cells after synthesis, 129,312 placed cells with taps, tree and repair, 20,260 um2
-of cell area, 69.1% final utilization and 167.9 mW of workload power at SS, an estimate, since most of it is SRAM
-power from typical-only views and the 1.2 mW per macro that sign-off adds. Every figure on a path through an SRAM
-rests on the kit's typical-only SRAM views and is an estimate. The timing summaries with the worst paths are
-[runs/timing_base.rst](runs/timing_base.rst) and [runs/timing_eco.rst](runs/timing_eco.rst).
+of cell area, 69.1% final utilization and 167.9 mW of workload power at SS. Run 24: 90,347 cells after synthesis of
+the patched RTL, 133,084 placed cells, 20,549 um2 and 168.1 mW. The power figures are estimates, since most of the
+power is SRAM power from typical-only views and the 1.2 mW per macro that sign-off adds. Every figure on a path
+through an SRAM rests on the kit's typical-only SRAM views and is an estimate. The timing summaries with the worst
+paths are [runs/timing_base.rst](runs/timing_base.rst), [runs/timing_eco.rst](runs/timing_eco.rst) and
+[runs/timing_eco2.rst](runs/timing_eco2.rst), and the functional ECO's trials are in
+[runs/eco2_1.rst](runs/eco2_1.rst).
+
+The hand-off views of each database (`make views`) carry SDCs that read on their own: every port budget is written
+out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
+database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
+modes for the base and the ECO ([runs/view_timing.rst](runs/view_timing.rst)). The functional ECO's views
+matched the summary of run 24 in the same way.
 
 Open items, none of which fails a check:
 
-- Two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table swap of column
-  positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame starts, while
-  `TVALID` is low.
-- Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes), with the RTL as
-  frozen: with 7 reads the decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When
-  member A fails, member B collapses in 22 of 188 stripes, where A had partly converged, because B's start counts
-  A's check evidence twice. The integration notes give firmware a rerun that recovers more of them. Limiting A's
-  extrinsic output would need an RTL change.
+- Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
+  swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
+  starts, while `TVALID` is low. In the functional ECO's draw two survive that are not proved unobservable: a reset
+  bit of the extrinsic macros' address register and the AXI4-Lite write response's match on its accept state.
+- Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
+  decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B
+  collapses in 22 of 188 stripes in release 1.0, because B's start counts A's check evidence twice. The next
+  stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes at
+  other settings, as the specification lists. Two gaps of the next stepping's bench stay open
+  ([doc/design_review.rst](doc/design_review.rst), N3 and N4): no run compares the limited values that the combiner
+  writes, so a compare off by one (5 left unlimited) would pass every run, and no run has B restart after an
+  estimation round with the limit on, which only a model test covers.
 - Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
-  which ran from a checkout without the lock beside it, and passed in CI and in runs 20 and 21. The hold margin at FF is thin on both databases (+0.7 ps and
-  +1.6 ps).
+  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21 and 24. The hold margin
+  at FF is thin on every database (+0.7, +1.6 and +1.6 ps).
 - The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
   1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
+- The views' Liberty timing models are still written from the flow's own extraction, and nothing compares them
+  with sign-off.
 
 ## Release 1.0
 
@@ -79,6 +101,13 @@ recorded one ([runs/release_1.rst](runs/release_1.rst)). What stays open is list
 equivalent rather than caught, the decoding weaknesses that the model shows, the thin hold margin at FF, the
 deck's sampled windows, and every power, IR-drop and SRAM-path timing figure, which rests on the kit's
 typical-only SRAM views and is an estimate.
+
+## Release 1.1
+
+Release 1.1 is to ship the base and ECO databases of release 1.0 with the functional ECO database of the next
+stepping. It is not declared. Run 24 signed off the functional ECO database on its own, and CI rebuilt it from a
+clean checkout, but the release needs one clean `make signoff` that passes all three databases and their own
+checks, and a `--release` run of each configuration, and that whole run has not been made.
 
 ## Documents
 
@@ -103,8 +132,9 @@ typical-only SRAM views and is an estimate.
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the layout stages, one Tcl script each |
 | `eco/` | the ECO's stages on the routed base, and the patches of its constraints |
+| `eco2/` | the next stepping's RTL and testbench patches and its functional ECO on the routed ECO database |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of both databases and the locked limits |
+| `signoff/` | the sign-off configurations of the three databases and the locked limits |
 | `tools/` | everything that names the four tools below |
 
 ## Building and testing
@@ -112,12 +142,16 @@ typical-only SRAM views and is an estimate.
 The test command is `make ci`. It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `mutants` and `coverage` checks, the flow at full size through detailed routing, `signoff run --early` on the
 placed design, the floorplan and scan check (and its failing case), the equivalence proof of the routed netlist,
-the bad cases of the own checks, and the ECO through its routing, its cell count and its equivalence proof.
-`make signoff` rebuilds both databases from a clean checkout to GDS, runs both sign-offs and every own check on
-each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to both sign-offs.
-`make views` writes the hand-off views of both databases into `build/views/base` and `build/views/eco`.
-`.ci/run` installs what the tests need and calls `make ci`, which took 14 minutes on a clean checkout of commit
-b4d2851 with an empty home folder.
+the bad cases of the own checks, and the ECO through its routing, its cell count and its equivalence proof. For the
+next stepping it runs `design`, `bench` and `coverage` on the patched RTL and bench, the functional ECO through
+its proof, routing and repair, its cell count and its equivalence proof. The functional ECO's mutants run only in
+its sign-off, to keep CI near half an hour.
+`make signoff` rebuilds the three databases from a clean checkout to GDS, runs their sign-offs and every own check
+on each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off.
+`make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco` and
+`build/views/eco2`, and `make check-views` compares their timing with sign-off's.
+`.ci/run` installs what the tests need and calls `make ci`, which took 24 minutes on a clean checkout of commit
+f9d1b0d with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
