@@ -239,10 +239,30 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 20,549
      - ``eco2_1.rst``
+   * - 25
+     - base sign-off ``--only lock,sdc,clocks,constrained,exceptions`` after the views change: 5 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,260
+     - ``view_timing.rst``
+   * - 26
+     - ECO sign-off with the same ``--only``: 5 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,381
+     - ``view_timing.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19 and 21 give hold at the ECO's 10 ps of uncertainty.
 
-Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
+Rows 25 and 26 ran on commit a2acccc, on the databases of runs 18 and 19 as the cache held them (a clean build
+of the ECO database is byte-identical), after the views' SDCs changed. Those SDCs are not sign-off inputs, so the
+runs take the constraint checks and the lock only. Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
 uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database of release 1.0 as the cache held it.
 
 ``signoff.csv`` holds the figures of runs 18 (``sre``), 19 (``sre_eco``) and 24 (``sre_eco2``), written with

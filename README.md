@@ -67,7 +67,11 @@ The hand-off views of each database (`make views`) carry SDCs that read on their
 out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
 database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
 modes for the base and the ECO ([runs/view_timing.rst](runs/view_timing.rst)). The functional ECO's views
-matched the summary of run 24 in the same way.
+matched the summary of run 24 in the same way. The view scripts are those of commit f9d1b0d, and the third
+database was added to them in commit 767024c. The view SDCs are not inputs of sign-off, and the databases and
+constraints that sign-off reads did not change, so after the change only the constraint checks and the lock ran
+again: `signoff run ... --only lock,sdc,clocks,constrained,exceptions` passed all five on the base (run 25) and on
+the ECO (run 26).
 
 Open items, none of which fails a check:
 
