@@ -155,7 +155,7 @@ on each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--relea
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco` and
 `build/views/eco2`, and `make check-views` compares their timing with sign-off's.
 `.ci/run` installs what the tests need and calls `make ci`, which took 24 minutes on a clean checkout of commit
-f9d1b0d with an empty home folder.
+f9d1b0d with an empty home folder, and 29 minutes at commit a2acccc beside two sign-off runs.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
