@@ -257,6 +257,15 @@ named in the last column give the paths, the diagnosis and the fix.
      - -
      - 20,381
      - ``view_timing.rst``
+   * - 27
+     - functional ECO sign-off with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,549
+     - ``eco2_1.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19 and 21 give hold at the ECO's 10 ps of uncertainty.
 

@@ -111,7 +111,10 @@ typical-only SRAM views and is an estimate.
 Release 1.1 is to ship the base and ECO databases of release 1.0 with the functional ECO database of the next
 stepping. It is not declared. Run 24 signed off the functional ECO database on its own, and CI rebuilt it from a
 clean checkout, but the release needs one clean `make signoff` that passes all three databases and their own
-checks, and a `--release` run of each configuration, and that whole run has not been made.
+checks, and a `--release` run of each configuration, and that whole run has not been made. One step of it ran:
+`signoff run signoff/sre_eco2.toml --release` on the build of run 24 and commit d69fdfa gave `SIGNOFF PASS
+sre_eco2: 30 passed` (run 27), with the lock compared and all 19 recorded figures met. An earlier attempt of that
+run was stopped by the machine's memory limit while CI and two other sign-off runs ran beside it.
 
 ## Documents
 
