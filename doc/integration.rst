@@ -123,7 +123,7 @@ traces every chain and prints both.
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/base/`` and ``build/views/eco/`` from the routed layouts as
+``make views`` writes the views below into ``build/views/base/``, ``build/views/eco/`` and ``build/views/eco2/`` from the routed layouts as
 the flow and the ECO left them. It never reruns a layout stage for a view, so it builds the layouts first if they
 are missing.
 
@@ -140,8 +140,9 @@ are missing.
      - Routing across the block, because every layer that the block uses is blocked over the whole die. It has no
        antenna figures.
    * - ``sre_SS.lib``, ``sre_TT.lib``, ``sre_FF.lib``
-     - ``write_timing_model`` on the final database with its extracted parasitics, under the functional
-       constraints without their ``set_driving_cell`` line, in one session for each corner.
+     - ``write_timing_model`` on the final database with ``sre.spef``, under the corner's functional view SDC
+       without its ``set_driving_cell`` line, in one session for each corner. It reads the same libraries as
+       ``make check-views``.
      - Shift mode, clock uncertainty and power. ``scan_en`` is held at 0 and has no check, and inputs that the block
        never reads have no arc. The on-chip variation derates are counted into the input checks, but not into the
        clock-to-output arcs or the clock-tree paths.
@@ -163,7 +164,9 @@ are missing.
 
 The timing models drop the driving cell, so that no arc counts the clock port's driver and the chip level adds its
 own. Each corner is written in a session of its own, because with several corners loaded the fast model takes the
-slow corner's minimum period. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
+slow corner's clock-to-output and minimum period, which hides hold misses at the chip level. The models come from
+the same netlist, parasitics and SDC that ``make check-views`` holds to sign-off, but their arcs are not compared
+with sign-off. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
 Sign-off times the block at SS and FF only, so the TT model is not checked by it.
 
 Constraints of the views

@@ -1,5 +1,3 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
 set_thread_count $::env(THREADS)
 
 # abstract
@@ -10,24 +8,16 @@ if {[info exists ::env(LEF)]} {
     exit
 }
 
-# one corner a session
-# with several corners loaded, the fast model takes the slow corner's minimum period
+# timing model from the view netlist's database, the view parasitics and the corner's functional view SDC
+# one corner a session, since with several loaded the fast model takes the slow corner's clock-to-output
 set corner $::env(CORNER)
-foreach vt {LVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_2*.lib*]] {
-        read_liberty $lib
-    }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+set corners [list $corner]
+source $::env(LIBRARIES)
 read_db $::env(LAYOUT)/final.odb
 
-# functional constraints on the extracted layout
 # the SDC has no driving cell, so that no arc counts the clock port's driver
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT)/final.spef
+read_spef $::env(SPEF)
 
 write_timing_model -library_name sre_$corner -cell_name sre $::env(LIBERTY)
-puts "views: $corner timing model in $::env(LIBERTY)"
+puts "views: $corner timing model written"

@@ -218,5 +218,6 @@ repeats when ``flow/gds.py`` is newer than the layout's GDS.
 Not checked
 -----------
 
-The Liberty timing models are still written from the flow's extraction, so they carry the few picoseconds of the
-first attempt, and nothing compares them with sign-off. The views were not read by any timer other than OpenSTA.
+The Liberty timing models were first written from the flow's extraction and the database's own SDC. They are now
+written from ``sre.spef`` and the corner's functional view SDC, one corner a session, which moved the base's
+clock-tree paths by about 2 ps. Nothing compares the models' arcs with sign-off. The views were not read by any timer other than OpenSTA.

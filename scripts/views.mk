@@ -33,14 +33,26 @@ $(VIEWS)/sre.lef: $(LAYOUT)/final.odb flow/views.tcl
 	THREADS=$(THREADS) LAYOUT=$(LAYOUT) LEF=$@ $(call layout,flow/views.tcl) > $(VIEWS)/work/lef.log 2>&1 \
 		|| (tail -20 $(VIEWS)/work/lef.log; exit 1)
 
-# timing models, one session a corner
-$(VIEWS)/work/sre_func_model.sdc: $(VIEW_SDC_DIR)/sre_func.sdc
+# run-time copies of the kit's sequential cells, with the condition taken off the clock gate's falling clock arc
+VIEW_SEQUENTIAL = $(foreach lib,$(wildcard $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_*_nldm_2*.lib)), \
+	$(VIEW_LIBERTY)/$(notdir $(lib)))
+
+$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $< > $@
+
+# timing models, one session a corner, from the corner's functional view SDC and the view parasitics
+# the SDC loses its driving cell, so that no arc counts the clock port's driver
+$(VIEWS)/work/sre_func_%_model.sdc: $(VIEWS)/sre_func_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS)/sre_%.lib: $(LAYOUT)/final.odb $(LAYOUT)/final.spef $(VIEWS)/work/sre_func_model.sdc flow/views.tcl
-	THREADS=$(THREADS) LAYOUT=$(LAYOUT) CORNER=$* SDC=$(VIEWS)/work/sre_func_model.sdc LIBERTY=$@ \
-		$(call layout,flow/views.tcl) > $(VIEWS)/work/lib_$*.log 2>&1 || (tail -20 $(VIEWS)/work/lib_$*.log; exit 1)
+$(VIEWS)/sre_%.lib: $(LAYOUT)/final.odb $(VIEWS)/work/sre_func_%_model.sdc $(VIEWS)/sre.spef flow/views.tcl \
+		scripts/view_libraries.tcl $(VIEW_SEQUENTIAL)
+	THREADS=$(THREADS) LAYOUT=$(LAYOUT) CORNER=$* SDC=$(VIEWS)/work/sre_func_$*_model.sdc SPEF=$(VIEWS)/sre.spef \
+		LIBRARIES=scripts/view_libraries.tcl VIEW_LIBERTY=$(VIEW_LIBERTY) LIBERTY=$@.new \
+		$(call layout,flow/views.tcl) > $(VIEWS)/work/lib_$*.log 2>&1 && mv $@.new $@ \
+		|| { tail -20 $(VIEWS)/work/lib_$*.log; false; }
 	grep "^views:" $(VIEWS)/work/lib_$*.log
 
 # netlist and layout as the flow wrote them
@@ -58,14 +70,6 @@ $(VIEWS)/sre.spef: $(LAYOUT)/final.def scripts/view_spef.tcl
 	DEF=$< SPEF=$@.new openroad -exit scripts/view_spef.tcl > $(VIEWS)/work/spef.log 2>&1 \
 		|| (tail -20 $(VIEWS)/work/spef.log; exit 1)
 	mv $@.new $@
-
-# run-time copies of the kit's sequential cells, with the condition taken off the clock gate's falling clock arc
-VIEW_SEQUENTIAL = $(foreach lib,$(wildcard $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_*_nldm_2*.lib)), \
-	$(VIEW_LIBERTY)/$(notdir $(lib)))
-
-$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	sed '/timing_type : combinational_fall;/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $< > $@
 
 # constraints of each mode with the port budgets' reference registers written out, one session a corner, because
 # the register nearest the mean arrival differs between corners

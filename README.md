@@ -92,8 +92,8 @@ Open items, none of which fails a check:
   at FF is thin on every database (+0.7, +1.6 and +1.6 ps).
 - The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
   1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
-- The views' Liberty timing models are still written from the flow's own extraction, and nothing compares them
-  with sign-off.
+- The views' Liberty timing models are written from the same netlist, parasitics and SDC that `make check-views`
+  holds to sign-off, but nothing compares the models' own arcs with sign-off.
 
 ## Release 1.0
 
