@@ -239,12 +239,20 @@ AXI4-Lite front end and reset synchronizers around them. ``sre_reset`` and ``sre
 keeping them as written stops the reset runs, and a kept ``sre_axil`` cuts out proofs that the bar needs. Two
 register-block mutants survived the first draw: the estimator's table write-back going to table A for both
 members, and bit 0 of ``TABLE_B`` entry 3 stuck at 1. The case ``em_two_tables`` catches both, since B's rebuilt
-table there differs from A's and entry 3 of B's table is even. With it the bench catches 29 of 30 and 19 of 20.
-Two survive, and neither has been proved unobservable:
+table there differs from A's and entry 3 of B's table is even.
 
-- Bit 5 of the reset value of the extrinsic macros' address register inverted. The address reaches the macros only
-  while their enable is low after reset, so no port shows it, but sign-off did not set it aside as an idle RAM pin.
-- The match on the write-accept state of the AXI4-Lite write response inverted, which loses ``SLVERR`` for a write
-  accepted while the core is in reset. The core-reset run accepts either response for an access in the window in
-  which the front end has not yet seen the reset, as the interface allows. Why no run catches the mutant later in
-  the reset has not been analysed, and a better test is open.
+A later survivor, the match on the write-accept state of the AXI4-Lite write response inverted, loses ``SLVERR``
+for a write taken while the core is in reset. The front end raises ``AWREADY`` and ``WREADY`` only while it sees
+the core out of reset, so such a write is taken only when the synchronized reset rises between the two edges of
+the accept, 2 to 4 core cycles after the pin falls. ``min_resets`` accepts ``OKAY`` for a write in that window that
+the reset then clears. The core-reset run now drops the pin in half-cycle steps across a write that follows an
+``OKAY`` write, and requires ``SLVERR`` and ``JOB_TAG`` at 0 for every write taken 3 or more core cycles
+after the fall and before the rise. A hand-made copy of the mutant fails it. With these tests the bench catches 29
+of 30 and 20 of 20, and sign-off proved one further drawn mutant equivalent.
+
+One mutant survives: bit 5 of the reset value of the extrinsic macros' address register inverted. The register and
+the macros' chip enable are loaded under the same synchronous reset, so the reset value is on the address only in
+cycles in which the enable is low. The address has no other load than the five extrinsic macros, and the macro
+ignores its address with the enable low (the model writes nothing and drives unknown read data), so no port and no
+later macro content depends on the bit. Sign-off's rule for idle RAM pins would set it aside, but its analysis does
+not finish on this design.

@@ -207,20 +207,24 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
    * - N3
      - Member B's start with ``E_A`` at the ends of the limit: 15, 5, -5 and -15 stored as 4 or -4, 4 and -4 kept
      - serious
-     - The RTL clamps correctly, and B's start ``L_B + flip(S, E_A)`` stays within -19 to 19. The bench does not
-       check the clamp. ``ext_limit_on`` ends with the same frames, ``RESULT`` and ``ITERATIONS`` when 5 and -5 or
-       15 and -15 are left unlimited, or when positive values are not limited, so a wrong compare in
-       ``sre_stripe`` passes every run. Open: the bench must compare the extrinsic write data of ``ext_limit_on``
-       with the model's ``E_A``, or at least hold every cell written while the field is 1 to -4 .. 4.
-     - not covered. ``test_limit_bounds_the_stored_extrinsic`` in ``model/test_model.py`` checks the model alone.
+     - The RTL clamps correctly, and B's start ``L_B + flip(S, E_A)`` stays within -19 to 19. ``ext_limit_on`` alone
+       does not check the clamp, because it ends with the same frames when 5 and -5 or 15 and -15 are left
+       unlimited, or when only negative values are limited. The case ``ext_limit_clamp`` stops both members after
+       three iterations with a ``TABLE_B`` of up to 10, so B's frame still shows its start, and every wrong clamp
+       of the generator's list changes it in 46 to 484 cells. Copies of the patched RTL that keep 5 and -5, that
+       limit negative values only, or that limit to 5 each fail the run.
+     - bench run ``ext_limit`` (``ext_limit_clamp``, every frame and result against the model),
+       ``check_ext_limit_clamp`` in ``model/gen_cases.py``, model test
+       ``test_limit_bounds_the_stored_extrinsic``
    * - N4
      - B restarts after an estimation round with the limit
      - moderate
      - Only A's prepass and the extrinsic sweep write the extrinsic macros, so every load of B reads the same
-       limited ``E_A``. No bench run has B restart with the field at 1, since ``em_member_b`` runs with it at 0 and
-       ``ext_limit_on`` has no estimation. Open: ``em_member_b`` generated with the limit (``RESULT`` 0x0005_0201)
-       and run in ``ext_limit``.
-     - model test ``test_every_start_of_member_b_reads_the_limited_extrinsic``. The bench does not cover it.
+       limited ``E_A``. The case ``em_member_b_limited`` is ``em_member_b`` with the field at 1. B restarts once
+       after its estimate and ends one check short, with ``RESULT`` 0x0005_0201 against 0x0005_0203 with the field
+       at 0.
+     - bench run ``ext_limit`` (``em_member_b_limited`` against the model), model test
+       ``test_every_start_of_member_b_reads_the_limited_extrinsic``
    * - N5
      - The prepass that writes ``flip(S, L_B)`` for member A is limited as well
      - none
@@ -327,6 +331,12 @@ values limited, the model gives ``RESULT`` 0x0006_0003, 26 iterations and the fr
 of 3 and 5, a clamp of positive values alone and a limited prepass are seen (``RESULT`` 0x0008_0003, 0x0014_0001,
 0x0014_0001 and 0x0014_0001). The simulation of the patched combiner stored 4 for sums of 4, 5, 15 and 31 and -4 for
 -4, -5, -15 and -31.
+
+In ``ext_limit_clamp`` the unlimited ``E_A`` holds 117 cells at 15, 117 at -15, 2,823 at 5 and 2,724 at -5. Member B's
+frame changes in 46 cells with 15 left unlimited, 66 with -15, 230 with 5, 208 with -5, 299 with both 5 and -5, 347
+with a limit of 5, 484 with a limit of 3, 436 and 426 with one sign limited, and 473 with no limit. A copy of the
+patched RTL that keeps 5 and -5 passes ``ext_limit_on`` and ``ext_limit_off`` and fails on the first beat of
+``ext_limit_clamp``.
 
 N7. The extrinsic sweep issues the drain of address 255 in cycle ``d``. The combiner takes the sums and their flags
 on the edge that ends ``d + 4``, the write enable of the extrinsic macros is high in ``d + 5``, and the word is

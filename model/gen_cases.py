@@ -8,8 +8,8 @@ import numpy as np
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members
 from gen_tables import threshold
-from sre_model import (CELLS, LANES, PROBABILITY, Beat, Code, Config, Decoder, beat_word, describe, hard_decision,
-                       info_words, ingest, run_job)
+from sre_model import (CELLS, KIND_A, KIND_B, LANES, PROBABILITY, Beat, Code, Config, Decoder, MemberTrace,
+                       beat_word, decode_member, describe, flip, hard_decision, info_words, ingest, run_job)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -259,6 +259,53 @@ def check_ext_limit_off(outcome, failing, case, code):
     assert recovered(run_job(*build(on, code)[:2], code), failing, on), "the limit does not recover the stripe"
 
 
+# Wrong clamps of the stored extrinsic, each of which must change member B's frame. E is the extrinsic with the
+# field at 0, so within -15 .. 15.
+WRONG_CLAMPS = {
+    "limit 3": lambda e: np.clip(e, -3, 3),
+    "limit 5": lambda e: np.clip(e, -5, 5),
+    "5 and -5 kept": lambda e: np.where(abs(e) == 5, e, np.clip(e, -4, 4)),
+    "5 kept": lambda e: np.where(e == 5, e, np.clip(e, -4, 4)),
+    "-5 kept": lambda e: np.where(e == -5, e, np.clip(e, -4, 4)),
+    "15 kept": lambda e: np.where(e == 15, e, np.clip(e, -4, 4)),
+    "-15 kept": lambda e: np.where(e == -15, e, np.clip(e, -4, 4)),
+    "positive values only": lambda e: np.minimum(e, 4),
+    "negative values only": lambda e: np.maximum(e, -4),
+    "not limited": lambda e: e,
+}
+
+
+def member_b_with(config, beats, extrinsic, code):
+    received = ingest(config, beats)
+    tables = {KIND_A: list(config.table_a), KIND_B: list(config.table_b)}
+    channel = np.asarray(config.table_b, dtype=np.int64)[received.bins_b]
+    decoder = decode_member(config, code, KIND_B, tables, received.bins_b,
+                            lambda: channel + flip(received.stripe, extrinsic), MemberTrace(KIND_B))
+    return hard_decision(decoder.posterior_natural())
+
+
+# B's frame after a few iterations still shows its start, so every wrong clamp must change it in many cells
+def check_ext_limit_clamp(outcome, failing, case, code):
+    config = outcome.config
+    assert case.two_members and config.ext_limit and not case.em_after
+    a, b = outcome.members
+    assert not a.converged and not b.converged
+    config_off, beats, _ = build(replace(case, ext_limit=False), code)
+    extrinsic = run_job(config_off, beats, code).extrinsic
+    assert np.array_equal(member_b_with(config, beats, np.clip(extrinsic, -4, 4), code), outcome.frames[1][2])
+    for name, clamp in WRONG_CLAMPS.items():
+        wrong = int((member_b_with(config, beats, clamp(extrinsic), code) != outcome.frames[1][2]).sum())
+        assert wrong >= 20, f"a clamp with {name} changes {wrong} cells of B's frame"
+    assert outcome.estimated_cycles < 25_000
+
+
+def check_em_member_b_limited(outcome, failing, case, code):
+    assert outcome.config.ext_limit and outcome.result == 0x0005_0201
+    check_em_member_b(outcome, failing, case, code)
+    off = run_job(*build(replace(case, ext_limit=False), code)[:2], code)
+    assert off.extrinsic.max() > 4 and off.extrinsic.min() < -4, "the limit changes no stored value"
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -283,6 +330,10 @@ CASES = [
      check_ext_limit_on),
     (Case("ext_limit_off", seed=1028, sigma=0.7, reads_a=7, reads_b=7, good=3, max_iter=20, tag=22),
      check_ext_limit_off),
+    (Case("ext_limit_clamp", seed=1029, sigma=0.7, reads_a=7, reads_b=7, good=3, max_iter=3, tag=23,
+          table_b=[10, 6, 4, 2, -2, -4, -6, -10], ext_limit=True), check_ext_limit_clamp),
+    (Case("em_member_b_limited", seed=50, sigma=0.6, drift=-0.1, reads_a=4, reads_b=4, good=2, max_iter=5,
+          em_after=2, em_rounds=1, tag=18, ext_limit=True), check_em_member_b_limited),
 ]
 
 

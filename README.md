@@ -77,16 +77,13 @@ Open items, none of which fails a check:
 
 - Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
   swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
-  starts, while `TVALID` is low. In the functional ECO's draw two survive that are not proved unobservable: a reset
-  bit of the extrinsic macros' address register and the AXI4-Lite write response's match on its accept state.
+  starts, while `TVALID` is low. In the functional ECO's draw one survives, a reset bit of the extrinsic macros'
+  address register, which is unobservable as argued there but not proved by sign-off.
 - Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
   decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B
   collapses in 22 of 188 stripes in release 1.0, because B's start counts A's check evidence twice. The next
   stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes at
-  other settings, as the specification lists. Two gaps of the next stepping's bench stay open
-  ([doc/design_review.rst](doc/design_review.rst), N3 and N4): no run compares the limited values that the combiner
-  writes, so a compare off by one (5 left unlimited) would pass every run, and no run has B restart after an
-  estimation round with the limit on, which only a model test covers.
+  other settings, as the specification lists.
 - Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
   which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21 and 24. The hold margin
   at FF is thin on every database (+0.7, +1.6 and +1.6 ps).
