@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW := build/flow
 ECO := build/eco
+ECO2 := build/eco2
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 SHELL := /bin/bash

@@ -1,5 +1,4 @@
 # the next stepping: member A's extrinsic limited in the stripe combiner, as a functional ECO on the routed ECO database
-ECO2 := build/eco2
 ECO2_RTL = $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
 ECO2_SYNTH_SOURCES = $(filter-out %/fakeram7_64x256.sv,$(ECO2_RTL))
 
