@@ -13,16 +13,16 @@ The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
-Release 1.0's two databases are signed off, and the next stepping's functional ECO database is signed off as well.
-Release 1.1 is not declared yet (see below).
+Release 1.1 is declared: all three databases are signed off by one `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit 65c9e17 (runs 28 to 30 of `runs/`, [runs/release_2.rst](runs/release_2.rst)), which gave
+`SIGNOFF PASS sre: 29 passed`, `SIGNOFF PASS sre_eco: 30 passed` and `SIGNOFF PASS sre_eco2: 30 passed`, with the
+lock compared, every main figure equal to the recorded one, and every own check passed on each database.
 
-- Base and ECO: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 47f9b0d gave
-  `SIGNOFF PASS sre` (run 18 of `runs/`) and `SIGNOFF PASS sre_eco` (run 19), and every own check passed on each.
-  The RTL is frozen at commit eb5c157, and `rtl/` and `tb/` are locked as released.
-- Functional ECO: `signoff run signoff/sre_eco2.toml --record` gave `SIGNOFF PASS sre_eco2: 29 passed` (run 24) on
-  a build of commit 7f32810, and `make own-checks-eco2` passed on the same build. A clean checkout of commit f9d1b0d
-  rebuilt the ECO and functional ECO databases byte for byte in CI. Later commits change only documents,
-  records and the views' make rules.
+- Base and ECO: their figures were recorded by runs 18 and 19 (`make signoff SIGNOFF_FLAGS=--record`, clean
+  checkout of commit 47f9b0d). The RTL is frozen at commit eb5c157, and `rtl/` and `tb/` are locked as released.
+- Functional ECO: its figures were recorded by run 24 (`signoff run signoff/sre_eco2.toml --record`, build of commit
+  7f32810). The clean build of the release run made all three DEFs byte for byte equal to those of runs 18, 19
+  and 24.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
@@ -30,7 +30,7 @@ and which is signed off at 10 ps and 90 ps. It adds `DEC_CFG.EXT_LIMIT`, which l
 -4 .. 4 as it is written and is on after reset. The ECO database of release 1.0, made by `eco/` from the routed base
 at the same limits, keeps 1.0's function. The integration notes say what differs between the three.
 
-| Target | Limit | Base, run 18 | ECO, run 19 | Functional ECO, run 24 | Source |
+| Target | Limit | Base, runs 18 and 28 | ECO, runs 19 and 29 | Functional ECO, runs 24 and 30 | Source |
 |---|---|---|---|---|---|
 | core clock | 666.65 ps | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | sign-off `slack`, func |
 | hold | 0 ps at 5 ps (base), 10 ps (ECOs) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | sign-off `slack` |
@@ -52,7 +52,7 @@ at the same limits, keeps 1.0's function. The integration notes say what differs
 | scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | `make check-scan` |
 | four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | `make check-fourstate` |
 | line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20, drawn from the changed units | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 20 of 20, drawn from the changed units (run 30) | sign-off `mutants` |
 
 Other figures of run 18: 90,064 cells after synthesis, 129,312 placed cells with taps, tree and repair, 20,260 um2
 of cell area, 69.1% final utilization and 167.9 mW of workload power at SS. Run 24: 90,347 cells after synthesis of
@@ -67,7 +67,8 @@ The hand-off views of each database (`make views`) carry SDCs that read on their
 out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
 database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
 modes for the base and the ECO ([runs/view_timing.rst](runs/view_timing.rst)). The functional ECO's views
-matched the summary of run 24 in the same way. The view scripts are those of commit f9d1b0d, and the third
+matched the summary of run 24 in the same way. The Liberty timing models are written from the same view files since
+commit 27947f6. The view scripts are those of commit f9d1b0d, and the third
 database was added to them in commit 767024c. The view SDCs are not inputs of sign-off, and the databases and
 constraints that sign-off reads did not change, so after the change only the constraint checks and the lock ran
 again: `signoff run ... --only lock,sdc,clocks,constrained,exceptions` passed all five on the base (run 25) and on
@@ -85,7 +86,7 @@ Open items, none of which fails a check:
   stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes at
   other settings, as the specification lists.
 - Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
-  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21 and 24. The hold margin
+  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21, 24 and 27 to 30. The hold margin
   at FF is thin on every database (+0.7, +1.6 and +1.6 ps).
 - The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
   1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
@@ -105,13 +106,13 @@ typical-only SRAM views and is an estimate.
 
 ## Release 1.1
 
-Release 1.1 is to ship the base and ECO databases of release 1.0 with the functional ECO database of the next
-stepping. It is not declared. Run 24 signed off the functional ECO database on its own, and CI rebuilt it from a
-clean checkout, but the release needs one clean `make signoff` that passes all three databases and their own
-checks, and a `--release` run of each configuration, and that whole run has not been made. One step of it ran:
-`signoff run signoff/sre_eco2.toml --release` on the build of run 24 and commit d69fdfa gave `SIGNOFF PASS
-sre_eco2: 30 passed` (run 27), with the lock compared and all 19 recorded figures met. An earlier attempt of that
-run was stopped by the machine's memory limit while CI and two other sign-off runs ran beside it.
+Release 1.1 is the base and ECO databases of release 1.0 and the next stepping's functional ECO database, as the
+scripts of commit 65c9e17 build them, with the figures above. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout with the lock beside it built the three layouts (byte for byte those of runs 18, 19 and 24), ran each
+configuration's sign-off with the release bars and every own check, and ended without an error in 163 minutes
+after the layouts stood: runs 28, 29 and 30 ([runs/release_2.rst](runs/release_2.rst)). The next stepping's bench
+in that run is the one that closes review rows N3 and N4 and catches the lost `SLVERR` of the AXI4-Lite front end.
+What stays open is listed above.
 
 ## Documents
 
@@ -154,8 +155,8 @@ its sign-off, to keep CI near half an hour.
 on each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off.
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco` and
 `build/views/eco2`, and `make check-views` compares their timing with sign-off's.
-`.ci/run` installs what the tests need and calls `make ci`, which took 24 minutes on a clean checkout of commit
-f9d1b0d with an empty home folder, and 29 minutes at commit a2acccc beside two sign-off runs.
+`.ci/run` installs what the tests need and calls `make ci`, which took 25 minutes on a clean checkout of commit
+27947f6 with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
