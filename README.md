@@ -155,8 +155,8 @@ its sign-off, to keep CI near half an hour.
 on each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off.
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco` and
 `build/views/eco2`, and `make check-views` compares their timing with sign-off's.
-`.ci/run` installs what the tests need and calls `make ci`, which took 25 minutes on a clean checkout of commit
-27947f6 with an empty home folder.
+`.ci/run` installs what the tests need and calls `make ci`, which took 23 minutes on a clean checkout of commit
+65c9e17 with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
