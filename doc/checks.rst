@@ -36,8 +36,9 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
      - ``eco_overload``
      - an input straight into a register and an inverter driving 200 fF
    * - ``check-eco-changes``
-     - ``eco_cap``, ``eco_removed``
-     - one cell added and one resized, and two cells removed, each against a base of 40 cells, 5%
+     - ``eco_cap``, ``eco_removed``, ``eco_moved``
+     - one cell added and one resized, and two cells removed, each against a base of 40 cells, 5%; a macro moved,
+       one cell moved and one flipped, with no cell added
 
 ``make checks`` runs the first four checks and ``make checks-fail`` runs every bad case.
 
@@ -52,8 +53,12 @@ ECO cells
 ``scripts/eco_changes.py`` reads the standard cells of the base DEF and the ECO DEF, leaving out taps, fillers and
 macros. A cell whose name is new counts as added, a base cell that is gone counts as removed, and a cell whose
 master changed counts as resized. The check fails when the three together exceed 3% of the base's cells, rounded
-down. Sign-off's ``frozen`` check holds placement, logic and the clock tree, so this check counts only. The
-functional ECO of the next stepping (``make check-eco2-changes``) is counted the same way against the ECO database.
+down. Every component that both DEFs hold, macros and taps included, must also keep its place and orientation,
+and one that moved or flipped fails the check. Fillers are left out of that comparison, because the ECO stages
+remove and insert them again. Sign-off's ``frozen`` check holds placement too, but the functional ECO lists the
+four extrinsic SRAMs under its exceptions, and this comparison is what still holds their places. The functional
+ECO of the next stepping (``make check-eco2-changes``) is counted and compared the same way against the ECO
+database.
 
 Scan shift
 ----------

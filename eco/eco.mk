@@ -71,7 +71,7 @@ check-eco-changes: $(FLOW)/final.def $(ECO)/final.def scripts/eco_changes.py
 
 check-eco-changes-fails:
 	@mkdir -p $(CHECKS)/cases
-	@for name in eco_cap eco_removed; do \
+	@for name in eco_cap eco_removed eco_moved; do \
 		case=tests/cases/checks/$$name; report=$(CHECKS)/cases/$$name.txt; \
 		if python3 scripts/eco_changes.py --base $$case/base.def --eco $$case/eco.def > $$report 2>&1; then \
 			echo "the check passed the bad case $$case"; exit 1; \

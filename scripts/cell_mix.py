@@ -12,6 +12,7 @@ HOLD_BUFFER_LIMIT_PCT = 7.0
 HOLD_CELL = re.compile(r"^HB\d+x\w+_ASAP7_75t_")
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_")
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
 class CheckError(Exception):
@@ -39,22 +40,43 @@ def read_lef(paths):
     return masters
 
 
-def read_components(path):
+def component_statements(path):
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not match:
         raise CheckError(f"{path} has no COMPONENTS section")
-    components = []
+    count = 0
     for statement in match.group(2).split(";"):
         words = statement.split()
         if not words:
             continue
         if words[0] != "-" or len(words) < 3:
             raise CheckError(f"unparsed component {' '.join(words[:4])}")
-        components.append((words[1].replace("\\", ""), words[2]))
-    if len(components) != int(match.group(1)):
-        raise CheckError(f"{path} declares {match.group(1)} components and lists {len(components)}")
+        count += 1
+        yield words
+    if count != int(match.group(1)):
+        raise CheckError(f"{path} declares {match.group(1)} components and lists {count}")
+
+
+def read_components(path):
+    return [(words[1].replace("\\", ""), words[2]) for words in component_statements(path)]
+
+
+# components as (name, master, place), the place (x, y, orientation) or None when unplaced
+def read_placements(path):
+    components = []
+    for words in component_statements(path):
+        name = words[1].replace("\\", "")
+        place = None
+        for index in range(3, len(words)):
+            if words[index] in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
+                point = words[index + 1:index + 6]
+                if len(point) < 5 or point[0] != "(" or point[3] != ")" or point[4] not in ORIENTATIONS or \
+                        not all(re.fullmatch(r"-?\d+", value) for value in point[1:3]):
+                    raise CheckError(f"unparsed place of component {name}")
+                place = (int(point[1]), int(point[2]), point[4])
+        components.append((name, words[2], place))
     return components
 
 

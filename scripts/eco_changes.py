@@ -1,18 +1,19 @@
 #!/usr/bin/env python3
-"""Counts the cells that an ECO added, removed or resized against its base layout, and holds them to the cap."""
+"""Counts the cells that an ECO added, removed or resized against its base layout, holds them to the cap, and
+fails where a cell or macro that the ECO kept has moved or flipped."""
 
 import argparse
 import os
 import sys
 
-from cell_mix import CheckError, read_components, read_lef
+from cell_mix import CheckError, read_lef, read_placements
 
 CAP_PCT = 3.0
 
 
 def standard_cells(components, masters):
     cells = {}
-    for name, master in components:
+    for name, master, _ in components:
         if master not in masters:
             raise CheckError(f"{master} is in no LEF given")
         kind = masters[master]["class"].split()
@@ -20,6 +21,10 @@ def standard_cells(components, masters):
             continue
         cells[name] = master
     return cells
+
+
+def describe(place):
+    return "unplaced" if place is None else f"( {place[0]} {place[1]} ) {place[2]}"
 
 
 def main():
@@ -36,8 +41,10 @@ def main():
         "fakeram_256x128.lef", "fakeram7_64x256.lef")]
     try:
         masters = read_lef(lefs)
-        base = standard_cells(read_components(args.base), masters)
-        eco = standard_cells(read_components(args.eco), masters)
+        base_components = read_placements(args.base)
+        eco_components = read_placements(args.eco)
+        base = standard_cells(base_components, masters)
+        eco = standard_cells(eco_components, masters)
     except (CheckError, OSError) as error:
         print(f"FAIL eco changes: {error}")
         return 1
@@ -55,10 +62,31 @@ def main():
           f"{len(resized)} resized, {changed} of {len(base)} base cells, {100.0 * changed / len(base):.2f}% "
           f"(cap {cap}, {CAP_PCT:g}%)")
     print(f"eco changes: {len(eco)} cells after the ECO")
+
+    # kept places
+    # fillers are left out, because the ECO removes every filler and fills again, so a filler name marks no cell
+    eco_places = {name: place for name, _, place in eco_components}
+    kept = macros = macros_moved = 0
+    moved = []
+    for name, master, place in base_components:
+        kind = masters[master]["class"].split()
+        if name not in eco_places or kind[:2] == ["CORE", "SPACER"]:
+            continue
+        kept += 1
+        macros += kind[:1] == ["BLOCK"]
+        if eco_places[name] != place:
+            moved.append((name, place, eco_places[name]))
+            macros_moved += kind[:1] == ["BLOCK"]
+    in_place = not moved
+    examples = f", such as {', '.join(name for name, _, _ in moved[:3])}" if moved else ""
+    print(f"{'pass' if in_place else 'FAIL'} eco changes: {len(moved)} of {kept} kept cells and macros moved or "
+          f"flipped, {macros_moved} of {macros} macros{examples}")
+    for name, before, after in moved[:5]:
+        print(f"eco changes: {name} from {describe(before)} to {describe(after)}")
     if args.removed:
         with open(args.removed, "w") as handle:
             handle.writelines(f"{name}\n" for name in sorted(removed))
-    return 0 if good else 1
+    return 0 if good and in_place else 1
 
 
 if __name__ == "__main__":
