@@ -42,7 +42,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # the RTL's clock gates stay as instantiated, also one whose enable synthesis could prove constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $out_dir/stages
+# a configuration may ask for more effort
+if {[info exists env(SYNTH_EFFORT)]} {
+    synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 write_netlist -flat -paths $out_dir/sre.v
