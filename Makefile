@@ -5,6 +5,8 @@ export FLOW_HOME
 FLOW := build/flow
 ECO := build/eco
 ECO2 := build/eco2
+FAST := build/fast
+FAST_ECO := build/fast/eco
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 SHELL := /bin/bash
@@ -24,7 +26,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: function-eco2 timing-summary timing-summary-eco2 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: function-eco2 timing-summary timing-summary-eco2 timing-summary-1600 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -199,20 +201,25 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
 
 # sign-off: the command's whole run and the project's own checks on the base, then on the ECO, then on the next
-# stepping's functional ECO; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release.
+# stepping's functional ECO, then on the 1.6 GHz grade; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes
+# --record or --release, and FAST_SIGNOFF_FLAGS the grade's own, which default to the same.
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 SIGNOFF_FLAGS ?=
+FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 own-checks: $(OWN_CHECKS)
 
 signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc $(ECO2)/final.gds \
-		$(ECO2)/final.def eco2-sources eco2-bench-sources views
+		$(ECO2)/final.def eco2-sources eco2-bench-sources $(FAST_ECO)/final.gds $(FAST_ECO)/final.def fast-sdc views
 	@status=0; \
+	$(MAKE) --no-print-directory check-released || status=1; \
 	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run signoff/sre_eco.toml --out build/signoff/sre_eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	signoff run signoff/sre_eco2.toml --out build/signoff/sre_eco2 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco2 || status=1; \
+	signoff run signoff/sre_1600.toml --out build/signoff/sre_1600 -j $(THREADS) $(FAST_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-fast || status=1; \
 	exit $$status
 
 # timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/;
@@ -220,6 +227,7 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 BASE_RUN ?= the base's sign-off in make signoff
 ECO_RUN ?= the ECO's sign-off in make signoff
 ECO2_RUN ?= the functional ECO's sign-off in make signoff
+FAST_RUN ?= the 1.6 GHz grade's sign-off in make signoff
 timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre --clock $(FLOW)/clock \
 		--title "Timing summary of the base database" --run "$(BASE_RUN)" \
@@ -228,7 +236,12 @@ timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco --clock $(ECO)/clock \
 		--title "Timing summary of the ECO database" --run "$(ECO_RUN)" \
 		> runs/timing_eco.rst.new && mv runs/timing_eco.rst.new runs/timing_eco.rst
-	$(MAKE) --no-print-directory timing-summary-eco2
+	$(MAKE) --no-print-directory timing-summary-eco2 timing-summary-1600
+
+timing-summary-1600: scripts/timing_summary.py
+	python3 scripts/timing_summary.py --signoff build/signoff/sre_1600 --clock $(FAST_ECO)/clock \
+		--title "Timing summary of the 1.6 GHz grade" --run "$(FAST_RUN)" \
+		> runs/timing_1600.rst.new && mv runs/timing_1600.rst.new runs/timing_1600.rst
 
 timing-summary-eco2: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco2 --clock build/eco2/clock \
@@ -283,10 +296,50 @@ function:
 function-eco2: eco2-sources eco2-bench-sources
 	signoff run signoff/sre_eco2.toml --only design,bench,coverage --out build/signoff/function_eco2 -j $(THREADS)
 
-ci: function place check-floorplan check-floorplan-fails early route check-route-fails eq checks-fail eco check-eco-changes eq-eco \
-	function-eco2 eco2 check-eco2-changes eq-eco2
+# three branches side by side at pinned thread counts, after the shared patched sources and constraints
+CI_FUNCTION = function function-eco2 checks-fail check-floorplan-fails check-route-fails
+CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
+	check-released-fails
+CI_FAST = fast-route fast-check-route fast-early eq-fast-routed
+
+.PHONY: ci-function ci-base ci-fast
+
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory eco2-sources eco2-bench-sources eco-sdc fast-sdc
+	$(MAKE) --no-print-directory -j3 ci-function ci-base ci-fast
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 THREADS=4 $(CI_FUNCTION) > build/ci_function.log 2>&1 || (tail -40 build/ci_function.log; exit 1)
+	grep -E "^SIGNOFF|^the check" build/ci_function.log
+
+ci-base:
+	$(MAKE) --no-print-directory -j1 THREADS=4 $(CI_BASE) > build/ci_base.log 2>&1 || (tail -40 build/ci_base.log; exit 1)
+	grep -E "^SIGNOFF|^route:|^eco:|^check_route|^pass eco|Verdict" build/ci_base.log
+
+ci-fast:
+	$(MAKE) --no-print-directory -j1 THREADS=6 $(CI_FAST) > build/ci_fast.log 2>&1 || (tail -40 build/ci_fast.log; exit 1)
+	grep -E "^SIGNOFF|^route:|^check_route|Verdict" build/ci_fast.log
 
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk eco2/eco2.mk
+include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk
+
+# the released databases of release 1.1, rebuilt byte for byte: the digests of its build, as released-digests wrote
+# them from a build of that release, against the files just built, and a bad digest that must fail
+.PHONY: released-digests check-released check-released-fails
+
+released-digests: $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.gds $(ECO)/final.gds $(ECO2)/final.gds
+	sha256sum $^ > runs/released.sha256
+
+check-released: $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.gds $(ECO)/final.gds $(ECO2)/final.gds
+	sha256sum --strict -c runs/released.sha256
+
+check-released-fails: $(FLOW)/final.def
+	@mkdir -p $(CHECKS)/cases
+	@case=tests/cases/checks/released_bad; report=$(CHECKS)/cases/released_bad.txt; \
+	if sha256sum --strict -c $$case/released.sha256 > $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)

@@ -15,3 +15,8 @@ foreach cell [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* FAx1* IC
     }
 }
 set_dont_use $barred
+
+# repair settings of a configuration that sets them
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+    source $::env(REPAIR_SETTINGS)
+}

@@ -1,0 +1,207 @@
+# the 1.6 GHz speed grade of the next stepping, sre_1600: the patched RTL synthesized and laid out afresh at a
+# core period of 625 ps, on the released floorplan, with the flow's own stages. What differs from the base is set
+# here and in fast/, each with its reason.
+# the grade's bounds and repair settings reach the flow's stages by name
+FAST_SETTINGS = fast/bounds.tcl tools/fast_repair.tcl
+FAST_ENV = THREADS=$(THREADS) SDC=$(FAST)/sre_func.sdc OUT=$(FAST) PLACE_BOUNDS=fast/bounds.tcl \
+	REPAIR_SETTINGS=tools/fast_repair.tcl
+FAST_COMMON = flow/libraries.tcl flow/constraints.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
+FAST_LATE = flow/corners.tcl flow/constraints.tcl flow/report.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
+
+.PHONY: fast-sdc fast-synth fast-place fast-cts fast-groute fast-route fast fast-gds
+
+fast-sdc: $(FAST)/sre_func.sdc $(FAST)/sre_shift.sdc
+fast-synth: $(FAST)/synth/sre.v
+fast-place: $(FAST)/placed.odb
+fast-cts: $(FAST)/cts.odb
+fast-groute: $(FAST)/global_route.odb
+fast-route: $(FAST)/route.odb
+fast: $(FAST)/final.def
+fast-gds: $(FAST)/final.gds
+
+# constraints: the next stepping's SDC (hold uncertainty 10 ps, data transition 90 ps) at the grade's period;
+# shift mode keeps the next stepping's SDC as it is, since the tester's clock does not change
+$(FAST)/sre_func.sdc: $(ECO)/sre_func.sdc fast/sre_func.sdc.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - $< fast/sre_func.sdc.patch > $@.new && mv $@.new $@
+
+$(FAST)/sre_shift.sdc: $(ECO)/sre_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis of the patched RTL at the grade's constraints, at high effort, since the estimate at the default
+# effort missed 625 ps by 20 ps
+$(FAST)/synth.stamp: $(ECO2)/rtl.stamp tools/synth.tcl $(FAST)/sre_func.sdc FORCE
+	$(stamp)
+
+$(FAST)/synth/sre.v: $(FAST)/synth.stamp
+	rm -rf $(FAST)/synth && mkdir -p $(FAST)/synth
+	SYNTH_EFFORT=high $(call synthesize,$(FAST)/synth,$(FAST)/sre_func.sdc,$(TOP),$(ECO2_SYNTH_SOURCES)) \
+		> $(FAST)/synth/synth.log 2>&1 || (tail -20 $(FAST)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(FAST)/synth/synth.log
+
+$(FAST)/synth/units.txt: $(FAST)/synth/sre.v scripts/count_cells.py
+	python3 scripts/count_cells.py $< $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --depth 2 > $@
+
+# placement: the base's stages on the released floorplan
+$(FAST)/floorplan.stamp: flow/floorplan.tcl $(FAST_COMMON) $(FAST)/synth/sre.v FORCE
+	$(stamp)
+$(FAST)/grid.stamp: flow/grid.tcl $(FAST_COMMON) $(FAST)/floorplan.odb FORCE
+	$(stamp)
+$(FAST)/scan.stamp: flow/scan_swap.tcl $(FAST_COMMON) $(FAST)/grid.odb FORCE
+	$(stamp)
+$(FAST)/global.stamp: flow/global_place.tcl $(FAST_COMMON) $(FAST)/scan.odb FORCE
+	$(stamp)
+$(FAST)/stitched.stamp: flow/scan_stitch.tcl $(FAST_COMMON) $(FAST)/global.odb FORCE
+	$(stamp)
+$(FAST)/placed.stamp: flow/detail_place.tcl $(FAST_COMMON) $(FAST)/stitched.odb FORCE
+	$(stamp)
+
+$(FAST)/floorplan.odb: $(FAST)/floorplan.stamp
+	$(FAST_ENV) NETLIST=$(FAST)/synth/sre.v $(call layout,flow/floorplan.tcl) > $(FAST)/floorplan.log 2>&1 \
+		|| (tail -20 $(FAST)/floorplan.log; exit 1)
+	grep "^floorplan:" $(FAST)/floorplan.log
+
+$(FAST)/grid.odb: $(FAST)/grid.stamp
+	$(FAST_ENV) $(call layout,flow/grid.tcl) > $(FAST)/grid.log 2>&1 || (tail -20 $(FAST)/grid.log; exit 1)
+
+$(FAST)/scan.odb: $(FAST)/scan.stamp
+	$(FAST_ENV) $(call layout,flow/scan_swap.tcl) > $(FAST)/scan.log 2>&1 || (tail -20 $(FAST)/scan.log; exit 1)
+	grep "^scan swap:" $(FAST)/scan.log
+
+$(FAST)/global.odb: $(FAST)/global.stamp
+	$(FAST_ENV) $(call layout,flow/global_place.tcl) > $(FAST)/global.log 2>&1 \
+		|| (tail -20 $(FAST)/global.log; exit 1)
+
+$(FAST)/stitched.odb: $(FAST)/stitched.stamp
+	$(FAST_ENV) $(call layout,flow/scan_stitch.tcl) > $(FAST)/stitch.log 2>&1 \
+		|| (tail -20 $(FAST)/stitch.log; exit 1)
+	grep "^scan stitch: chain" $(FAST)/stitch.log
+
+$(FAST)/placed.odb: $(FAST)/placed.stamp
+	$(FAST_ENV) $(call layout,flow/detail_place.tcl) > $(FAST)/place.log 2>&1 \
+		|| (tail -20 $(FAST)/place.log; exit 1)
+	grep -E "^(wns|tns|Design area|placed:)" $(FAST)/place.log
+
+$(FAST)/floorplan.def: $(FAST)/floorplan.odb
+$(FAST)/placed.def $(FAST)/placed.v: $(FAST)/placed.odb
+
+# clock tree and routing
+$(FAST)/cts.stamp: flow/cts.tcl flow/clock_nets.tcl $(FAST_LATE) $(FAST)/placed.odb FORCE
+	$(stamp)
+$(FAST)/global_route.stamp: flow/global_route.tcl $(FAST_LATE) $(FAST)/cts.odb FORCE
+	$(stamp)
+$(FAST)/route.stamp: flow/detail_route.tcl $(FAST_LATE) $(FAST)/global_route.odb FORCE
+	$(stamp)
+$(FAST)/final.stamp: flow/finish.tcl $(FAST_LATE) $(FAST)/route.odb FORCE
+	$(stamp)
+
+$(FAST)/cts.odb: $(FAST)/cts.stamp
+	$(FAST_ENV) $(call layout,flow/cts.tcl) > $(FAST)/cts.log 2>&1 || (tail -20 $(FAST)/cts.log; exit 1)
+	grep -E "^cts: (slow|fast|[0-9]+ (cells|buffers))" $(FAST)/cts.log
+
+$(FAST)/global_route.odb: $(FAST)/global_route.stamp
+	$(FAST_ENV) $(call layout,flow/global_route.tcl) > $(FAST)/global_route.log 2>&1 \
+		|| (tail -20 $(FAST)/global_route.log; exit 1)
+	grep -E "^global_route:|GRT-9011|^Total " $(FAST)/global_route.log | tail -6
+
+$(FAST)/route.odb: $(FAST)/route.stamp
+	$(FAST_ENV) $(call layout,flow/detail_route.tcl) > $(FAST)/route.log 2>&1 || (tail -20 $(FAST)/route.log; exit 1)
+	grep "^route:" $(FAST)/route.log
+
+$(FAST)/final.def: $(FAST)/final.stamp
+	$(FAST_ENV) $(call layout,flow/finish.tcl) > $(FAST)/final.log 2>&1 || (tail -20 $(FAST)/final.log; exit 1)
+	grep "^final:" $(FAST)/final.log
+
+$(FAST)/route.def $(FAST)/route.v: $(FAST)/route.odb
+$(FAST)/final.v $(FAST)/final.spef $(FAST)/final.odb: $(FAST)/final.def
+
+$(FAST)/final.gds: $(FAST)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) > $(FAST)/gds.log 2>&1 \
+		|| (tail -20 $(FAST)/gds.log; exit 1)
+	grep "^gds:" $(FAST)/gds.log
+
+# closing stages on the routed database: the ECO's own stages and margins at the grade's constraints, for the
+# slews that sign-off's extraction still finds over 90 ps and hold to 10 ps with 1 ps in hand
+FAST_ECO_ENV = $(FAST_ENV) OUT=$(FAST_ECO) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: fast-eco
+
+fast-eco: $(FAST_ECO)/final.def
+
+$(FAST_ECO)/repair.stamp: eco/eco.tcl $(FAST_LATE) $(FAST)/final.def FORCE
+	$(stamp)
+$(FAST_ECO)/hold_func.stamp: eco/eco_hold.tcl $(FAST_LATE) $(FAST_ECO)/repair.odb FORCE
+	$(stamp)
+$(FAST_ECO)/hold_shift.stamp: eco/eco_hold.tcl $(FAST_LATE) $(FAST)/sre_shift.sdc $(FAST_ECO)/hold_func.odb FORCE
+	$(stamp)
+$(FAST_ECO)/slew.stamp: eco/extract.tcl eco/eco_slew.tcl $(FAST_LATE) $(FAST_ECO)/hold_shift.odb FORCE
+	$(stamp)
+$(FAST_ECO)/final.stamp: eco/eco_finish.tcl $(FAST_LATE) $(FAST_ECO)/slew.odb FORCE
+	$(stamp)
+
+$(FAST_ECO)/repair.odb: $(FAST_ECO)/repair.stamp
+	rm -f $(FAST_ECO)/locked.txt
+	$(FAST_ECO_ENV) START=$(FAST)/final.odb STAGE=repair $(call layout,eco/eco.tcl) \
+		> $(FAST_ECO)/repair.log 2>&1 || (tail -20 $(FAST_ECO)/repair.log; exit 1)
+	grep -E "^eco:|RCX-091[01]" $(FAST_ECO)/repair.log
+
+$(FAST_ECO)/hold_func.odb: $(FAST_ECO)/hold_func.stamp
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/repair.odb SCAN_EN=0 STAGE=hold_func $(call layout,eco/eco_hold.tcl) \
+		> $(FAST_ECO)/hold_func.log 2>&1 || (tail -20 $(FAST_ECO)/hold_func.log; exit 1)
+	grep -E "^eco:|RCX-091[01]" $(FAST_ECO)/hold_func.log
+
+$(FAST_ECO)/hold_shift.odb: $(FAST_ECO)/hold_shift.stamp
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/hold_func.odb SDC=$(FAST)/sre_shift.sdc SCAN_EN=1 STAGE=hold_shift \
+		$(call layout,eco/eco_hold.tcl) > $(FAST_ECO)/hold_shift.log 2>&1 || (tail -20 $(FAST_ECO)/hold_shift.log; exit 1)
+	grep -E "^eco:|RCX-091[01]" $(FAST_ECO)/hold_shift.log
+
+# the extractor runs in OpenROAD, which reads the layout as DEF
+$(FAST_ECO)/slew.odb: $(FAST_ECO)/slew.stamp
+	DEF=$(FAST_ECO)/hold_shift.def SPEF=$(FAST_ECO)/hold_shift.spef openroad -exit eco/extract.tcl \
+		> $(FAST_ECO)/extract.log 2>&1 || (tail -20 $(FAST_ECO)/extract.log; exit 1)
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/hold_shift.odb SPEF=$(FAST_ECO)/hold_shift.spef STAGE=slew \
+		$(call layout,eco/eco_slew.tcl) > $(FAST_ECO)/slew.log 2>&1 || (tail -20 $(FAST_ECO)/slew.log; exit 1)
+	grep -E "^eco:" $(FAST_ECO)/slew.log
+
+$(FAST_ECO)/final.def: $(FAST_ECO)/final.stamp
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/slew.odb $(call layout,eco/eco_finish.tcl) \
+		> $(FAST_ECO)/final.log 2>&1 || (tail -20 $(FAST_ECO)/final.log; exit 1)
+	grep "^eco:" $(FAST_ECO)/final.log
+	python3 scripts/check_route.py --stage eco --log $(FAST_ECO)/final.log --pending signoff/pending
+
+$(FAST_ECO)/final.v $(FAST_ECO)/final.spef $(FAST_ECO)/final.odb: $(FAST_ECO)/final.def
+
+$(FAST_ECO)/final.gds: $(FAST_ECO)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) > $(FAST_ECO)/gds.log 2>&1 \
+		|| (tail -20 $(FAST_ECO)/gds.log; exit 1)
+	grep "^gds:" $(FAST_ECO)/gds.log
+
+# router violations and negative slack of the routed grade, and sign-off's early checks on its placed design
+.PHONY: fast-check-route fast-early eq-fast eq-fast-routed own-checks-fast check-floorplan-fast
+
+fast-check-route: $(FAST)/route.odb
+	python3 scripts/check_route.py --log $(FAST)/route.log --pending signoff/pending
+
+fast-early: $(FAST)/placed.def
+	signoff run signoff/sre_1600.toml --early $(FAST)/placed.def --out $(FAST)/early -j $(THREADS)
+
+# equivalence of the grade's netlists with the patched RTL: the routed one in CI, the closed one in its checks
+eq-fast-routed: $(FAST)/route.v $(FAST)/synth/sre.v
+	$(MAKE) --no-print-directory EQ_NETLIST=$(FAST)/route.v EQ_DIR=$(FAST)/eq_routed \
+		EQ_SOURCES="$(ECO2_SYNTH_SOURCES)" EQ_STAGES=$(FAST)/synth/stages eq
+
+eq-fast: $(FAST_ECO)/final.v $(FAST)/synth/sre.v
+	$(MAKE) --no-print-directory EQ_NETLIST=$(FAST_ECO)/final.v EQ_DIR=$(FAST_ECO)/eq \
+		EQ_SOURCES="$(ECO2_SYNTH_SOURCES)" EQ_STAGES=$(FAST)/synth/stages eq
+
+check-floorplan-fast: $(FAST)/placed.def
+	python3 scripts/check_floorplan.py --floorplan $(FAST)/floorplan.def --placed $(FAST)/placed.def --flow flow
+
+# the project's own checks on the grade's closed layout
+FAST_CHECKS = CHECKS=build/checks_fast CHECK_NETLIST=$(FAST_ECO)/final.v CHECK_DEF=$(FAST_ECO)/final.def \
+	CHECK_SPEF=$(FAST_ECO)/final.spef CLOCK_LAYOUT=$(FAST_ECO) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(ECO2_RTL)"
+
+own-checks-fast: $(FAST_ECO)/final.def fast-sdc
+	$(MAKE) --no-print-directory -k $(FAST_CHECKS) clock-report check-floorplan-fast check-scan check-fourstate \
+		check-cell-mix eq-fast

@@ -1,0 +1,129 @@
+1.6 GHz grade, trials at 625 ps
+===============================
+
+The grade is the next stepping's RTL (release 1.0 with ``eco2/rtl.patch``) synthesized afresh at a core period of
+625 ps and placed on the released floorplan by the flow's own stages, with the next stepping's SDC (10 ps hold
+uncertainty, 90 ps data transition) and ``fast/sre_func.sdc.patch`` for the period. Each trial below was judged at
+placement or global route on the flow's own timing at the slow corner (SS, OCV, 20 ps setup uncertainty), and only
+the last was routed. The trials ran on commit 76f6587 plus the files of ``fast/`` as they stood at the time, with
+8 threads for the routed run and 5 or 6 for the others.
+
+Trial 1, the flow unchanged
+---------------------------
+
+Synthesis at the default effort estimated the clock missed by 20 ps. After global route 218 endpoints failed, with
+a worst slack of -37.9 ps and a total of -2,255 ps. The failing endpoints fell into groups that had one cause each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Group
+     - Ends
+     - Worst (ps)
+     - Cause
+   * - head clock gate of the corrected stream, from ``m_axis_cd_tready``
+     - 1
+     - -37.9
+     - the gate stood at x = 142 um, 227 um from its input pin, and its clock pin arrives 160 ps before the
+       registers' mean, so the enable had 120 ps, most of it wire
+   * - estimator subset trees
+     - 115
+     - -31.5
+     - ``u_em.cell_bins`` stood 90 um west of the trees, on a gated branch 60 to 70 ps later than the trees' own
+   * - ``m_axis_cd_tdata``, ``m_axis_cd_tuser``, ``m_axis_cd_tvalid``
+     - 74
+     - -23.7
+     - head registers 230 um from their pins, and the handshake gated by the core reset synchronizer near the
+       clock entry on the south edge
+   * - output queue control (``queue_count``, ``beats_loaded``)
+     - 6
+     - -24.8
+     - the same distance from ``m_axis_cd_tready``
+   * - decoder lanes
+     - 12
+     - -17.6
+     - carry chains of the check-node update, mostly LVT
+   * - ``s_axis_rd_tready``, stripe combiner, estimator search
+     - 10
+     - -14.2
+     - handshake gating from the reset synchronizer, and logic depth
+
+Setup repair stopped early (RSZ-0062), with the note that the miss was over 4% of the period and that the default
+price of area against period was low for a die with room to spare.
+
+Bounds tried and dropped
+------------------------
+
+A bound that held the whole output unit at the east edge, queue included, pulled the stripe word registers, which
+load the queue too, away from the stripe combiner, and the combiner's result then missed by 232 ps at placement
+(122 ps once the queue was left out of the bound but the estimator was bounded as well). A bound that held all of
+the estimator's trees with their bin registers displaced the estimator's search, which missed by 150 to 246 ps at
+placement. Both were dropped.
+
+Kept changes
+------------
+
+- Synthesis at high effort (``SYNTH_EFFORT=high``), which the estimate of trial 1 pointed to. It gave 90,542 cells
+  against 91,904, and placement without bounds met timing with ideal clocks (+0.3 ps).
+- Repair settings in ``tools/fast_repair.tcl``: setup repair pays up to 20% of area for 1% of period and closes
+  every end within reach when the worst one cannot meet. With these alone the failing ends at global route fell
+  from 218 to 36 (worst -47.6 ps, total -204 ps).
+- Bound ``corrected_stream`` (x 338 to 366 um, y 70 to 130 um): the head register, its clock gate and the queue's
+  control beside the corrected-stream pins, the queue's entries left out. Global route then read 48 failing ends,
+  all in the estimator's subset trees (worst -28.1 ps).
+- Bound ``estimator_cells`` (x 112 to 176 um, y 48 to 110 um): the 192 bin registers beside the probability and
+  pair registers and the trees. Global route then read one failing end, the enable of a row clock gate of the
+  transposer buffer (-15.0 ps), and detailed routing closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage, slow corner unless noted
+     - Trial 1
+     - High effort, repair settings
+     - Plus output bound
+     - Kept
+   * - placement, ideal clocks, worst (ps)
+     - -4.6
+     - +0.3
+     - -103.6
+     - -25.3
+   * - global route, worst setup (ps)
+     - -37.9
+     - -47.6
+     - -28.1
+     - -15.0
+   * - global route, total negative (ps)
+     - -2,255
+     - -204
+     - -537
+     - -15.0
+   * - global route, failing ends
+     - 218
+     - 36
+     - 48
+     - 1
+   * - SLVT share at global route
+     - 14.7%
+     - 11.0%
+     - 19.4%
+     - 22.9%
+   * - hold cells, share of cell area
+     - 5.93%
+     - 6.00%
+     - 5.95%
+     - 6.09%
+
+The kept trial, routed: 0 router violations, 0 antenna violations, setup +7.8 ps at SS and hold +0.8 ps at FF by
+the flow's extraction. Sign-off's ``slack`` and ``electrical`` checks on that layout read setup +20.5 ps and hold
++0.17 ps, and 13 pins over the 90 ps transition limit (142 ps at SS in the shift mode), which the closing stages
+repair.
+
+Clock gate enables are the class that the shorter period hits hardest. A gate's clock pin arrives ahead of its own
+subtree, 120 to 250 ps before the registers' mean, so its enable path has that much less time than a register's.
+Every gate enable met at 666.65 ps, and three of the worst paths of the trials ended on one.
+
+Not checked here: no trial was signed off in full, and the placement figures of the bounded trials before routing
+are the flow's estimates only.
