@@ -326,17 +326,20 @@ clean:
 
 include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk
 
-# the released databases of release 1.1, rebuilt byte for byte: the digests of its build, as released-digests wrote
-# them from a build of that release, against the files just built, and a bad digest that must fail
+# the released databases of release 1.1, rebuilt byte for byte: the digests of its DEFs and netlists, as
+# released-digests wrote them from a build of that release, against the files just built, and a bad digest that
+# must fail. The GDS files are left out, because each holds the time it was written.
 .PHONY: released-digests check-released check-released-fails
 
-released-digests: $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.gds $(ECO)/final.gds $(ECO2)/final.gds
+RELEASED_FILES = $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.v $(ECO)/final.v $(ECO2)/final.v
+
+released-digests: $(RELEASED_FILES)
 	sha256sum $^ > runs/released.sha256
 
-check-released: $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.gds $(ECO)/final.gds $(ECO2)/final.gds
+check-released: $(RELEASED_FILES)
 	sha256sum --strict -c runs/released.sha256
 
-check-released-fails: $(FLOW)/final.def
+check-released-fails: $(RELEASED_FILES)
 	@mkdir -p $(CHECKS)/cases
 	@case=tests/cases/checks/released_bad; report=$(CHECKS)/cases/released_bad.txt; \
 	if sha256sum --strict -c $$case/released.sha256 > $$report 2>&1; then \
