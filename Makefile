@@ -300,7 +300,7 @@ function-eco2: eco2-sources eco2-bench-sources
 CI_FUNCTION = function function-eco2 checks-fail check-floorplan-fails check-route-fails
 CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
 	check-released-fails
-CI_FAST = fast-route fast-check-route fast-early eq-fast-routed
+CI_FAST = fast-eco fast-early eq-fast
 
 .PHONY: ci-function ci-base ci-fast
 

@@ -166,8 +166,8 @@ weak bit lowers ``min1`` of its checks, the other 31 bits of each check drop fro
 next row is about 4, and the error spreads over the graph. 12 of 100 such frames ended with more than 2,000 wrong
 bits.
 
-Limited extrinsic of the next stepping
---------------------------------------
+Next stepping
+-------------
 
 The next stepping's limit on member A's extrinsic (``DEC_CFG.EXT_LIMIT``, bit 20, reset 1) and the functional ECO that
 brings it to the ECO database were reviewed in the same way. The cases were worked through the specification, the
@@ -175,6 +175,15 @@ interface, the reference model, ``eco2/rtl.patch``, ``eco2/tb.patch`` and the re
 to N15 hold every case that was worked, including those in which the design holds, which have the severity none.
 Two runs made for this review alone are quoted as evidence but cover nothing: a simulation of the patched
 ``sre_stripe`` over every sum from -31 to 31, and the model run on committed cases with the clamp altered.
+
+Rows G1 to G13 review the 1.6 GHz grade of the next stepping (``sre_1600``) in the same way, against its section of
+the specification, its locked limits and its closed layout. The evidence is sign-off's ``slack`` and ``electrical``
+run on the closed layout (setup +20.5 ps, hold +2.3 ps), the layout's logs and the grade's own checks
+(``make own-checks-fast``). Path terms beyond sign-off's own reports were read in a timing session on sign-off's
+extracted layout and parasitics of the grade with the grade's SDC. Its slacks equal sign-off's to 0.1 ps, and it
+covers nothing. Sign-off's ``frozen``, ``clocks``, ``power`` and ``ir`` had not run on the grade, so the rows that
+depend on them rest on the layout files or stay estimates. Times are at SS in the functional mode unless a row names
+another corner.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +324,130 @@ Two runs made for this review alone are quoted as evidence but cover nothing: a 
        and keeps the scan order, with nothing on the functional ECO, its stages, checks and sign-off. The tables
        and the study paragraph now give the limit, and a section on the functional ECO follows the ECO's.
      - document, no test
+   * - G1
+     - SRAM read stage at 625 ps on the typical-only views
+     - none
+     - The plan leaves about 310 ps of wire and logic after the macro's 240 ps of clock-to-output. The worst of the
+       4,224 SRAM read endpoints, ``u_front.u_ext4.u_ram/rd_out[40]`` to ``u_front.ext_word[552]``, uses 75.4 ps
+       and meets by +241.7 ps, and the worst posterior read meets by +281.4 ps. Every SRAM figure rests on the
+       typical-only views and is an estimate.
+     - sign-off ``slack`` of ``sre_1600``
+   * - G2
+     - SRAM inputs at 625 ps, setup at SS and hold at FF with 10 ps of uncertainty
+     - none
+     - The worst setup, ``u_front.u_stripe.group_limit[4]`` to ``u_front.u_ext1.u_ram/wd_in[76]``, meets by
+       +52.5 ps with 198 ps of hold cells in its path. The worst hold of the 3,808 macro inputs,
+       ``u_dec.write_odd[2][55]`` to ``u_dec.u_post_o2.u_ram/wd_in[55]``, needs 78.5 ps from its launch clock
+       (55 ps of hold, 10 ps of uncertainty and 13.5 ps of skew, since the posterior macros stay sinks of the tree)
+       and has 83.6 ps, +5.2 ps.
+     - sign-off ``slack`` of ``sre_1600`` at SS and FF
+   * - G3
+     - A stream input with 270 ps outside and an output with 300 ps outside, against the plan's port rows
+     - moderate
+     - Sign-off takes the reference register, the one nearest the mean arrival of 312.8 ps, at its late arrival of
+       338.8 ps on every port path, and the port's own register at its early (input) or late (output) arrival,
+       with no common-path credit. The plan counts 16 ps of derate on the port's register alone, so its input
+       window of 297 ps is 28 ps wider than the 269 ps that ``s_axis_rd_tdata[84]`` gets, and its output window of
+       289 ps is 12 ps narrower than the 301 ps to ``m_axis_cd_tdata[124]``. The layout meets, worst input
+       ``m_axis_cd_tready`` to the head clock gate at +24.0 ps, worst output ``m_axis_cd_tvalid`` at +49.2 ps.
+       Open: the plan's port rows must count the reference as sign-off does.
+     - sign-off ``slack`` of ``sre_1600`` (input, output and gating paths)
+   * - G4
+     - Lite clock at 800 MHz against the core clock, paths in both directions
+     - none
+     - With the lite period exactly twice the core one and no falling-edge register, every crossing is a path of
+       one core cycle, 625 ps, and only the front end's own paths get 1,250 ps. The five ``BUFx4`` at
+       ``s_axil_aclk`` (322.1 ps against 322.3 ps at the clock tree stage) put the lite tree's mean at 319.1 ps
+       against the core's 312.8 ps at SS, and at 189.0 ps against 194.0 ps at FF. The trees share no buffer, so a
+       crossing gets no common-path credit. Lite to core meets setup by +43.8 ps and hold by +26.9 ps at FF, core to
+       lite setup by +134.1 ps and hold by +12.6 ps at FF.
+     - sign-off ``slack`` of ``sre_1600``
+   * - G5
+     - ``s_axil_aclk`` reaches its pin 13 ps after ``clk_core`` at FF, from a divider that the chip level does not
+       balance to the core clock
+     - moderate
+     - ``u_regs.interrupt_pending`` to ``u_axil.irq`` misses hold by 0.4 ps. A lite clock 27 ps early breaks the
+       hold of ``u_axil.request_wdata[24]`` to ``u_regs.cfg_offset[0]``, and one 44 ps late at SS the setup of
+       ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
+       timing on the block's views does not see them, and the integration notes ask for aligned edges without a
+       tolerance. Open: the integration notes must bound the offset at the pins (on the grade, within 12 ps late
+       and 26 ps early at FF, less the chip's own margin).
+     - document, no test
+   * - G6
+     - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
+     - moderate
+     - Hold meets by +2.3 ps at FF in both modes, on a scan hop into ``u_dec.u_rev2.word_out[66]``, as thin as
+       release 1.1's +1.6 ps at the same uncertainty (base +1.1 ps and +0.7 ps at 5 ps), and 2,677 endpoints are
+       within 10 ps. Hold buffers take 6.57% of cell area, 0.43 points or about 95 um2 under the limit, against
+       5.08% on the functional ECO database. The specification quotes 6.09%, the flow report's count of cells named
+       for hold repair, which leaves out 1,836 HB cells placed by other repairs. Open: the specification and
+       ``runs/fast_1.rst`` must give the check's figure for the closed layout.
+     - ``make check-cell-mix`` in ``make own-checks-fast``, sign-off ``slack`` of ``sre_1600`` at FF in both modes
+   * - G7
+     - An RTL stage for the groups of the trials (clock gate enables, reset-gated handshake outputs), where the plan
+       states that no RTL change is needed
+     - none
+     - None is needed. The head gate's enable from ``m_axis_cd_tready`` meets by +24.0 ps and the transposer's row
+       gate by +31.3 ps. ``m_axis_cd_tvalid`` and ``s_axis_rd_tready``, forced low by ``u_rst_core.u_sync.u_second``
+       near the south edge, meet by +49.2 ps and +81.0 ps. The grade's worst path is the one-cycle check-node
+       update in ``u_dec.lanes[36]`` at +20.5 ps, with 71.6 ps of hold cells at its end, and the estimator's count
+       trees follow at +20.6 ps.
+     - sign-off ``slack`` of ``sre_1600``, ``runs/fast_1.rst``
+   * - G8
+     - The next stepping's test program applied to the grade
+     - serious
+     - The grade's chains are stitched after its own placement. Nine hold 1,852 flip-flops and shift uninverted, six
+       hold 1,851 and invert, and chain 4 holds 86 on ``s_axil_aclk``. Against the functional ECO database, eleven
+       chains differ in length and ten in polarity, and every order follows the grade's placement. The integration
+       notes now give the grade's lengths and polarities and require its own test program.
+     - ``make check-scan`` in ``make own-checks-fast`` (16 of 16 chains shift, lengths and polarities printed).
+       Nothing holds the notes' table to the chains automatically.
+   * - G9
+     - The grade in the released block's place in the controller's floorplan
+     - serious
+     - The grade's floorplan stage places the pins again for the grade's netlist. Against the released base DEF, 401
+       of the 428 signal pins have moved, by up to 70.8 um and 15.6 um at the median, and the order differs on the
+       west, east and south edges, where the specification and the integration notes state the released pin
+       placement. Macros, die and core are unchanged. The configuration's ``[frozen]`` table (ports, pins, pin order
+       and outline against the released base DEF) is the right test, which this layout cannot pass, but it runs only
+       in the full sign-off, and the grade's floorplan check compares pin sides alone and is not in CI. Open: the
+       grade's floorplan must take every pin from the released floorplan and the layout be closed again, and the
+       grade's floorplan check must compare pins with the released DEF and run in CI.
+     - sign-off ``frozen`` of ``sre_1600``, ``make check-floorplan-fast``
+   * - G10
+     - Clock insertion cap of 380 ps against the period of 625 ps
+     - none
+     - The cap comes from the neighbours and stays, at 61% of the period. The core tree reads 333.1 ps at its latest
+       sink and 312.8 ps at its mean, with 37.5 ps of skew and 62.9 ps of slew at worst, and the lite tree 320.2 ps
+       with 0.9 ps of skew. The functional ECO database read 320.4 ps, so neighbours must be balanced to the grade's
+       views, as the integration notes now say.
+     - ``make clock-report`` in ``make own-checks-fast``
+   * - G11
+     - Static IR drop at 1.28 mW per SRAM macro
+     - none
+     - The specification scales run 28's drop to 6.45 mV (1.02%) on VSS and 5.88 mV (0.93%) on VDD at about
+       179 mW. The grade has 145,480 cells against the base's 129,312 and twice its SLVT share, so its leakage is
+       higher than the scaling assumes, but the power can nearly double before the 2% limit. No figure of the grade
+       exists yet, so the row stays an estimate.
+     - sign-off ``power`` and ``ir`` of ``sre_1600`` (not yet run)
+   * - G12
+     - The two placement bounds and the cells around them
+     - none
+     - ``corrected_stream`` lies in the east strip, clear of macros. ``estimator_cells`` covers part of ``u_ext4``
+       (x 114.48 to 131.20 um below y = 86.16 um) and 2.5 um of the ``u_ext3`` and ``u_ext4`` pin channel, which
+       stays open to other cells. The neighbours meet, the bins' loads by +103.6 ps, the queue's loads from the
+       stripe word by +115.1 ps, the stripe combiner by +34.4 ps and the search by +45.2 ps. The bins still hang on
+       a gated branch 51 ps later than the trees' after common-path credit, so ``u_em.cell_bins[148]`` to the count
+       tree of subset 7 meets by only +20.6 ps.
+     - sign-off ``slack`` of ``sre_1600``, ``runs/fast_1.rst``
+   * - G13
+     - The ECO's closing stages reused on the grade's routed layout
+     - none
+     - The stages read the period from the grade's SDC and lock every routed cell. They added 14 cells, took hold
+       from +0.17 ps to +2.3 ps and the pins over 90 ps from 13 to none, and left setup at +20.5 ps. Their 1 ps of
+       hold margin was measured on the base, and on the grade the flow's last report reads FF hold +4.1 ps against
+       sign-off's +2.3 ps.
+     - ``make fast-eco``, sign-off ``slack`` and ``electrical`` of ``sre_1600``, ``make eq-fast`` (equivalent)
 
 Worked cases
 ~~~~~~~~~~~~
@@ -358,3 +491,50 @@ inverter pairs, cloned gates and swaps of like pins, ``placement`` fails on a re
 
 N14. At the reset setting the specification's study counts 22 collapses of member B with release 1.0's decoding and
 2 with the limit, over the same 288 stripes.
+
+G1. The macro's clock pin is reached at 337.9 ps. Its data leaves 239.8 ps later (218 ps and the 10% derate) and
+reaches the D pin at 653.1 ps after 75.4 ps of wire. The capture register is clocked at 297.1 ps early in the next
+cycle, so the data is required by 625 + 297.1 + 16.9 - 20 - 24.2 = 894.8 ps, with 16.9 ps of common-path credit and
+24.2 ps of setup, and the slack is 241.7 ps.
+
+G2. Setup: the launch register is clocked at 344.4 ps, and the pin is reached at 811.3 ps after 43.5 ps of
+clock-to-output and 423.4 ps of logic and buffers. The macro is clocked at 292.7 ps early, so the pin is required by
+625 + 292.7 + 21.2 - 20 - 55 = 863.8 ps. Hold at FF: the launch register is clocked at 180.7 ps and the data changes
+at 264.3 ps after 30.1 ps of clock-to-output and 53.5 ps of path. The macro is clocked at 210.1 ps late, and
+210.1 - 15.9 + 10 + 55 = 259.1 ps.
+
+G3. Input: the reference ``u_front.u_ingest.write_data[159]`` has a mean arrival of 312.8 ps and a late one of
+338.8 ps, so the port's data is due at 338.8 + 270 = 608.8 ps. The capture register ``u_front.u_ingest.input_data[84]``
+is clocked at 291.8 ps early, so the data is required by 625 + 291.8 - 20 - 18.6 = 878.2 ps, a window of 269.4 ps.
+The path takes 203.9 ps, 203.0 of them in the port's HB buffer and four HB cells of hold repair, and meets by
+65.6 ps. The plan's row gives 625 - 270 - 20 - 22 - 16 = 297 ps. Output: the head register
+``u_front.u_out.m_axis_cd_tdata[124]`` is clocked at 342.9 ps late, and the port is required by
+338.8 + 625 - 20 - 300 = 643.8 ps, a window of 300.9 ps against the plan's 289 ps, of which the path uses 161.4 ps.
+At FF the reference is taken early (179.3 ps against a mean of 194.0 ps) and the port's register late, and the worst
+stream input, ``m_axis_cd_tready`` to ``u_front.u_out.queue_count[0]``, holds by 17.9 ps.
+
+G4. The lite register ``u_axil.request_address[4]`` is clocked at 340.4 ps late, 132 ps of it in the five buffers,
+and the core register ``u_regs.cfg_em_after[2]`` at 289.6 ps early in the next core cycle, 50.8 ps apart. With
+63.5 ps of clock-to-output, 14.7 ps of setup and 20 ps of uncertainty, 625 - 50.8 - 63.5 - 14.7 - 20 = 476.0 ps
+remain for 432.2 ps of logic. In the other direction ``u_regs.interrupt_pending`` is clocked at 179.3 ps at FF and
+reaches ``u_axil.irq`` at 222.4 ps, against a lite clock at 200.7 ps, 10 ps of uncertainty and -0.8 ps of hold, so
+hold is met by 12.6 ps.
+
+G5. The slacks of G4 assume that both clock pins switch together. An offset at the pins moves every crossing by
+its full amount. Later lite edges take it from the hold of ``u_axil.irq`` (12.6 ps at FF) and from the lite-to-core
+setup (43.8 ps at SS), earlier ones from the lite-to-core hold (26.9 ps at FF) and the core-to-lite setup (134.1 ps
+at SS).
+
+G6. The scan hop from ``u_dec.write_odd[2][101]`` is clocked at 179.8 ps at FF, and its data reaches the SI pin at
+222.4 ps through 29.8 ps of clock-to-output and one HB1 cell of 12.7 ps. The capture register is clocked at
+208.8 ps late, so hold needs 208.8 - 6.3 + 10 + 7.6 = 220.1 ps. 7% of 22,317.5 um2 is 1,562.2 um2, and the 21,513
+hold cells take 1,466.9 um2. The flow's report counts the 19,677 cells named for hold repair, 1,360 um2 or 6.09%.
+
+G9. The released base has ``clk_core`` at x = 174.06 um, ``irq`` at 154.67 um and ``s_axis_rd_tdata[0]`` at
+y = 95.63 um, the grade 164.75 um, 137.58 um and 112.81 um. The grade's floorplan DEF already holds these places,
+so they come from its pin placement and not from a later stage. The largest move is ``s_axil_awprot[2]``, 70.8 um.
+Only 27 signal pins keep their place, ``s_axil_aclk`` and 13 scan inputs among them.
+
+G12. ``u_em.cell_bins[148]`` is clocked at 354.5 ps late behind ``u_em.u_cell_gate``, and the count tree's
+register at 281.6 ps early in the next cycle behind ``u_em.u_row_gate``, 72.9 ps apart, of which 21.9 ps come back as
+common-path credit.

@@ -8,7 +8,7 @@ register map and the reset behaviour are in interface.rst.
 Clocks
 ------
 
-``clk_core`` runs at 1.5 GHz. ``s_axil_aclk`` must be ``clk_core`` divided by two outside the block, with rising
+``clk_core`` runs at 1.5 GHz, and at 1.6 GHz on the 1.6 GHz grade. ``s_axil_aclk`` must be ``clk_core`` divided by two outside the block, with rising
 edges aligned, because paths between the two domains are timed as single-cycle paths of the core clock and have no
 synchronizer. The two trees inside the block are balanced to the same insertion delay, and the block's neighbours on
 both streams are expected to be balanced to that delay as well, so that the stream ports can be timed as
@@ -67,51 +67,66 @@ shift mode. No chain mixes the two functional clocks. The four reset synchronize
 Databases
 ---------
 
-Three databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of
+Four databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of
 hold uncertainty and a data transition limit of 120 ps. The ECO database, which the script in ``eco/`` makes from
 the routed base database, has the base's function and is signed off with 10 ps of hold uncertainty and a data
 transition limit of 90 ps. The next stepping takes the third database, which the functional ECO in ``eco2/`` makes
 from the routed ECO database at the same limits, and which adds the ``EXT_LIMIT`` field and the limit on member
 A's extrinsic. All three have the same ports, pin shapes, outline, macros and clock tree buffers. The ECO moves no
 cell of the base, and the functional ECO moves no cell of the ECO database, removes 222 of its cells and adds ten
-flip-flops on existing leaf clock nets.
+flip-flops on existing leaf clock nets. The fourth database, ``sre_1600``, is the next stepping's function laid out
+afresh for a core clock of 1.6 GHz, at the ECO's limits, for the controller's high-end part (see below). It shares
+only the die, ports, pin shapes and pin order with the others.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 29 29
+   :widths: 12 20 22 23 23
 
    * -
      - Base
      - ECO
      - Functional ECO
+     - 1.6 GHz grade
    * - stepping
      - current
      - release 1.0's database for the next stepping, kept for a controller that needs 1.0's function
      - next
+     - next, high-end part
+   * - clocks
+     - 1.5 GHz and 750 MHz
+     - 1.5 GHz and 750 MHz
+     - 1.5 GHz and 750 MHz
+     - 1.6 GHz and 800 MHz
    * - constraints
      - ``constraints/sre_func.sdc``, ``sre_shift.sdc``
      - the same files with ``eco/*.sdc.patch`` applied by make: hold uncertainty 10 ps, max transition 90 ps
      - the ECO's constraints
+     - the ECO's constraints with ``fast/sre_func.sdc.patch``: core period 625 ps
    * - RTL
      - ``rtl/``
      - ``rtl/``
      - ``rtl/`` with ``eco2/rtl.patch``, in ``build/eco2/rtl``
+     - the functional ECO's RTL
    * - cells
      - the routed layout of the flow
      - the base cells in their places, plus about 1,700 buffers that the ECO adds for slews and hold
      - the ECO's cells in their places, less the replaced cones, plus the new logic and its repair
+     - a layout of its own, in ``build/fast/eco``
    * - scan
      - 16 chains of 85 to 1,851 flip-flops
      - the base's chains
      - the base's chains, with the new flip-flops at the ends of chains 1, 3 and 4 (see below)
+     - 16 chains of its own, 86 to 1,852 flip-flops (see below)
    * - views
      - ``build/views/base/``
      - ``build/views/eco/``
      - ``build/views/eco2/``
+     - ``build/views/1600/``
    * - sign-off
      - ``signoff/sre.toml``
      - ``signoff/sre_eco.toml``, with a ``[frozen]`` table against the base
      - ``signoff/sre_eco2.toml``, with a ``[frozen]`` table against the ECO database
+     - ``signoff/sre_1600.toml``, with a ``[frozen]`` table against the base for ports, pins, pin order and outline
 
 Each database's views, timing models and SDCs belong to its own netlist. The functional ECO appends its new
 flip-flops at the ends of three chains. Chain 1 gains the eight group flags of the stripe combiner and grows from
@@ -120,11 +135,51 @@ bit 20 and grows from 85 to 86. Every ASAP7 scan flip-flop inverts, so chains 3 
 test program of the next stepping must use the new lengths and polarities. ``make check-scan`` on the database
 traces every chain and prints both.
 
+1.6 GHz grade
+~~~~~~~~~~~~~
+
+The controller's high-end part runs the engine's core clock at 1.6 GHz and takes the fourth database, ``sre_1600``.
+It has the next stepping's function, ``EXT_LIMIT`` included, so firmware and the register map are those of the
+functional ECO database, and every cycle count of interface.rst holds. Each time in microseconds is 15/16 of the
+1.5 GHz figure: an iteration of 2,092 cycles takes 1.31 us and the rerun's 251,040 cycles take 157 us. The grade is
+a layout of its own, synthesized and placed afresh at 625 ps, with the die, ports, pin shapes and pin order of the
+released databases, so it takes the same place in the controller's floorplan. Its cells, clock tree and scan chains
+are its own.
+
+At the top, ``clk_core`` runs at 1.6 GHz and ``s_axil_aclk`` at 800 MHz. The AXI4-Lite clock must still be the core
+clock divided by two, with rising edges aligned, because paths between the two domains are timed as single-cycle
+paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, and its budget of 600 ps in and
+out now leaves it 650 ps of its 1,250 ps period. The stream budgets stay at 270 ps in and 300 ps out, which leaves
+the block 355 and 325 ps of the 625 ps cycle, so the neighbours on both streams must meet their own paths at
+1.6 GHz too. The grade's trees are longer than the released ones (333.1 ps of insertion at SS on the core tree, and
+the lite tree balanced to it), and the chip-level tree must balance the neighbours to the grade's views, not to the
+1.5 GHz figures.
+
+The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
+must use them. ``make check-scan`` with the grade's netlist prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 2, 5, 6, 8, 10, 11, 13, 15
+     - 1,852
+     - not inverted
+   * - 1, 3, 7, 9, 12, 14
+     - 1,851
+     - inverted
+   * - 4, on ``s_axil_aclk``
+     - 86
+     - not inverted
+
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/base/``, ``build/views/eco/`` and ``build/views/eco2/`` from the routed layouts as
-the flow and the ECO left them. It never reruns a layout stage for a view, so it builds the layouts first if they
+``make views`` writes the views below into ``build/views/base/``, ``build/views/eco/``, ``build/views/eco2/`` and
+``build/views/1600/`` from the routed layouts as the flow and the ECO stages left them. It never reruns a layout stage for a view, so it builds the layouts first if they
 are missing.
 
 .. list-table::

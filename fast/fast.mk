@@ -1,10 +1,11 @@
 # the 1.6 GHz speed grade of the next stepping, sre_1600: the patched RTL synthesized and laid out afresh at a
 # core period of 625 ps, on the released floorplan, with the flow's own stages. What differs from the base is set
 # here and in fast/, each with its reason.
-# the grade's bounds and repair settings reach the flow's stages by name
-FAST_SETTINGS = fast/bounds.tcl tools/fast_repair.tcl
-FAST_ENV = THREADS=$(THREADS) SDC=$(FAST)/sre_func.sdc OUT=$(FAST) PLACE_BOUNDS=fast/bounds.tcl \
-	REPAIR_SETTINGS=tools/fast_repair.tcl
+# the grade's pins, bounds and repair settings reach the flow's stages by name; the pins come from the released
+# base's floorplan
+FAST_SETTINGS = fast/pins.tcl fast/bounds.tcl tools/fast_repair.tcl
+FAST_ENV = THREADS=$(THREADS) SDC=$(FAST)/sre_func.sdc OUT=$(FAST) PIN_SETTINGS=fast/pins.tcl \
+	PIN_DEF=$(FLOW)/floorplan.def PLACE_BOUNDS=fast/bounds.tcl REPAIR_SETTINGS=tools/fast_repair.tcl
 FAST_COMMON = flow/libraries.tcl flow/constraints.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
 FAST_LATE = flow/corners.tcl flow/constraints.tcl flow/report.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
 
@@ -44,7 +45,7 @@ $(FAST)/synth/units.txt: $(FAST)/synth/sre.v scripts/count_cells.py
 	python3 scripts/count_cells.py $< $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --depth 2 > $@
 
 # placement: the base's stages on the released floorplan
-$(FAST)/floorplan.stamp: flow/floorplan.tcl $(FAST_COMMON) $(FAST)/synth/sre.v FORCE
+$(FAST)/floorplan.stamp: flow/floorplan.tcl $(FAST_COMMON) $(FAST)/synth/sre.v $(FLOW)/floorplan.def FORCE
 	$(stamp)
 $(FAST)/grid.stamp: flow/grid.tcl $(FAST_COMMON) $(FAST)/floorplan.odb FORCE
 	$(stamp)
@@ -60,7 +61,7 @@ $(FAST)/placed.stamp: flow/detail_place.tcl $(FAST_COMMON) $(FAST)/stitched.odb 
 $(FAST)/floorplan.odb: $(FAST)/floorplan.stamp
 	$(FAST_ENV) NETLIST=$(FAST)/synth/sre.v $(call layout,flow/floorplan.tcl) > $(FAST)/floorplan.log 2>&1 \
 		|| (tail -20 $(FAST)/floorplan.log; exit 1)
-	grep "^floorplan:" $(FAST)/floorplan.log
+	grep -E "^(floorplan|pins):" $(FAST)/floorplan.log
 
 $(FAST)/grid.odb: $(FAST)/grid.stamp
 	$(FAST_ENV) $(call layout,flow/grid.tcl) > $(FAST)/grid.log 2>&1 || (tail -20 $(FAST)/grid.log; exit 1)
@@ -121,15 +122,20 @@ $(FAST)/final.gds: $(FAST)/final.def flow/gds.py
 		|| (tail -20 $(FAST)/gds.log; exit 1)
 	grep "^gds:" $(FAST)/gds.log
 
-# closing stages on the routed database: the ECO's own stages and margins at the grade's constraints, for the
-# slews that sign-off's extraction still finds over 90 ps and hold to 10 ps with 1 ps in hand
+# closing stages on the routed database: SLVT cells with slack to spare go back to LVT, then the ECO's own stages
+# and margins at the grade's constraints, for the slews that sign-off's extraction still finds over 90 ps and hold
+# to 10 ps with 1 ps in hand. Setup repair at global route leaves SLVT near the 25% limit (25.3% in one run), so the
+# swap aims at 20% and takes only cells with 30 ps of setup slack or more.
 FAST_ECO_ENV = $(FAST_ENV) OUT=$(FAST_ECO) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+FAST_VT = SLVT_AIM=20 SWAP_SLACK=30
 
 .PHONY: fast-eco
 
 fast-eco: $(FAST_ECO)/final.def
 
-$(FAST_ECO)/repair.stamp: eco/eco.tcl $(FAST_LATE) $(FAST)/final.def FORCE
+$(FAST_ECO)/vt.stamp: fast/vt_recover.tcl fast/fast.mk $(FAST_LATE) $(FAST)/final.def FORCE
+	$(stamp)
+$(FAST_ECO)/repair.stamp: eco/eco.tcl $(FAST_LATE) $(FAST_ECO)/vt.odb FORCE
 	$(stamp)
 $(FAST_ECO)/hold_func.stamp: eco/eco_hold.tcl $(FAST_LATE) $(FAST_ECO)/repair.odb FORCE
 	$(stamp)
@@ -140,9 +146,14 @@ $(FAST_ECO)/slew.stamp: eco/extract.tcl eco/eco_slew.tcl $(FAST_LATE) $(FAST_ECO
 $(FAST_ECO)/final.stamp: eco/eco_finish.tcl $(FAST_LATE) $(FAST_ECO)/slew.odb FORCE
 	$(stamp)
 
+$(FAST_ECO)/vt.odb: $(FAST_ECO)/vt.stamp
+	$(FAST_ECO_ENV) $(FAST_VT) START=$(FAST)/final.odb $(call layout,fast/vt_recover.tcl) \
+		> $(FAST_ECO)/vt.log 2>&1 || (tail -20 $(FAST_ECO)/vt.log; exit 1)
+	grep "^vt:" $(FAST_ECO)/vt.log
+
 $(FAST_ECO)/repair.odb: $(FAST_ECO)/repair.stamp
 	rm -f $(FAST_ECO)/locked.txt
-	$(FAST_ECO_ENV) START=$(FAST)/final.odb STAGE=repair $(call layout,eco/eco.tcl) \
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/vt.odb STAGE=repair $(call layout,eco/eco.tcl) \
 		> $(FAST_ECO)/repair.log 2>&1 || (tail -20 $(FAST_ECO)/repair.log; exit 1)
 	grep -E "^eco:|RCX-091[01]" $(FAST_ECO)/repair.log
 

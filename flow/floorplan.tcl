@@ -173,5 +173,10 @@ set_io_pin_constraint -pin_names [get_ports {clk_core s_axil_aclk}] \
     -region [format "bottom:%.2f-%.2f" [expr {$middle - 5}] [expr {$middle + 5}]]
 place_pins -hor_layers M4 -ver_layers M5
 
+# pins of a configuration that takes them from another layout
+if {[info exists ::env(PIN_SETTINGS)]} {
+    source $::env(PIN_SETTINGS)
+}
+
 write_db $::env(OUT)/floorplan.odb
 write_def $::env(OUT)/floorplan.def

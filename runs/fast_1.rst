@@ -125,5 +125,33 @@ Clock gate enables are the class that the shorter period hits hardest. A gate's 
 subtree, 120 to 250 ps before the registers' mean, so its enable path has that much less time than a register's.
 Every gate enable met at 666.65 ps, and three of the worst paths of the trials ended on one.
 
+Released pins
+-------------
+
+The first full sign-off of the kept layout failed ``frozen`` on two items: the floorplan stage had placed the pins
+again for the grade's netlist, so 401 of the 428 signal pins stood elsewhere than in the released base (up to
+70.8 um away) and the pin order differed on every edge. Every other check that ran passed (``lock``, ``size``,
+``structure``, ``bench``, ``crossings``, ``design``, ``equiv``, ``placement``, ``coverage``, ``gatesim``,
+``mutants``, ``rtl``, ``grid``, ``power``, ``lvs``, ``parasitics``, ``electrical``, ``slack``, ``corners``,
+``macros`` and ``ir``), and the run was stopped before ``routing`` and ``drc``. The grade's floorplan now takes the
+layer, shape and place of every signal pin from the released base's floorplan (``fast/pins.tcl``), and the layout
+was built again from the floorplan on.
+
+With the released pins, the clock entry moves 9 um east and the corrected stream's pins fill y = 86.7 to
+139.7 um. Placement read -50.7 ps with ideal clocks and global route -15.9 ps on 50 ends, 46 of them in the
+estimator's subset trees, whose bin registers still hang on a gated branch about 70 ps later than the trees'
+(derated). Detailed routing read -5.8 ps by the flow's extraction, with SLVT at 25.3% of cells, over the limit of
+25%. The setup repair at global route had taken SLVT from 23.6% to 25.3% on ends that the routes would have met.
+
+SLVT recovery
+-------------
+
+The closing stages now begin with ``fast/vt_recover.tcl``. On the router's extraction it takes the SLVT cells off
+the clock network whose LVT twin has the same footprint, orders them by their setup slack, and swaps them back to
+LVT in batches from the most slack down, while neither the worst nor the total negative setup slack gets worse than
+at the start, until the share reaches 20% or the slack left is under 30 ps. A batch that worsens either is taken back
+and tried in halves. On the routed layout above it swapped 8,000 cells in 15 seconds, from 25.3% to 20.2%, with the
+worst slack unchanged at -5.8 ps. The swap keeps every cell's footprint and pins, so no wire changes.
+
 Not checked here: no trial was signed off in full, and the placement figures of the bounded trials before routing
 are the flow's estimates only.

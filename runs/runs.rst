@@ -293,6 +293,60 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 20,549
      - ``release_2.rst``
+   * - 31
+     - 1.6 GHz grade, trial 1, global route
+     - -37.9
+     - -2,255
+     - 5.5
+     - 0
+     -
+     - 21,775
+     - ``fast_1.rst``
+   * - 32
+     - 1.6 GHz grade, high effort and repair settings, global route
+     - -47.6
+     - -204
+     - 4.8
+     - 0
+     -
+     - 21,220
+     - ``fast_1.rst``
+   * - 33
+     - 1.6 GHz grade, plus the output bound, global route
+     - -28.1
+     - -537
+     - 6.0
+     - 0
+     -
+     - 21,802
+     - ``fast_1.rst``
+   * - 34
+     - 1.6 GHz grade, kept settings, detailed route
+     - 7.8
+     - 0
+     - 0.8
+     - 0
+     - 0 router, 0 antenna
+     - 22,316
+     - ``fast_1.rst``
+   * - 35
+     - 1.6 GHz grade, sign-off ``slack`` and ``electrical`` on run 34
+     - 20.5
+     - 0
+     - 0.2
+     - 0
+     - 13 pins over 90 ps
+     - 22,316
+     - ``fast_1.rst``
+   * - 36
+     - 1.6 GHz grade, sign-off ``slack`` and ``electrical`` after the closing stages
+     - 20.5
+     - 0
+     - 2.3
+     - 0
+     - no pin over 90 ps
+     - 22,318
+     - ``fast_1.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -307,6 +361,10 @@ uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database o
 ``--record``, against which later sign-off runs hold their main figures. ``timing_base.rst``, ``timing_eco.rst``
 and ``timing_eco2.rst`` are the timing summaries of the three databases, made from those runs by
 ``make timing-summary``.
+
+Rows 31 to 36 are the 1.6 GHz grade at 625 ps, on commits 76f6587 to c13fb11 with the grade's files as
+``runs/fast_1.rst`` describes them. Rows 31 to 33 ran the flow's stages from the scan database by hand into folders
+of their own, with the settings of the row, and rows 34 to 36 ran through ``make fast`` and ``make fast-eco``.
 
 ``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
 ``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by
