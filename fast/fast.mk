@@ -122,7 +122,8 @@ $(FAST)/final.gds: $(FAST)/final.def flow/gds.py
 		|| (tail -20 $(FAST)/gds.log; exit 1)
 	grep "^gds:" $(FAST)/gds.log
 
-# closing stages on the routed database: SLVT cells with slack to spare go back to LVT, then the ECO's own stages
+# closing stages on the routed database: SLVT cells with slack to spare go back to LVT, the delay cells that setup
+# repair took as buffers become buffers, then the ECO's own stages
 # and margins at the grade's constraints, for the slews that sign-off's extraction still finds over 90 ps and hold
 # to 10 ps with 1 ps in hand. Setup repair at global route leaves SLVT near the 25% limit (25.3% in one run), so the
 # swap aims at 20% and takes only cells with 30 ps of setup slack or more.
@@ -135,7 +136,9 @@ fast-eco: $(FAST_ECO)/final.def
 
 $(FAST_ECO)/vt.stamp: fast/vt_recover.tcl fast/fast.mk $(FAST_LATE) $(FAST)/final.def FORCE
 	$(stamp)
-$(FAST_ECO)/repair.stamp: eco/eco.tcl $(FAST_LATE) $(FAST_ECO)/vt.odb FORCE
+$(FAST_ECO)/buffers.stamp: fast/delay_cells.tcl $(FAST_LATE) $(FAST_ECO)/vt.odb FORCE
+	$(stamp)
+$(FAST_ECO)/repair.stamp: eco/eco.tcl $(FAST_LATE) $(FAST_ECO)/buffers.odb FORCE
 	$(stamp)
 $(FAST_ECO)/hold_func.stamp: eco/eco_hold.tcl $(FAST_LATE) $(FAST_ECO)/repair.odb FORCE
 	$(stamp)
@@ -151,9 +154,14 @@ $(FAST_ECO)/vt.odb: $(FAST_ECO)/vt.stamp
 		> $(FAST_ECO)/vt.log 2>&1 || (tail -20 $(FAST_ECO)/vt.log; exit 1)
 	grep "^vt:" $(FAST_ECO)/vt.log
 
-$(FAST_ECO)/repair.odb: $(FAST_ECO)/repair.stamp
+$(FAST_ECO)/buffers.odb: $(FAST_ECO)/buffers.stamp
 	rm -f $(FAST_ECO)/locked.txt
-	$(FAST_ECO_ENV) START=$(FAST_ECO)/vt.odb STAGE=repair $(call layout,eco/eco.tcl) \
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/vt.odb $(call layout,fast/delay_cells.tcl) \
+		> $(FAST_ECO)/buffers.log 2>&1 || (tail -20 $(FAST_ECO)/buffers.log; exit 1)
+	grep "^delay cells:" $(FAST_ECO)/buffers.log
+
+$(FAST_ECO)/repair.odb: $(FAST_ECO)/repair.stamp
+	$(FAST_ECO_ENV) START=$(FAST_ECO)/buffers.odb STAGE=repair $(call layout,eco/eco.tcl) \
 		> $(FAST_ECO)/repair.log 2>&1 || (tail -20 $(FAST_ECO)/repair.log; exit 1)
 	grep -E "^eco:|RCX-091[01]" $(FAST_ECO)/repair.log
 
