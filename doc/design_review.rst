@@ -183,7 +183,9 @@ run on the closed layout (setup +20.5 ps, hold +2.3 ps), the layout's logs and t
 extracted layout and parasitics of the grade with the grade's SDC. Its slacks equal sign-off's to 0.1 ps, and it
 covers nothing. Sign-off's ``frozen``, ``clocks``, ``power`` and ``ir`` had not run on the grade, so the rows that
 depend on them rest on the layout files or stay estimates. Times are at SS in the functional mode unless a row names
-another corner.
+another corner. The rows were worked on the first closed layout (run 36 of ``runs/``). The layout was then built
+again with the released pins (G9) and two more closing stages (G6), and the fixes below give the figures of that
+layout where they changed; its full sign-off is run 39.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +352,7 @@ another corner.
        window of 297 ps is 28 ps wider than the 269 ps that ``s_axis_rd_tdata[84]`` gets, and its output window of
        289 ps is 12 ps narrower than the 301 ps to ``m_axis_cd_tdata[124]``. The layout meets, worst input
        ``m_axis_cd_tready`` to the head clock gate at +24.0 ps, worst output ``m_axis_cd_tvalid`` at +49.2 ps.
-       Open: the plan's port rows must count the reference as sign-off does.
+       The specification's port rows now count the reference and the capture register as sign-off does.
      - sign-off ``slack`` of ``sre_1600`` (input, output and gating paths)
    * - G4
      - Lite clock at 800 MHz against the core clock, paths in both directions
@@ -370,9 +372,9 @@ another corner.
        hold of ``u_axil.request_wdata[24]`` to ``u_regs.cfg_offset[0]``, and one 44 ps late at SS the setup of
        ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
        timing on the block's views does not see them, and the integration notes ask for aligned edges without a
-       tolerance. Open: the integration notes must bound the offset at the pins (on the grade, within 12 ps late
-       and 26 ps early at FF, less the chip's own margin).
-     - document, no test
+       tolerance. The integration notes now bound the offset at the pins for the grade, at most 15 ps late and 27 ps
+       early on the layout of run 39, less the chip's own margin. The released databases were not measured.
+     - document, timed in OpenSTA on sign-off's extracted layout of run 39; no test holds the bound
    * - G6
      - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
      - moderate
@@ -380,8 +382,10 @@ another corner.
        release 1.1's +1.6 ps at the same uncertainty (base +1.1 ps and +0.7 ps at 5 ps), and 2,677 endpoints are
        within 10 ps. Hold buffers take 6.57% of cell area, 0.43 points or about 95 um2 under the limit, against
        5.08% on the functional ECO database. The specification quotes 6.09%, the flow report's count of cells named
-       for hold repair, which leaves out 1,836 HB cells placed by other repairs. Open: the specification and
-       ``runs/fast_1.rst`` must give the check's figure for the closed layout.
+       for hold repair, which leaves out 1,836 HB cells placed by other repairs. The documents now give the check's
+       figure. With the released pins the check read 7.02%, over the limit, with 3,914 HB cells of setup and slew
+       repair, and the closing stage ``fast/delay_cells.tcl`` now turns those into buffers: 6.02% on the layout of
+       run 39.
      - ``make check-cell-mix`` in ``make own-checks-fast``, sign-off ``slack`` of ``sre_1600`` at FF in both modes
    * - G7
      - An RTL stage for the groups of the trials (clock gate enables, reset-gated handshake outputs), where the plan
@@ -410,10 +414,11 @@ another corner.
        west, east and south edges, where the specification and the integration notes state the released pin
        placement. Macros, die and core are unchanged. The configuration's ``[frozen]`` table (ports, pins, pin order
        and outline against the released base DEF) is the right test, which this layout cannot pass, but it runs only
-       in the full sign-off, and the grade's floorplan check compares pin sides alone and is not in CI. Open: the
-       grade's floorplan must take every pin from the released floorplan and the layout be closed again, and the
-       grade's floorplan check must compare pins with the released DEF and run in CI.
-     - sign-off ``frozen`` of ``sre_1600``, ``make check-floorplan-fast``
+       in the full sign-off, and the grade's floorplan check compares pin sides alone and is not in CI. The grade's
+       floorplan now takes every signal pin's layer, shape and place from the released base's floorplan
+       (``fast/pins.tcl``), and the layout was closed again. The pin comparison stays sign-off's own, and CI does
+       not run it.
+     - sign-off ``frozen`` of ``sre_1600`` (4 of 4 passed in runs 38 and 39)
    * - G10
      - Clock insertion cap of 380 ps against the period of 625 ps
      - none

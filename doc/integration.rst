@@ -148,12 +148,17 @@ are its own.
 
 At the top, ``clk_core`` runs at 1.6 GHz and ``s_axil_aclk`` at 800 MHz. The AXI4-Lite clock must still be the core
 clock divided by two, with rising edges aligned, because paths between the two domains are timed as single-cycle
-paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, and its budget of 600 ps in and
-out now leaves it 650 ps of its 1,250 ps period. The stream budgets stay at 270 ps in and 300 ps out, which leaves
-the block 355 and 325 ps of the 625 ps cycle, so the neighbours on both streams must meet their own paths at
-1.6 GHz too. The grade's trees are longer than the released ones (333.1 ps of insertion at SS on the core tree, and
-the lite tree balanced to it), and the chip-level tree must balance the neighbours to the grade's views, not to the
-1.5 GHz figures.
+paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, with 600 ps of each 1,250 ps
+period outside the block as before. The stream budgets stay at 270 ps in and 300 ps out, so the neighbours on both
+streams must meet their own paths at 1.6 GHz too. Port budgets count from the mean arrival at the block's
+registers, and the grade's tree is its own (335.3 ps at its latest sink at SS, with 48.0 ps of skew), so the
+chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
+
+The crossings between the two clocks lie inside the block, where the chip-level timing on the block's views does
+not see them, and they are timed with both clock pins switching together. On the grade, timed in OpenSTA on
+sign-off's extracted layout of run 39, ``s_axil_aclk`` may reach its pin at most 15 ps after ``clk_core`` (the lite-to-core setup at SS, 15.8 ps, and the core-to-lite hold of
+``irq`` at FF, 18.1 ps) and at most 27 ps before it (the lite-to-core hold at FF, 27.2 ps), less the chip's own
+margin. The released databases were not measured for this.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
 must use them. ``make check-scan`` with the grade's netlist prints them.

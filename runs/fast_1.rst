@@ -153,5 +153,47 @@ at the start, until the share reaches 20% or the slack left is under 30 ps. A ba
 and tried in halves. On the routed layout above it swapped 8,000 cells in 15 seconds, from 25.3% to 20.2%, with the
 worst slack unchanged at -5.8 ps. The swap keeps every cell's footprint and pins, so no wire changes.
 
-Not checked here: no trial was signed off in full, and the placement figures of the bounded trials before routing
-are the flow's estimates only.
+Delay cells of setup repair
+---------------------------
+
+The layout with the released pins and the SLVT stage passed every own check but one. ``make check-cell-mix``
+counted 24,393 hold cells, 1,627.0 of 23,162.3 um2 or 7.02% of cell area, over the limit of under 7%. The check
+counts every HB delay cell, and 3,914 of them were named by setup and slew repair (``rebuffer``, ``load_slew``,
+``input``), which takes the smallest HB cell as a light buffer, while hold repair had inserted 20,479. A trial with
+2 ps of hold margin before the routes, in place of 5 ps, gave about as many hold cells (5.99% by the flow's count)
+and a worse global route (-65.4 ps), and was dropped. ``fast/delay_cells.tcl`` now swaps each HB cell that hold repair
+did not insert for BUFx2 of the same threshold, one site wider, with every other cell locked, and routes the touched
+nets again (0 router violations). The share fell to 6.02% (20,481 cells), with setup +6.0 ps and FF hold +1.6 ps by
+the flow's extraction, SLVT 18.9%, and the closing stages' check of router violations and slack passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Closed layout
+     - First (run 36)
+     - Released pins
+     - Released pins and delay cells
+   * - flow setup at SS after closing (ps)
+     - +7.8
+     - +6.8
+     - +6.0
+   * - flow hold at FF after closing (ps)
+     - +4.1
+     - +3.5
+     - +1.6
+   * - SLVT share, ``make check-cell-mix``
+     - 22.9%
+     - 18.9%
+     - 18.9%
+   * - hold cells, ``make check-cell-mix``
+     - 6.57%
+     - 7.02%
+     - 6.02%
+   * - core clock insertion and skew at SS, ``make clock-report``
+     - 333.1 and 37.5 ps
+     - 335.3 and 48.0 ps
+     - 335.3 and 48.0 ps
+
+Not checked here: before run 39 no layout was signed off in full, and the placement figures of the bounded trials
+before routing are the flow's estimates only.
