@@ -127,8 +127,9 @@ $(FAST)/final.gds: $(FAST)/final.def flow/gds.py
 # and margins at the grade's constraints, for the slews that sign-off's extraction still finds over 90 ps and hold
 # to 10 ps with 1 ps in hand. Setup repair at global route leaves SLVT near the 25% limit (25.3% in one run), so the
 # swap aims at 20% and takes only cells with 30 ps of setup slack or more.
-FAST_ECO_ENV = $(FAST_ENV) OUT=$(FAST_ECO) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-FAST_VT = SLVT_AIM=20 SWAP_SLACK=30
+FAST_HOLD_MARGIN ?= 3
+FAST_ECO_ENV = $(FAST_ENV) OUT=$(FAST_ECO) HOLD_MARGIN=$(FAST_HOLD_MARGIN)
+FAST_VT = SLVT_AIM=20 SWAP_SLACK=40 SETUP_AIM=10
 
 .PHONY: fast-eco
 

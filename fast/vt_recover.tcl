@@ -92,7 +92,7 @@ while {$index < [llength $candidates] && [slvt_share] > $aim} {
 # failing ends
 # ends that still miss setup are repaired by threshold swaps alone, which change no footprint and no wire
 set swap_wns [worst_slack -max]
-repair_timing -setup -sequence vt_swap -setup_margin 3
+repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_AIM)
 
 puts [format "vt: %d cells back to LVT, SLVT %.1f%% of cells against %.1f%%, aim %.1f%%" $swapped [slvt_share] \
     $start_share $aim]
