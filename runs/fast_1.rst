@@ -195,5 +195,17 @@ the flow's extraction, SLVT 18.9%, and the closing stages' check of router viola
      - 335.3 and 48.0 ps
      - 335.3 and 48.0 ps
 
+Margins
+-------
+
+Run 39 signed the layout above off with setup +0.4 ps at SS, on the path from ``m_axis_cd_tready`` to the output
+queue's count, and hold +0.3 ps at FF, where the flow had read +6.0 ps and +1.6 ps. The flow reads port paths in a
+session with both corners loaded and the SLVT stage had slowed every path it judged to have 30 ps in hand, so the
+closing stages now keep more in hand: the SLVT stage swaps only cells with 40 ps of slack and repairs the failing
+ends by threshold swaps to 10 ps, and the grade's hold stages repair to 13 ps of uncertainty (the grade's 10 ps and
+3 ps in hand) where the ECO keeps 1 ps. Sign-off's ``slack`` and ``electrical`` checks on the result read setup
++6.7 ps and hold +3.5 ps with every pin within 90 ps, and the SLVT share (18.9%) and hold-cell share (6.02%) were
+unchanged. Run 40 is the full sign-off of that layout.
+
 Not checked here: before run 39 no layout was signed off in full, and the placement figures of the bounded trials
 before routing are the flow's estimates only.
