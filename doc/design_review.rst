@@ -185,7 +185,7 @@ covers nothing. Sign-off's ``frozen``, ``clocks``, ``power`` and ``ir`` had not 
 depend on them rest on the layout files or stay estimates. Times are at SS in the functional mode unless a row names
 another corner. The rows were worked on the first closed layout (run 36 of ``runs/``). The layout was then built
 again with the released pins (G9) and two more closing stages (G6), and the fixes below give the figures of that
-layout where they changed; its full sign-off is run 39.
+layout where they changed; its full sign-off is run 40.
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +372,9 @@ layout where they changed; its full sign-off is run 39.
        hold of ``u_axil.request_wdata[24]`` to ``u_regs.cfg_offset[0]``, and one 44 ps late at SS the setup of
        ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
        timing on the block's views does not see them, and the integration notes ask for aligned edges without a
-       tolerance. The integration notes now bound the offset at the pins for the grade, at most 15 ps late and 27 ps
-       early on the layout of run 39, less the chip's own margin. The released databases were not measured.
-     - document, timed in OpenSTA on sign-off's extracted layout of run 39; no test holds the bound
+       tolerance. The integration notes now bound the offset at the pins for the grade, at most 18 ps late and 27 ps
+       early on the layout of run 40, less the chip's own margin. The released databases were not measured.
+     - document, timed in OpenSTA on sign-off's extracted layout of run 40; no test holds the bound
    * - G6
      - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
      - moderate
@@ -385,7 +385,7 @@ layout where they changed; its full sign-off is run 39.
        for hold repair, which leaves out 1,836 HB cells placed by other repairs. The documents now give the check's
        figure. With the released pins the check read 7.02%, over the limit, with 3,914 HB cells of setup and slew
        repair, and the closing stage ``fast/delay_cells.tcl`` now turns those into buffers: 6.02% on the layout of
-       run 39.
+       run 40, where sign-off reads hold +3.5 ps at FF in both modes.
      - ``make check-cell-mix`` in ``make own-checks-fast``, sign-off ``slack`` of ``sre_1600`` at FF in both modes
    * - G7
      - An RTL stage for the groups of the trials (clock gate enables, reset-gated handshake outputs), where the plan
@@ -418,7 +418,7 @@ layout where they changed; its full sign-off is run 39.
        floorplan now takes every signal pin's layer, shape and place from the released base's floorplan
        (``fast/pins.tcl``), and the layout was closed again. The pin comparison stays sign-off's own, and CI does
        not run it.
-     - sign-off ``frozen`` of ``sre_1600`` (4 of 4 passed in runs 38 and 39)
+     - sign-off ``frozen`` of ``sre_1600`` (4 of 4 passed in runs 38 to 40)
    * - G10
      - Clock insertion cap of 380 ps against the period of 625 ps
      - none

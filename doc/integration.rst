@@ -156,9 +156,14 @@ chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz
 
 The crossings between the two clocks lie inside the block, where the chip-level timing on the block's views does
 not see them, and they are timed with both clock pins switching together. On the grade, timed in OpenSTA on
-sign-off's extracted layout of run 39, ``s_axil_aclk`` may reach its pin at most 15 ps after ``clk_core`` (the lite-to-core setup at SS, 15.8 ps, and the core-to-lite hold of
-``irq`` at FF, 18.1 ps) and at most 27 ps before it (the lite-to-core hold at FF, 27.2 ps), less the chip's own
-margin. The released databases were not measured for this.
+sign-off's extracted layout of run 40, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` (the
+lite-to-core setup at SS, 18.7 ps, and the core-to-lite hold of ``irq`` at FF, 18.1 ps) and at most 27 ps before it
+(the lite-to-core hold at FF, 27.3 ps), less the chip's own margin. The released databases were not measured for this.
+
+The grade's workload power at SS is 186.5 mW against 168.1 mW for the functional ECO database at 1.5 GHz (runs 39
+and 24), 11% more for a clock 6.7% faster, since the grade has 17% more cells. Both figures are estimates, because
+most of the power is SRAM power from the typical-only views and the figure per macro that sign-off adds (1.28 mW on
+the grade, 1.2 mW at 1.5 GHz). Its static IR drop reads 1.25% on VDD and 1.09% on VSS, against the limit of 2%.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
 must use them. ``make check-scan`` with the grade's netlist prints them.

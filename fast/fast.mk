@@ -123,10 +123,11 @@ $(FAST)/final.gds: $(FAST)/final.def flow/gds.py
 	grep "^gds:" $(FAST)/gds.log
 
 # closing stages on the routed database: SLVT cells with slack to spare go back to LVT, the delay cells that setup
-# repair took as buffers become buffers, then the ECO's own stages
-# and margins at the grade's constraints, for the slews that sign-off's extraction still finds over 90 ps and hold
-# to 10 ps with 1 ps in hand. Setup repair at global route leaves SLVT near the 25% limit (25.3% in one run), so the
-# swap aims at 20% and takes only cells with 30 ps of setup slack or more.
+# repair took as buffers become buffers, then the ECO's own stages at the grade's constraints, for the slews that
+# sign-off's extraction still finds over 90 ps and for hold. Setup repair at global route leaves SLVT near the 25%
+# limit (25.3% in one run), so the swap aims at 20%. It takes only cells with 40 ps of setup slack and repairs the
+# failing ends to 10 ps, and hold is repaired to 3 ps over the 10 ps uncertainty, because sign-off read setup
+# +0.4 ps and hold +0.3 ps where the flow read +6.0 ps and +1.6 ps with 30 ps, 3 ps and the ECO's 1 ps.
 FAST_HOLD_MARGIN ?= 3
 FAST_ECO_ENV = $(FAST_ENV) OUT=$(FAST_ECO) HOLD_MARGIN=$(FAST_HOLD_MARGIN)
 FAST_VT = SLVT_AIM=20 SWAP_SLACK=40 SETUP_AIM=10

@@ -347,6 +347,43 @@ named in the last column give the paths, the diagnosis and the fix.
      - no pin over 90 ps
      - 22,318
      - ``fast_1.rst``
+   * - 37
+     - 1.6 GHz grade, full sign-off of run 36, stopped after ``ir``: ``frozen`` failed on pins and pin order
+     - 20.5
+     - 0
+     - 2.3
+     - 0
+     - not run
+     - 22,318
+     - ``fast_1.rst``
+   * - 38
+     - 1.6 GHz grade with the released pins and the SLVT stage, full sign-off stopped after ``macros``, since the
+       hold-cell share read 7.02%
+     -
+     -
+     -
+     - 0
+     - not run
+     - 23,162
+     - ``fast_1.rst``
+   * - 39
+     - 1.6 GHz grade with the delay-cell stage, full sign-off with ``--record``: SIGNOFF PASS
+     - 0.4
+     - 0
+     - 0.3
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,218
+     - ``fast_1.rst``
+   * - 40
+     - 1.6 GHz grade with more margin in its closing stages, full sign-off with ``--record``: SIGNOFF PASS
+     - 6.7
+     - 0
+     - 3.5
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,223
+     - ``fast_1.rst``, ``timing_1600.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -357,14 +394,17 @@ of the ECO database is byte-identical), after the views' SDCs changed. Those SDC
 runs take the constraint checks and the lock only. Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
 uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database of release 1.0 as the cache held it.
 
-``signoff.csv`` holds the figures of runs 18 (``sre``), 19 (``sre_eco``) and 24 (``sre_eco2``), written with
-``--record``, against which later sign-off runs hold their main figures. ``timing_base.rst``, ``timing_eco.rst``
-and ``timing_eco2.rst`` are the timing summaries of the three databases, made from those runs by
-``make timing-summary``.
+``signoff.csv`` holds the figures of runs 18 (``sre``), 19 (``sre_eco``), 24 (``sre_eco2``) and 40 (``sre_1600``),
+written with ``--record``, against which later sign-off runs hold their main figures. ``timing_base.rst``,
+``timing_eco.rst``, ``timing_eco2.rst`` and ``timing_1600.rst`` are the timing summaries of the four databases, made
+from those runs by ``make timing-summary``. ``released.sha256`` holds the digests of release 1.1's DEFs and
+netlists, from a build of commit 76f6587, whose layout inputs are those of the release run.
 
-Rows 31 to 36 are the 1.6 GHz grade at 625 ps, on commits 76f6587 to c13fb11 with the grade's files as
+Rows 31 to 40 are the 1.6 GHz grade at 625 ps, on commits 76f6587 to 372b26d with the grade's files as
 ``runs/fast_1.rst`` describes them. Rows 31 to 33 ran the flow's stages from the scan database by hand into folders
-of their own, with the settings of the row, and rows 34 to 36 ran through ``make fast`` and ``make fast-eco``.
+of their own, with the settings of the row, and rows 34 to 40 ran through ``make fast`` and ``make fast-eco``. Row 38
+passed every check that ran before it was stopped, ``frozen`` included, and its slack was not read. Run 39 ran on a
+build of commit 970a78b and run 40 on one of commit 372b26d, whose figures ``signoff.csv`` holds as ``sre_1600``.
 
 ``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
 ``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by

@@ -193,6 +193,58 @@ VIEW_DATABASES=eco2`` compared them with the summary of run 24 (``runs/timing_ec
 
 Every figure is within the 0.05 ps rounding of the summary.
 
+1.6 GHz grade
+-------------
+
+``make check-views`` on the grade's views (``build/views/1600``), built from the closed layout of run 40 with the
+grade's constraints, against ``timing_1600.rst``. Slacks in ps. The three released databases passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, views
+     - Hold, sign-off
+     - Hold, views
+   * - func
+     - SS
+     - +6.70
+     - +6.68
+     - +15.10
+     - +15.13
+   * - func
+     - TT
+     - +97.30
+     - +97.26
+     - +8.80
+     - +8.85
+   * - func
+     - FF
+     - +146.90
+     - +146.93
+     - +3.50
+     - +3.50
+   * - shift
+     - SS
+     - +6610.90
+     - +6610.90
+     - +15.10
+     - +15.13
+   * - shift
+     - TT
+     - +6711.60
+     - +6711.60
+     - +9.10
+     - +9.11
+   * - shift
+     - FF
+     - +6768.10
+     - +6768.12
+     - +3.50
+     - +3.50
+
 Checks of the check
 -------------------
 

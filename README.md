@@ -4,7 +4,8 @@ Maroua-SRE is the read-retry stripe recovery engine of an enterprise SSD control
 quasi-cyclic LDPC codeword after the hard and soft decodes have failed, from up to seven sense reads of each of up
 to two failing members of a RAID stripe and the XOR of the stripe's good members. A layered offset min-sum decoder
 of 64 lanes does the decoding, and an EM estimator rebuilds the channel's LLR tables when decoding stalls. The block
-is one flat level, `sre`, in ASAP7 at 1.5 GHz with 26 SRAM macros. Reads enter on a 128-bit AXI4-Stream on the west
+is one flat level, `sre`, in ASAP7 at 1.5 GHz with 26 SRAM macros, and a 1.6 GHz speed grade of the next
+controller stepping, `sre_1600`, takes its place in the controller's high-end part. Reads enter on a 128-bit AXI4-Stream on the west
 edge, corrected members leave on another on the east edge, and firmware controls the block over AXI4-Lite.
 
 ![Floorplan of the signed-off base layout: macro rows along the north and south edges, the cells in the band between them and in the pin channels of the macro pairs, coloured by density in 2 um bins](runs/floorplan.png)
@@ -13,8 +14,8 @@ The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
-Release 1.1 is declared: all three databases are signed off by one `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit 65c9e17 (runs 28 to 30 of `runs/`, [runs/release_2.rst](runs/release_2.rst)), which gave
+Release 1.1 is declared: all three 1.5 GHz databases are signed off by one `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of commit 65c9e17 (runs 28 to 30 of `runs/`, [runs/release_2.rst](runs/release_2.rst)), which gave
 `SIGNOFF PASS sre: 29 passed`, `SIGNOFF PASS sre_eco: 30 passed` and `SIGNOFF PASS sre_eco2: 30 passed`, with the
 lock compared, every main figure equal to the recorded one, and every own check passed on each database.
 
@@ -22,52 +23,65 @@ lock compared, every main figure equal to the recorded one, and every own check 
   checkout of commit 47f9b0d). The RTL is frozen at commit eb5c157, and `rtl/` and `tb/` are locked as released.
 - Functional ECO: its figures were recorded by run 24 (`signoff run signoff/sre_eco2.toml --record`, build of commit
   7f32810). The clean build of the release run made all three DEFs byte for byte equal to those of runs 18, 19
-  and 24.
+  and 24. `make check-released` holds the DEFs and netlists of a build to the digests of release 1.1's build in
+  `runs/released.sha256`, and passed on a build of commit 970a78b, whose flow has the grade's hooks.
+- 1.6 GHz grade: `SIGNOFF PASS sre_1600: 29 passed` in run 40 (`signoff run signoff/sre_1600.toml --record`, build
+  of commit 372b26d), with every own check passed on that build ([runs/fast_1.rst](runs/fast_1.rst)). It is signed
+  off on its own sign-off run, not in a release run.
+
+Release 1.2 is not declared. It needs one clean `make signoff SIGNOFF_FLAGS=--release` that passes all four
+databases and their own checks, and that run has not been made.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
 and which is signed off at 10 ps and 90 ps. It adds `DEC_CFG.EXT_LIMIT`, which limits member A's extrinsic to
 -4 .. 4 as it is written and is on after reset. The ECO database of release 1.0, made by `eco/` from the routed base
-at the same limits, keeps 1.0's function. The integration notes say what differs between the three.
+at the same limits, keeps 1.0's function. The next stepping's high-end part takes the 1.6 GHz grade, the functional
+ECO's RTL synthesized and laid out afresh at 625 ps (`fast/`) with the released die, pins and pin order, at the same
+hold and transition limits. The integration notes say what differs between the four.
 
-| Target | Limit | Base, runs 18 and 28 | ECO, runs 19 and 29 | Functional ECO, runs 24 and 30 | Source |
-|---|---|---|---|---|---|
-| core clock | 666.65 ps | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | sign-off `slack`, func |
-| hold | 0 ps at 5 ps (base), 10 ps (ECOs) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | sign-off `slack` |
-| max data transition | 120 ps (base), 90 ps (ECOs) | met at every corner and mode | met at every corner and mode | met at every corner and mode | sign-off `electrical` |
-| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 49.4 ps at TT | `make clock-report` |
-| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | core 320.4 ps, lite 307.4 ps at SS | `make clock-report` |
-| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | core 36.6 ps, lite 1.2 ps at SS | `make clock-report` |
-| port budgets | locked limits | met | met | met | sign-off `clocks`, `slack` |
-| SLVT share | 25% of cells | 10.9% | 10.8% | 10.8% | `make check-cell-mix` |
-| hold buffers | under 7% of cell area after an ECO | 5.03% | 5.02% | 5.08% | `make check-cell-mix` |
-| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312 | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981 | `make check-eco-changes`, `check-eco2-changes` |
-| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | sign-off `frozen` |
-| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | sign-off `ir` |
-| die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | sign-off `goals` |
-| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | `make check-floorplan` |
-| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
-| router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
-| equivalence with the RTL | proved | proved | proved | proved against the patched RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | `make check-scan` |
-| four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | `make check-fourstate` |
-| line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 20 of 20, drawn from the changed units (run 30) | sign-off `mutants` |
+| Target | Limit | Base, runs 18 and 28 | ECO, runs 19 and 29 | Functional ECO, runs 24 and 30 | 1.6 GHz grade, run 40 | Source |
+|---|---|---|---|---|---|---|
+| core clock | 666.65 ps, 625 ps on the grade | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | setup +6.7 ps at SS, +97.3 ps at TT, +146.9 ps at FF, at 625 ps | sign-off `slack`, func |
+| hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | +3.5 ps (func and shift FF) | sign-off `slack` |
+| max data transition | 120 ps (base), 90 ps (ECOs, grade) | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode, 81.1 ps at worst | sign-off `electrical` |
+| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 49.4 ps at TT | 63.9 ps at SS, 60.3 ps at TT | `make clock-report` |
+| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | core 320.4 ps, lite 307.4 ps at SS | core 335.3 ps, lite 310.7 ps at SS | `make clock-report` |
+| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | core 36.6 ps, lite 1.2 ps at SS | core 48.0 ps, lite 1.6 ps at SS | `make clock-report` |
+| port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | sign-off `clocks`, `slack` |
+| SLVT share | 25% of cells | 10.9% | 10.8% | 10.8% | 18.9% | `make check-cell-mix` |
+| hold buffers | under 7% of cell area after an ECO | 5.03% | 5.02% | 5.08% | 6.02% | `make check-cell-mix` |
+| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312; 0 of 141,907 kept cells and macros moved | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981; 0 of 143,354 kept cells and macros moved, the four extrinsic SRAMs among them | `make check-eco-changes`, `check-eco2-changes` | | a layout of its own
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | sign-off `frozen` | | ports, pins, pin order, outline kept against the base
+| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 1.25% (7.87 mV) on VDD, 1.09% on VSS at SS, an estimate | sign-off `ir` |
+| die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the base outline | sign-off `goals` |
+| starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | 62.1% on the same outline | `make check-floorplan` |
+| iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
+| router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
+| equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 86 to 1,852 flip-flops, all shift | `make check-scan` |
+| four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | none, every assertion on | `make check-fourstate` |
+| line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | 99.5% and 99.4% of the patched RTL | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 20 of 20, drawn from the changed units (run 30) | 29 of 30, 20 of 20, drawn from the changed units (run 40) | sign-off `mutants` |
 
 Other figures of run 18: 90,064 cells after synthesis, 129,312 placed cells with taps, tree and repair, 20,260 um2
 of cell area, 69.1% final utilization and 167.9 mW of workload power at SS. Run 24: 90,347 cells after synthesis of
-the patched RTL, 133,084 placed cells, 20,549 um2 and 168.1 mW. The power figures are estimates, since most of the
+the patched RTL, 133,084 placed cells, 20,549 um2 and 168.1 mW. Run 40, the 1.6 GHz grade: 90,516 cells after
+synthesis at high effort, 155,509 placed cells, 23,223 um2 and 186.5 mW. The power figures are estimates, since most of the
 power is SRAM power from typical-only views and the 1.2 mW per macro that sign-off adds. Every figure on a path
 through an SRAM rests on the kit's typical-only SRAM views and is an estimate. The timing summaries with the worst
 paths are [runs/timing_base.rst](runs/timing_base.rst), [runs/timing_eco.rst](runs/timing_eco.rst) and
-[runs/timing_eco2.rst](runs/timing_eco2.rst), and the functional ECO's trials are in
-[runs/eco2_1.rst](runs/eco2_1.rst).
+[runs/timing_eco2.rst](runs/timing_eco2.rst) and [runs/timing_1600.rst](runs/timing_1600.rst), the functional
+ECO's trials are in [runs/eco2_1.rst](runs/eco2_1.rst), and the grade's trials and closing in
+[runs/fast_1.rst](runs/fast_1.rst).
 
 The hand-off views of each database (`make views`) carry SDCs that read on their own: every port budget is written
 out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
 database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
 modes for the base and the ECO ([runs/view_timing.rst](runs/view_timing.rst)). The functional ECO's views
-matched the summary of run 24 in the same way. The Liberty timing models are written from the same view files since
+matched the summary of run 24 in the same way, and the grade's views that of run 40, with the four databases'
+views built again on this machine, the released ones from DEFs that `make check-released` found equal to release
+1.1's, and the grade's from the build of commit 372b26d. The Liberty timing models are written from the same view files since
 commit 27947f6. The view scripts are those of commit f9d1b0d, and the third
 database was added to them in commit 767024c. The view SDCs are not inputs of sign-off, and the databases and
 constraints that sign-off reads did not change, so after the change only the constraint checks and the lock ran
@@ -76,10 +90,21 @@ the ECO (run 26).
 
 Open items, none of which fails a check:
 
+- Release 1.2 is not declared: the clean `make signoff SIGNOFF_FLAGS=--release` of all four databases has not run.
+  Whether two sign-offs side by side at `-j 4` fit this machine was not measured. One sign-off of the grade at
+  `-j 8` took 43 minutes and peaked at about 31 GB of used memory.
+- The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (run 40). The flow reads port paths
+  some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
+  hold in hand.
+- The grade's crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins
+  (18 ps late, 27 ps early), which the integration notes state and no test holds, and the released databases were
+  not measured for it. The notes' table of the grade's scan chains is not checked against the chains automatically.
+
 - Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
   swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
   starts, while `TVALID` is low. In the functional ECO's draw one survives, a reset bit of the extrinsic macros'
-  address register, which is unobservable as argued there but not proved by sign-off.
+  address register, which is unobservable as argued there but not proved by sign-off. The grade's draw (run 40)
+  leaves the same one.
 - Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
   decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B
   collapses in 22 of 188 stripes in release 1.0, because B's start counts A's check evidence twice. The next
@@ -138,25 +163,31 @@ What stays open is listed above.
 | `flow/` | the layout stages, one Tcl script each |
 | `eco/` | the ECO's stages on the routed base, and the patches of its constraints |
 | `eco2/` | the next stepping's RTL and testbench patches and its functional ECO on the routed ECO database |
+| `fast/` | the 1.6 GHz grade: its SDC patch, released pins, placement bounds, closing stages and make rules |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of the three databases and the locked limits |
+| `signoff/` | the sign-off configurations of the four databases and the locked limits |
 | `tools/` | everything that names the four tools below |
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
-`mutants` and `coverage` checks, the flow at full size through detailed routing, `signoff run --early` on the
-placed design, the floorplan and scan check (and its failing case), the equivalence proof of the routed netlist,
-the bad cases of the own checks, and the ECO through its routing, its cell count and its equivalence proof. For the
-next stepping it runs `design`, `bench` and `coverage` on the patched RTL and bench, the functional ECO through
-its proof, routing and repair, its cell count and its equivalence proof. The functional ECO's mutants run only in
-its sign-off, to keep CI near half an hour.
-`make signoff` rebuilds the three databases from a clean checkout to GDS, runs their sign-offs and every own check
-on each, and fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off.
-`make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco` and
-`build/views/eco2`, and `make check-views` compares their timing with sign-off's.
-`.ci/run` installs what the tests need and calls `make ci`, which took 23 minutes on a clean checkout of commit
-65c9e17 with an empty home folder.
+The test command is `make ci`. It runs three branches side by side at pinned thread counts. The first runs the
+model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, `design`,
+`bench` and `coverage` on the next stepping's patched RTL and bench, and the bad cases of the own checks. The
+second runs the flow at full size through detailed routing, `signoff run --early` on the placed design, the
+floorplan and scan check, the equivalence proof of the routed netlist, the ECO through its routing, cell count and
+equivalence proof, and the functional ECO through its proof, routing and repair, its cell count and its
+equivalence proof. The third runs the 1.6 GHz grade through synthesis, detailed routing and its closing stages,
+whose last step fails on router violations and on negative slack that `signoff/pending` does not list,
+`signoff run --early` on its placed design, and the equivalence proof of its closed netlist. The mutants of the
+functional ECO and the grade run only in their sign-offs, to keep CI near half an hour.
+`make signoff` rebuilds the four databases from a clean checkout to GDS, checks that the three released ones are
+byte for byte those of release 1.1 (`make check-released`), runs their sign-offs and every own check on each, and
+fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off, and
+`FAST_SIGNOFF_FLAGS` to the grade's alone.
+`make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco`,
+`build/views/eco2` and `build/views/1600`, and `make check-views` compares their timing with sign-off's.
+`.ci/run` installs what the tests need and calls `make ci`, which took CI_TIME on a clean checkout of commit
+CI_COMMIT with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
