@@ -186,8 +186,8 @@ fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed
 `FAST_SIGNOFF_FLAGS` to the grade's alone.
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco`,
 `build/views/eco2` and `build/views/1600`, and `make check-views` compares their timing with sign-off's.
-`.ci/run` installs what the tests need and calls `make ci`, which took CI_TIME on a clean checkout of commit
-CI_COMMIT with an empty home folder.
+`.ci/run` installs what the tests need and calls `make ci`, which took 19 minutes on a clean checkout of commit
+1565497 with an empty home folder, beside a run of `make check-views`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
