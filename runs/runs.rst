@@ -406,6 +406,13 @@ of their own, with the settings of the row, and rows 34 to 40 ran through ``make
 passed every check that ran before it was stopped, ``frozen`` included, and its slack was not read. Run 39 ran on a
 build of commit 970a78b and run 40 on one of commit 372b26d, whose figures ``signoff.csv`` holds as ``sre_1600``.
 
+Two sign-offs side by side do not fit this machine. ``signoff run`` of ``sre`` and of ``sre_eco`` with
+``--release``, at ``-j 4`` each, started together on commit becf678. Within 8 minutes, with the base past ``coverage`` and
+the ECO past ``equiv`` and ``grid``, used memory reached the machine's
+47 GB, the kernel stopped a 14 GB process of one run, and both runs were stopped. Every check that had finished by
+then had passed. One sign-off at ``-j 8`` peaked at about 31 GB (runs 39 and 40), so ``make signoff`` runs its
+sign-offs one at a time, 43 to 46 minutes each for the grade.
+
 ``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
 ``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by
 ``make layout-picture``.

@@ -91,8 +91,9 @@ the ECO (run 26).
 Open items, none of which fails a check:
 
 - Release 1.2 is not declared: the clean `make signoff SIGNOFF_FLAGS=--release` of all four databases has not run.
-  Whether two sign-offs side by side at `-j 4` fit this machine was not measured. One sign-off of the grade at
-  `-j 8` took 43 minutes and peaked at about 31 GB of used memory.
+  Two sign-offs side by side at `-j 4` ran out of the machine's 47 GB within 8 minutes ([runs/runs.rst](runs/runs.rst)),
+  so `make signoff` signs off one database at a time. One sign-off of the grade at `-j 8` took 43 to 46 minutes and
+  peaked at about 31 GB of used memory, and the whole `make signoff` of four databases was not timed.
 - The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (run 40). The flow reads port paths
   some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
   hold in hand.
