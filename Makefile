@@ -263,10 +263,7 @@ check-floorplan-fails:
 	@mkdir -p $(FLOW); case=tests/cases/floorplan_bad; \
 	python3 scripts/check_floorplan.py --floorplan $$case/layout.def --placed $$case/layout.def \
 		--flow $$case/flow > $(FLOW)/check_bad.txt 2>&1 && { echo "the check passed a bad case"; exit 1; }; \
-	while read -r line; do \
-		grep -qF "$$line" $(FLOW)/check_bad.txt || { echo "missing from the check's report: $$line"; exit 1; }; \
-	done < $$case/expected.txt; \
-	echo "the check fails the bad case as expected"
+	$(call expected_lines,$$case,$(FLOW)/check_bad.txt)
 
 # sign-off's early checks on the placed layout
 early: $(FLOW)/placed.def
@@ -297,7 +294,7 @@ function-eco2: eco2-sources eco2-bench-sources
 	signoff run signoff/sre_eco2.toml --only design,bench,coverage --out build/signoff/function_eco2 -j $(THREADS)
 
 # three branches side by side at pinned thread counts, after the shared patched sources and constraints
-CI_FUNCTION = function function-eco2 checks-fail check-floorplan-fails check-route-fails
+CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorplan-fails check-route-fails
 CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
 	check-released-fails
 CI_FAST = fast-eco fast-early eq-fast

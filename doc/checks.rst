@@ -24,8 +24,15 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
      - Bad case
      - What is wrong in it
    * - ``check-scan``
-     - ``scan_gated``, ``scan_broken``
-     - a clock gate whose test enable is tied low, and a scan input tied to a constant
+     - ``scan_gated``, ``scan_broken``, ``scan_table``
+     - a clock gate whose test enable is tied low, a scan input tied to a constant, and a chain table that gives
+       one chain a length and polarity other than the netlist's
+   * - ``check-chain-notes``
+     - ``chain_notes``
+     - the grade's chain table in a copy of the notes, with chain 4 one flip-flop short
+   * - ``check-lite-offset``
+     - ``lite_offset``
+     - the grade's bound on the AXI4-Lite clock's offset, 1 ps later than its layout allows
    * - ``check-fourstate``
      - ``fourstate_unreset``
      - a stand-in for the block with two output registers that have no reset
@@ -84,8 +91,27 @@ to 0. A flip-flop whose scan enable is not at 1 then loads that constant and its
 47,000 of 135,000 cells remain, and the run takes about 6 minutes, nearly all of it in the simulator. A whole
 netlist took twice as long in Icarus, and Verilator took over 15 minutes to build a reduced one.
 
+The traced chains are then compared with the database's committed chain table (``CHECK_CHAINS``): ``doc/chains/base.txt``
+for the base and the ECO, ``doc/chains/eco2.txt`` and ``doc/chains/1600.txt`` for the functional ECO and the grade.
+Each line gives a chain, its flip-flops and whether it inverts, and a chain that differs in any of the three, or
+that only one side has, fails the check. The integration notes' chain tables are written from these files by
+``scripts/chain_table.py``, and ``make check-chain-notes`` fails when a table in the notes differs from its file.
+
 The check does not cover capture, the timing of the shift (sign-off's shift mode does) or the macros, which are on
 no chain.
+
+Clock offset between the domains
+--------------------------------
+
+The paths between ``clk_core`` and ``s_axil_aclk`` are single-cycle paths inside the block, so an offset between
+the two clock pins at the top moves their slack one for one, and timing on the block's views alone cannot see
+it. ``scripts/lite_offset.tcl`` times a database from its view files, one corner a session, with the source
+latency of the lite clock set to 0, to the late bound and to minus the early bound of ``LITE_OFFSET_NAME`` in
+``scripts/views.mk``. At each offset it takes the worst setup and hold slack of the paths that start at a register
+of one clock and end at the other clock. Port paths are left out, because their budgets count from a register of
+their own clock and move with it. ``scripts/check_offset.py`` fails when a figure is missing or unparsed, or when
+any of them is negative at either bound, and it prints the bound that the slacks at offset 0 allow. ``make
+check-lite-offset`` runs it on all four databases at SS, TT and FF.
 
 Four states
 -----------

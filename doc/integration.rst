@@ -15,6 +15,44 @@ both streams are expected to be balanced to that delay as well, so that the stre
 single-cycle paths. The insertion delay of each tree is at most 380 ps. The block's timing views give the measured
 value, and the chip-level tree must launch and capture the stream and AXI4-Lite signals against it.
 
+The paths between the two domains lie inside the block, where chip-level timing on the block's views does not see
+them, so the chip-level tree must keep the two clock pins within the bound below. Each figure is the smallest slack
+of the crossings that a lite clock arriving late (lite-to-core setup, core-to-lite hold) or early (lite-to-core hold,
+core-to-lite setup) takes from, at SS, TT and FF with the database's own OCV derates and uncertainty, timed in
+OpenSTA from the database's view files alone (``scripts/lite_offset.tcl``). The bound is that slack rounded down to
+the ps. ``make check-lite-offset`` times every database again with ``s_axil_aclk`` moved by the bound each way and
+fails if any crossing then misses setup or hold, and ``make check-lite-offset-fails`` shows it failing on a bound 1 ps
+wider than the grade allows. The chip's own margin for its tree comes out of the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Database
+     - Bound, ps
+     - ``s_axil_aclk`` late: binding crossing
+     - ``s_axil_aclk`` early: binding crossing
+   * - base
+     - 16 late, 32 early
+     - core-to-lite hold into ``u_axil.irq`` at SS, 16.7 ps
+     - lite-to-core hold into ``u_regs`` at FF, 32.3 ps
+   * - ECO
+     - 11 late, 27 early
+     - core-to-lite hold into ``u_axil.irq`` at SS, 11.7 ps
+     - lite-to-core hold into ``u_regs`` at FF, 27.4 ps
+   * - functional ECO
+     - 12 late, 12 early
+     - core-to-lite hold into ``u_axil.irq`` at SS, 12.3 ps
+     - lite-to-core hold into read data bit 20 (``response_rdata[20]``) at FF, 12.1 ps
+   * - 1.6 GHz grade
+     - 18 late, 27 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 18.1 ps, and lite-to-core setup at SS, 18.7 ps
+     - lite-to-core hold into ``u_regs`` at FF, 27.3 ps
+
+The ECO and functional ECO carry 10 ps of hold uncertainty against the base's 5 ps, which is most of the difference
+in the late bound. The functional ECO's early bound is set by the read data bit that its patch added, whose path
+from the AXI4-Lite request register is short.
+
 In scan shift both clock ports carry the 10 ns shift clock.
 
 Port budgets
@@ -132,8 +170,57 @@ Each database's views, timing models and SDCs belong to its own netlist. The fun
 flip-flops at the ends of three chains. Chain 1 gains the eight group flags of the stripe combiner and grows from
 1,851 to 1,859 flip-flops, chain 3 gains ``EXT_LIMIT`` and grows to 1,852, and chain 4 gains the AXI4-Lite write data
 bit 20 and grows from 85 to 86. Every ASAP7 scan flip-flop inverts, so chains 3 and 4 change their polarity, and the
-test program of the next stepping must use the new lengths and polarities. ``make check-scan`` on the database
-traces every chain and prints both.
+test program of the next stepping must use the new lengths and polarities. The chains of the base and the ECO are
+listed chain by chain in ``doc/chains/base.txt`` and those of the functional ECO in ``doc/chains/eco2.txt``, and the
+tables below are written from these files. ``make check-scan`` on each database traces every chain, shifts a
+pattern through it, and fails when a chain differs from its file. Chain 4 is clocked by ``s_axil_aclk``, the others
+by ``clk_core``.
+
+Base and ECO:
+
+.. chains base: written by scripts/chain_table.py from doc/chains/base.txt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+     - 1,851
+     - inverted
+   * - 4
+     - 85
+     - inverted
+
+.. end of chains base
+
+Functional ECO:
+
+.. chains eco2: written by scripts/chain_table.py from doc/chains/eco2.txt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+     - 1,851
+     - inverted
+   * - 1
+     - 1,859
+     - inverted
+   * - 3
+     - 1,852
+     - not inverted
+   * - 4
+     - 86
+     - not inverted
+
+.. end of chains eco2
 
 1.6 GHz grade
 ~~~~~~~~~~~~~
@@ -154,11 +241,9 @@ streams must meet their own paths at 1.6 GHz too. Port budgets count from the me
 registers, and the grade's tree is its own (335.3 ps at its latest sink at SS, with 48.0 ps of skew), so the
 chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
 
-The crossings between the two clocks lie inside the block, where the chip-level timing on the block's views does
-not see them, and they are timed with both clock pins switching together. On the grade, timed in OpenSTA on
-sign-off's extracted layout of run 40, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` (the
-lite-to-core setup at SS, 18.7 ps, and the core-to-lite hold of ``irq`` at FF, 18.1 ps) and at most 27 ps before it
-(the lite-to-core hold at FF, 27.3 ps), less the chip's own margin. The released databases were not measured for this.
+The crossings between the two clocks lie inside the block and are timed with both clock pins switching together.
+On the grade, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` and at most 27 ps before it, less
+the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
 
 The grade's workload power at SS is 186.5 mW against 168.1 mW for the functional ECO database at 1.5 GHz (runs 39
 and 24), 11% more for a clock 6.7% faster, since the grade has 17% more cells. Both figures are estimates, because
@@ -166,7 +251,12 @@ most of the power is SRAM power from the typical-only views and the figure per m
 the grade, 1.2 mW at 1.5 GHz). Its static IR drop reads 1.25% on VDD and 1.09% on VSS, against the limit of 2%.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
-must use them. ``make check-scan`` with the grade's netlist prints them.
+must use them. They are listed chain by chain in ``doc/chains/1600.txt``, and the table below is written from that
+file. ``make own-checks-fast`` traces the chains in the grade's netlist, shifts a pattern through each, and fails
+when a chain differs from the file, and ``make check-chain-notes`` fails when this table differs from it. Chain 4 is
+clocked by ``s_axil_aclk``, the others by ``clk_core``.
+
+.. chains 1600: written by scripts/chain_table.py from doc/chains/1600.txt
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +271,11 @@ must use them. ``make check-scan`` with the grade's netlist prints them.
    * - 1, 3, 7, 9, 12, 14
      - 1,851
      - inverted
-   * - 4, on ``s_axil_aclk``
+   * - 4
      - 86
      - not inverted
+
+.. end of chains 1600
 
 Hand-off views
 --------------

@@ -102,7 +102,8 @@ check-eco2-changes: $(ECO)/final.def $(ECO2)/final.def scripts/eco_changes.py
 
 # the project's own checks on the stepping's layout
 ECO2_CHECKS = CHECKS=build/checks_eco2 CHECK_NETLIST=$(ECO2)/final.v CHECK_DEF=$(ECO2)/final.def \
-	CHECK_SPEF=$(ECO2)/final.spef CLOCK_LAYOUT=$(ECO2) CLOCK_SDC_DIR=$(ECO) FOURSTATE_RTL="$(ECO2_RTL)"
+	CHECK_SPEF=$(ECO2)/final.spef CLOCK_LAYOUT=$(ECO2) CLOCK_SDC_DIR=$(ECO) FOURSTATE_RTL="$(ECO2_RTL)" \
+	CHECK_CHAINS=doc/chains/eco2.txt
 
 own-checks-eco2: $(ECO2)/final.def eco-sdc
 	$(MAKE) --no-print-directory -k $(ECO2_CHECKS) clock-report check-scan check-fourstate check-cell-mix \

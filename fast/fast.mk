@@ -221,7 +221,8 @@ check-floorplan-fast: $(FAST)/placed.def
 
 # the project's own checks on the grade's closed layout
 FAST_CHECKS = CHECKS=build/checks_fast CHECK_NETLIST=$(FAST_ECO)/final.v CHECK_DEF=$(FAST_ECO)/final.def \
-	CHECK_SPEF=$(FAST_ECO)/final.spef CLOCK_LAYOUT=$(FAST_ECO) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(ECO2_RTL)"
+	CHECK_SPEF=$(FAST_ECO)/final.spef CLOCK_LAYOUT=$(FAST_ECO) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(ECO2_RTL)" \
+	CHECK_CHAINS=doc/chains/1600.txt
 
 own-checks-fast: $(FAST_ECO)/final.def fast-sdc
 	$(MAKE) --no-print-directory -k $(FAST_CHECKS) clock-report check-floorplan-fast check-scan check-fourstate \

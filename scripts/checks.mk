@@ -3,40 +3,62 @@ CHECKS := build/checks
 CHECK_NETLIST ?= $(FLOW)/final.v
 CHECK_DEF ?= $(FLOW)/final.def
 CHECK_SPEF ?= $(FLOW)/final.spef
+CHECK_CHAINS ?= doc/chains/base.txt
 FOURSTATE_RTL ?= $(RTL)
 CHECK_CASES := tests/cases/checks
 KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
 
-.PHONY: checks checks-fail check-scan check-scan-fails check-cell-mix check-cell-mix-fails check-fourstate \
+.PHONY: checks checks-fail check-chain-notes check-chain-notes-fails check-scan check-scan-fails check-cell-mix check-cell-mix-fails check-fourstate \
 	check-fourstate-fails check-eco check-eco-fails
 
 checks: check-scan check-fourstate check-cell-mix check-eco
-checks-fail: check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
+checks-fail: check-chain-notes-fails check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
 
 # a bad case must fail its check with every line of its expected.txt in the report: $(call expected_lines,CASE,REPORT)
-expected_lines = while read -r line; do \
+expected_lines = test -s $(1)/expected.txt || { echo "$(1) has no expected.txt"; exit 1; }; \
+	while read -r line; do \
 		grep -qF "$$line" $(2) || { echo "missing from the report of $(1): $$line"; exit 1; }; \
 	done < $(1)/expected.txt; \
 	echo "the check fails the bad case $(1) as expected"
 
-# scan shift through every chain, in four states with the kit's cell models: $(call scan_shift,NETLIST,OUT_DIR)
-scan_shift = python3 scripts/scan_shift.py --netlist $(1) --out $(2) \
+# scan shift through every chain, in four states with the kit's cell models, and the traced chains against the
+# committed table that the integration notes give: $(call scan_shift,NETLIST,OUT_DIR,--expect TABLE)
+scan_shift = python3 scripts/scan_shift.py --netlist $(1) --out $(2) $(3) \
 	$(foreach model,$(KIT_MODELS) $(PLATFORM)/verilog/fakeram_256x128.v rtl/fakeram7_64x256.sv,--model $(model)) \
 	--clock clk_core --clock s_axil_aclk --high rst_core_n --high s_axil_aresetn --high scan_en
 
-check-scan: $(CHECK_NETLIST) scripts/scan_shift.py
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) scripts/scan_shift.py
 	rm -rf $(CHECKS)/scan
-	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan)
+	$(call scan_shift,$(CHECK_NETLIST),$(CHECKS)/scan,--expect $(CHECK_CHAINS))
 
 check-scan-fails:
 	@mkdir -p $(CHECKS)/cases
 	@for case in $(CHECK_CASES)/scan_*; do \
 		report=$(CHECKS)/cases/$$(basename $$case).txt; \
-		if $(call scan_shift,$$case/netlist.v,$(CHECKS)/cases/$$(basename $$case)) > $$report 2>&1; then \
+		table=; [ -f $$case/chains.txt ] && table=$$case/chains.txt; \
+		if $(call scan_shift,$$case/netlist.v,$(CHECKS)/cases/$$(basename $$case),$${table:+--expect $$table}) > $$report 2>&1; then \
 			echo "the check passed the bad case $$case"; exit 1; \
 		fi; \
 		$(call expected_lines,$$case,$$report); \
 	done
+
+# the integration notes' chain tables against the committed chain tables that check-scan holds the netlists to
+CHAIN_NOTES = base eco2 1600
+
+check-chain-notes: scripts/chain_table.py doc/integration.rst $(CHAIN_NOTES:%=doc/chains/%.txt)
+	@status=0; for name in $(CHAIN_NOTES); do \
+		python3 scripts/chain_table.py --name $$name --chains doc/chains/$$name.txt --check doc/integration.rst \
+			|| status=1; \
+	done; exit $$status
+
+check-chain-notes-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/chain_notes; report=$(CHECKS)/cases/chain_notes.txt; \
+	if python3 scripts/chain_table.py --name 1600 --chains doc/chains/1600.txt --check $$case/notes.rst \
+			> $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
 
 # threshold mix and hold-buffer area of a layout
 check-cell-mix: $(CHECK_DEF) scripts/cell_mix.py

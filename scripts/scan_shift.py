@@ -452,6 +452,55 @@ def compare(args, log):
     return 1 if failures else 0
 
 
+def read_table(path):
+    """A committed chain table: lines of chain, flip-flops and 1 where scan_out returns the complement; # starts a
+    comment."""
+    table = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            if len(words) != 3 or not all(word.isdigit() for word in words) or words[2] not in ("0", "1"):
+                raise CheckError(f"{path}:{number}: unparsed line {line!r}")
+            index, length, inverted = (int(word) for word in words)
+            if index in table:
+                raise CheckError(f"{path}:{number}: chain {index} listed twice")
+            table[index] = (length, inverted)
+    if not table:
+        raise CheckError(f"{path} lists no chain")
+    return table
+
+
+def compare_table(args):
+    """The traced chains against the committed table that the integration notes give."""
+    table = read_table(args.expect)
+    traced = {}
+    with open(os.path.join(args.out, "chains.txt")) as handle:
+        for line in handle:
+            index, length, inverted = (int(word) for word in line.split())
+            traced[index] = (length, inverted)
+    wrong = 0
+    for index in sorted(set(table) | set(traced)):
+        if index not in traced:
+            print(f"FAIL chain table: chain {index} is listed in {args.expect} but not in the netlist")
+        elif index not in table:
+            print(f"FAIL chain table: chain {index} of the netlist is not listed in {args.expect}")
+        elif table[index] != traced[index]:
+            print(f"FAIL chain table: chain {index} has {traced[index][0]} flip-flops, "
+                  f"{'inverted' if traced[index][1] else 'not inverted'}, and {args.expect} lists "
+                  f"{table[index][0]}, {'inverted' if table[index][1] else 'not inverted'}")
+        else:
+            continue
+        wrong += 1
+    if wrong:
+        print(f"chain table: {wrong} chains differ from {args.expect}")
+    else:
+        print(f"chain table: all {len(traced)} chains as {args.expect} lists them")
+    return 1 if wrong else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -459,11 +508,15 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port driven by the shift clock")
     parser.add_argument("--high", action="append", default=[], help="input held at 1, others are held at 0")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds that the simulation may take")
+    parser.add_argument("--expect", help="committed chain table that the traced chains must equal")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         prepare(args)
-        return compare(args, simulate(args))
+        status = compare(args, simulate(args))
+        if args.expect:
+            status |= compare_table(args)
+        return status
     except (CheckError, OSError) as error:
         print(f"FAIL scan shift: {error}")
         return 1

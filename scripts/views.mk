@@ -122,3 +122,53 @@ check-views-fails: views
 		cat $$bad/report.txt; echo "the check passed the bad case $$case"; exit 1; \
 	fi; \
 	cat $$bad/report.txt; $(call expected_lines,$$case,$$bad/report.txt)
+
+# the crossings between clk_core and s_axil_aclk with the lite clock's pin offset from the core clock's, held to the
+# bound that the integration notes give each database: LITE_OFFSET_NAME = ps late, ps early. The crossings lie inside
+# the block, where timing on its views alone cannot see them, so the chip's clock tree must keep the two pins within
+# this bound. One session a corner, from the view files alone.
+LITE_OFFSET_base = 16 32
+LITE_OFFSET_eco = 11 27
+LITE_OFFSET_eco2 = 12 12
+LITE_OFFSET_1600 = 18 27
+offset_name = $(word 1,$(LITE_OFFSET_$(1)))_$(word 2,$(LITE_OFFSET_$(1)))
+OFFSET_REPORTS = $(foreach name,$(VIEW_DATABASES),$(foreach corner,$(VIEW_CORNERS), \
+	build/views/$(name)/offset/$(corner)_$(call offset_name,$(name)).txt))
+lite_offset = VIEWS=$(1) CORNER=$(2) OFFSETS="$(3)" VIEW_LIBERTY=$(VIEW_LIBERTY) REPORT=$(4).new \
+	sta -no_splash -exit scripts/lite_offset.tcl > $(4:.txt=.log) 2>&1 && mv $(4).new $(4) \
+	|| { tail -20 $(4:.txt=.log); false; }
+check_offset = python3 scripts/check_offset.py --database $(1) --late $(2) --early $(3) \
+	$(foreach corner,$(VIEW_CORNERS),--corner $(corner)) $(4)
+
+.PHONY: check-lite-offset check-lite-offset-fails lite-offsets bad-lite-offset
+
+check-lite-offset: views
+	$(MAKE) --no-print-directory -j2 lite-offsets
+
+lite-offsets: $(OFFSET_REPORTS)
+	@status=0; $(foreach name,$(VIEW_DATABASES),$(call check_offset,$(name),$(word 1,$(LITE_OFFSET_$(name))), \
+		$(word 2,$(LITE_OFFSET_$(name))),$(filter build/views/$(name)/%,$(OFFSET_REPORTS))) || status=1;) \
+	exit $$status
+
+define offset_rule
+build/views/$(1)/offset/%_$(call offset_name,$(1)).txt: build/views/$(1)/sre.v build/views/$(1)/sre.spef \
+	build/views/$(1)/sre_func_%.sdc scripts/lite_offset.tcl scripts/view_libraries.tcl $(VIEW_SEQUENTIAL)
+	@mkdir -p $$(@D)
+	$$(call lite_offset,build/views/$(1),$$*,0 $(word 1,$(LITE_OFFSET_$(1))) -$(word 2,$(LITE_OFFSET_$(1))),$$@)
+	grep -c "^offset" $$@
+endef
+$(foreach name,$(VIEW_DATABASES),$(eval $(call offset_rule,$(name))))
+
+# the grade's crossings at FF with a bound one ps wider than the layout allows, which must fail
+check-lite-offset-fails: views
+	$(MAKE) --no-print-directory bad-lite-offset
+
+bad-lite-offset:
+	@case=$(CHECK_CASES)/lite_offset; bad=build/views/bad_offset; mkdir -p $$bad; \
+	read late early < $$case/bound.txt; \
+	$(call lite_offset,build/views/1600,FF,0 $$late -$$early,$$bad/FF.txt) || exit 1; \
+	if python3 scripts/check_offset.py --database 1600 --late $$late --early $$early --corner FF $$bad/FF.txt \
+			> $$bad/report.txt 2>&1; then \
+		cat $$bad/report.txt; echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	cat $$bad/report.txt; $(call expected_lines,$$case,$$bad/report.txt)

@@ -51,15 +51,15 @@ hold and transition limits. The integration notes say what differs between the f
 | port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | sign-off `clocks`, `slack` |
 | SLVT share | 25% of cells | 10.9% | 10.8% | 10.8% | 18.9% | `make check-cell-mix` |
 | hold buffers | under 7% of cell area after an ECO | 5.03% | 5.02% | 5.08% | 6.02% | `make check-cell-mix` |
-| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312; 0 of 141,907 kept cells and macros moved | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981; 0 of 143,354 kept cells and macros moved, the four extrinsic SRAMs among them | `make check-eco-changes`, `check-eco2-changes` | | a layout of its own
-| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | sign-off `frozen` | | ports, pins, pin order, outline kept against the base
+| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312; 0 of 141,907 kept cells and macros moved | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981; 0 of 143,354 kept cells and macros moved, the four extrinsic SRAMs among them | a layout of its own | `make check-eco-changes`, `check-eco2-changes` |
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | ports, pins, pin order, outline kept against the base | sign-off `frozen` |
 | static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 1.25% (7.87 mV) on VDD, 1.09% on VSS at SS, an estimate | sign-off `ir` |
 | die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the base outline | sign-off `goals` |
 | starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | 62.1% on the same outline | `make check-floorplan` |
 | iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
 | router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
 | equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 86 to 1,852 flip-flops, all shift | `make check-scan` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 86 to 1,852 flip-flops, all shift | `make check-scan`, against `doc/chains/` |
 | four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | none, every assertion on | `make check-fourstate` |
 | line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | 99.5% and 99.4% of the patched RTL | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 20 of 20, drawn from the changed units (run 30) | 29 of 30, 20 of 20, drawn from the changed units (run 40) | sign-off `mutants` |
@@ -97,9 +97,10 @@ Open items, none of which fails a check:
 - The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (run 40). The flow reads port paths
   some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
   hold in hand.
-- The grade's crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins
-  (18 ps late, 27 ps early), which the integration notes state and no test holds, and the released databases were
-  not measured for it. The notes' table of the grade's scan chains is not checked against the chains automatically.
+- The crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins, and
+  the chip's tree must keep within it: 16 ps late and 32 ps early on the base, 11 and 27 on the ECO, 12 and 12 on
+  the functional ECO, whose new read data bit 20 has a short path from the AXI4-Lite request register, and 18 and
+  27 on the grade. `make check-lite-offset` holds each database's views to its bound.
 
 - Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
   swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
