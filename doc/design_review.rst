@@ -372,9 +372,11 @@ layout where they changed; its full sign-off is run 40.
        hold of ``u_axil.request_wdata[24]`` to ``u_regs.cfg_offset[0]``, and one 44 ps late at SS the setup of
        ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
        timing on the block's views does not see them, and the integration notes ask for aligned edges without a
-       tolerance. The integration notes now bound the offset at the pins for the grade, at most 18 ps late and 27 ps
-       early on the layout of run 40, less the chip's own margin. The released databases were not measured.
-     - document, timed in OpenSTA on sign-off's extracted layout of run 40; no test holds the bound
+       tolerance. The integration notes now bound the offset at the pins for every database, 18 ps late and 27 ps
+       early on the grade, less the chip's own margin. The released databases allow 16/32 ps (base), 11/27 ps (ECO)
+       and 12/12 ps (functional ECO).
+     - ``make check-lite-offset``: each database's views timed with the lite clock moved by its bound each way,
+       at SS, TT and FF; all four pass
    * - G6
      - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
      - moderate
@@ -404,8 +406,8 @@ layout where they changed; its full sign-off is run 40.
        hold 1,851 and invert, and chain 4 holds 86 on ``s_axil_aclk``. Against the functional ECO database, eleven
        chains differ in length and ten in polarity, and every order follows the grade's placement. The integration
        notes now give the grade's lengths and polarities and require its own test program.
-     - ``make check-scan`` in ``make own-checks-fast`` (16 of 16 chains shift, lengths and polarities printed).
-       Nothing holds the notes' table to the chains automatically.
+     - ``make check-scan`` in ``make own-checks-fast``: 16 of 16 chains shift and equal ``doc/chains/1600.txt``,
+       from which the notes' table is written and which ``make check-chain-notes`` holds the notes to
    * - G9
      - The grade in the released block's place in the controller's floorplan
      - serious
