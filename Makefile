@@ -321,7 +321,7 @@ ci-fast:
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk scripts/views.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk
+include scripts/checks.mk scripts/views.mk scripts/models.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk
 
 # the released databases of release 1.1, rebuilt byte for byte: the digests of its DEFs and netlists, as
 # released-digests wrote them from a build of that release, against the files just built, and a bad digest that

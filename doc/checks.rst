@@ -33,6 +33,10 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
    * - ``check-lite-offset``
      - ``lite_offset``
      - the grade's bound on the AXI4-Lite clock's offset, 1 ps later than its layout allows
+   * - ``check-models``
+     - ``model_early_arc``
+     - the base's FF timing model without the early clock-to-output arc of ``irq``, as a fast model that carries
+       the slow corner's clock-to-output would be
    * - ``check-fourstate``
      - ``fourstate_unreset``
      - a stand-in for the block with two output registers that have no reset
@@ -130,6 +134,31 @@ unknown reset as asserted. The kit's clock gate and asynchronous flip-flop, whic
 pass through ``tests/fourstate/kit_cells.sv`` to the kit's RVT models. The 256 x 128 macro uses the kit's model,
 whose read data is unknown while the macro is not enabled, and the 64 x 256 macro the project's model. The whole
 check takes a few seconds.
+
+Timing models
+-------------
+
+``make check-models`` compares each database's Liberty timing models with flat timing of its view netlist, at SS,
+TT and FF. ``scripts/check_models.py`` writes a wrapper, ``sre_wrapper``, that holds the block as ``u_sre`` and
+brings every port out, and one top-level SDC per corner from the corner's functional view SDC, as an integrator
+whose timer has no ``-reference_pin`` would write it. Each budget becomes a plain delay with the mean arrival of its
+comment added to an input delay and taken from an output delay, the driving cell becomes a 30 ps input transition,
+and clocks, uncertainty, derates, case analysis, loads and false paths stay. The resets' maximum delay becomes an
+input delay of 0, because a model's setup arc cannot carry ``-ignore_clock_latency``. A view SDC line that the
+script does not know fails the check.
+
+``scripts/model_timing.tcl`` times the wrapper in OpenSTA twice, once with the corner's model and once with the
+view netlist and ``sre.spef`` read under ``u_sre``. OpenSTA keeps a port net's parasitics on the instance's inner
+net but times the port net as the wrapper's, so the port nets are read a second time as wrapper nets. Without that
+step flat output setup read 1.5 to 2.2 ps better than it is. Link, SDC and SPEF must read without a message.
+For every data port the check takes the worst setup and hold slack on both sides, and it fails where they are more
+than 2 ps apart, where a port has a figure on only one side, or where a report is missing or cannot be parsed. The
+largest difference on the four databases is 0.82 ps, from the model's pin capacitance on the load and from the
+tables' interpolation, and 2 ps stays well under the 5 and 10 ps of hold uncertainty. Ports that reach no cell of
+the block (AXI4-Lite ``PROT`` and the two low address bits, among others) have no figure on either side and are
+listed, and ``scan_en`` and the resets' hold are left out, because case analysis holds the first and hold does not
+apply to the others. The check does not compare the models' clock-port arcs (minimum period, pulse width), shift
+mode, input transitions other than 30 ps, or the endpoints inside the block.
 
 Threshold mix and hold buffers
 ------------------------------

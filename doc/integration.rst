@@ -322,8 +322,12 @@ are missing.
 The timing models drop the driving cell, so that no arc counts the clock port's driver and the chip level adds its
 own. Each corner is written in a session of its own, because with several corners loaded the fast model takes the
 slow corner's clock-to-output and minimum period, which hides hold misses at the chip level. The models come from
-the same netlist, parasitics and SDC that ``make check-views`` holds to sign-off, but their arcs are not compared
-with sign-off. The SRAM views are typical only, so the SRAM part of every corner is an estimate.
+the same netlist, parasitics and SDC that ``make check-views`` holds to sign-off, and they are written with
+OpenSTA's rule for gate inputs that share one net (``tools/model_settings.tcl``), so that a chip-level timer reads
+the same hold at every input as flat timing does. ``make check-models`` puts each model and the flat view netlist
+in one wrapper under one top-level SDC at each corner and compares the worst setup and hold slack at every data
+port, as the project's checks describe. The SRAM views are typical only, so the SRAM part of every corner is an
+estimate.
 Sign-off times the block at SS and FF only, so the TT model is not checked by it.
 
 Constraints of the views
@@ -364,9 +368,9 @@ time as the block's mean register. The integrator changes the constraints in the
 - A neighbour that is not balanced to the block's mean arrival. Let d be the neighbour's clock arrival minus the
   block's mean arrival at the same corner. Its interface's input delays then grow by d, both ``-max`` and ``-min``,
   and its output delays shrink by d.
-- A timer without ``-reference_pin``. Each budget then becomes a plain delay on the clock, with the mean arrival of
-  the comment added to it, because an input delay on a propagated clock otherwise counts from the clock's edge at
-  the port.
+- A timer without ``-reference_pin``. Each budget then becomes a plain delay on the clock, because a delay on a
+  propagated clock otherwise counts from the clock's edge at the port. The mean arrival of the comment is added to
+  each input delay and taken from each output delay.
 - Another netlist. The reference is a flip-flop of this database's netlist, and each database's views name their
   own, so the SDC of one database must not be used with the netlist of the other.
 

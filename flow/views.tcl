@@ -19,5 +19,8 @@ read_db $::env(LAYOUT)/final.odb
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
+if {[info exists ::env(MODEL_SETTINGS)]} {
+    source $::env(MODEL_SETTINGS)
+}
 write_timing_model -library_name sre_$corner -cell_name sre $::env(LIBERTY)
 puts "views: $corner timing model written"

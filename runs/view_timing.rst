@@ -267,9 +267,50 @@ sign-off's copies.
 check-views`` 483 s for its 24 sessions once the views stood. Neither count includes the GDS merge, which make
 repeats when ``flow/gds.py`` is newer than the layout's GDS.
 
+Timing models against flat timing
+---------------------------------
+
+``make check-models`` first ran on the views of commit 8715556, whose models the layout tool wrote with its
+default rule for gate inputs that share one net, and failed on every database. At 13 inputs of the base, ECO and
+functional ECO (``s_axil_araddr[5:2]``, ``s_axil_awaddr[5:2]``, ``s_axil_arvalid``, ``s_axil_awvalid``,
+``s_axil_wvalid``, ``s_axil_bready``, ``m_axis_cd_tready``) and at 2 to 4 of the grade, the models gave less hold
+slack than flat timing, by up to 11.10 ps at SS, 8.0 ps at TT and 6.1 ps at FF. Every setup figure and every output
+agreed within 0.82 ps. On the fall path of ``s_axil_araddr[3]`` the arc A2 to Y of ``u_axil._249_`` (AO32x1 with A2
+and A3 on one net) is 16.94 ps in the layout tool, which times the two inputs as switching together, and 28.23 ps
+in OpenSTA, which times them one by one. The models' early paths from those inputs were therefore too short,
+which is pessimistic for hold, so a chip-level timer would have seen hold misses that are not there. The models
+are now written with OpenSTA's rule (``tools/model_settings.tcl``), and ``make check-models`` passes on all four
+databases at SS, TT and FF, on views rebuilt at commit b9f03ab plus the view changes that follow it, from DEFs equal
+to those of the release 1.2 build:
+
+::
+
+   base: ports most apart at SS hold, m_axis_cd_tdata[88], -0.82 ps
+   base: the models time every port as the flat netlist does
+   eco: ports most apart at SS hold, m_axis_cd_tdata[88], -0.82 ps
+   eco2: ports most apart at SS hold, m_axis_cd_tdata[103], -0.82 ps
+   1600: ports most apart at SS setup, scan_out[12], -0.71 ps
+   1600: the models time every port as the flat netlist does
+
+   corner check port group         ports     model      flat   apart  port most apart
+   SS     hold  s_axil_araddr         10    +42.37    +42.32   +0.05    +0.07 s_axil_araddr[2]  pass
+   SS     hold  m_axis_cd_tready       1    +83.28    +83.22   +0.06    +0.06 m_axis_cd_tready  pass
+   SS     setup m_axis_cd_tdata      128    +65.11    +65.23   -0.13    -0.55 m_axis_cd_tdata[122]  pass
+
+``make check-models-fails`` takes the early clock-to-output arc of ``irq`` out of a copy of the base's FF model and
+fails as it must:
+
+::
+
+   FAIL base FF hold irq: model +46.64 ps, flat +40.49 ps, +6.15 ps apart
+
+Only the models changed. The rebuilt LEFs are byte for byte those of the release build, and the SPEFs differ only
+in their date line. The model check ran its 24 sessions in 8 minutes, two side by side.
+
 Not checked
 -----------
 
 The Liberty timing models were first written from the flow's extraction and the database's own SDC. They are now
 written from ``sre.spef`` and the corner's functional view SDC, one corner a session, which moved the base's
-clock-tree paths by about 2 ps. Nothing compares the models' arcs with sign-off. The views were not read by any timer other than OpenSTA.
+clock-tree paths by about 2 ps. The models' clock-port arcs, shift mode and input transitions other than 30 ps are
+not compared. The views were not read by any timer other than OpenSTA.

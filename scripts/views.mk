@@ -44,14 +44,15 @@ $(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 
 # timing models, one session a corner, from the corner's functional view SDC and the view parasitics
 # the SDC loses its driving cell, so that no arc counts the clock port's driver
+MODEL_SETTINGS = tools/model_settings.tcl
 $(VIEWS)/work/sre_func_%_model.sdc: $(VIEWS)/sre_func_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 $(VIEWS)/sre_%.lib: $(LAYOUT)/final.odb $(VIEWS)/work/sre_func_%_model.sdc $(VIEWS)/sre.spef flow/views.tcl \
-		scripts/view_libraries.tcl $(VIEW_SEQUENTIAL)
+		scripts/view_libraries.tcl $(VIEW_SEQUENTIAL) $(MODEL_SETTINGS)
 	THREADS=$(THREADS) LAYOUT=$(LAYOUT) CORNER=$* SDC=$(VIEWS)/work/sre_func_$*_model.sdc SPEF=$(VIEWS)/sre.spef \
-		LIBRARIES=scripts/view_libraries.tcl VIEW_LIBERTY=$(VIEW_LIBERTY) LIBERTY=$@.new \
+		LIBRARIES=scripts/view_libraries.tcl VIEW_LIBERTY=$(VIEW_LIBERTY) LIBERTY=$@.new MODEL_SETTINGS=$(MODEL_SETTINGS) \
 		$(call layout,flow/views.tcl) > $(VIEWS)/work/lib_$*.log 2>&1 && mv $@.new $@ \
 		|| { tail -20 $(VIEWS)/work/lib_$*.log; false; }
 	grep "^views:" $(VIEWS)/work/lib_$*.log
