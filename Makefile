@@ -26,7 +26,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: function-eco2 timing-summary timing-summary-eco2 timing-summary-1600 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: function-eco2 check-hand-off timing-summary timing-summary-eco2 timing-summary-1600 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -220,7 +220,11 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 	$(MAKE) --no-print-directory -k own-checks-eco2 || status=1; \
 	signoff run signoff/sre_1600.toml --out build/signoff/sre_1600 -j $(THREADS) $(FAST_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-fast || status=1; \
+	$(MAKE) --no-print-directory -k check-hand-off || status=1; \
 	exit $$status
+
+# the views of all four databases against sign-off, the lite clock's offset bound and flat timing
+check-hand-off: check-views check-lite-offset check-models
 
 # timing summaries of both databases from the sign-off runs of make signoff and the clock reports, kept in runs/;
 # BASE_RUN, ECO_RUN and ECO2_RUN name the runs in the summaries' text
