@@ -14,23 +14,23 @@ The routed view of the same layout is `runs/layout.png`.
 
 ## Status
 
-Release 1.1 is declared: all three 1.5 GHz databases are signed off by one `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of commit 65c9e17 (runs 28 to 30 of `runs/`, [runs/release_2.rst](runs/release_2.rst)), which gave
-`SIGNOFF PASS sre: 29 passed`, `SIGNOFF PASS sre_eco: 30 passed` and `SIGNOFF PASS sre_eco2: 30 passed`, with the
-lock compared, every main figure equal to the recorded one, and every own check passed on each database.
+Release 1.2 is declared: the three databases of release 1.1 and the 1.6 GHz grade `sre_1600`, all four signed off
+by one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 8715556 with the lock beside it (runs 41
+to 44 of `runs/`, [runs/release_3.rst](runs/release_3.rst)). It gave `SIGNOFF PASS sre: 29 passed`,
+`SIGNOFF PASS sre_eco: 30 passed`, `SIGNOFF PASS sre_eco2: 30 passed` and `SIGNOFF PASS sre_1600: 30 passed`, with
+the lock compared, every main figure equal to the recorded one, and every own check passed on each database. All
+four DEFs were byte for byte those of runs 18, 19, 24 and 40, and the run took 221 minutes. The hand-off timing
+models of release 1.2 are those of commit e8e1388, which writes them with OpenSTA's rule for gate inputs on one net;
+the checks that came after commit 8715556 (chain tables, offset bound of the AXI4-Lite clock, timing models against
+flat timing) ran on the same databases and passed.
 
 - Base and ECO: their figures were recorded by runs 18 and 19 (`make signoff SIGNOFF_FLAGS=--record`, clean
   checkout of commit 47f9b0d). The RTL is frozen at commit eb5c157, and `rtl/` and `tb/` are locked as released.
 - Functional ECO: its figures were recorded by run 24 (`signoff run signoff/sre_eco2.toml --record`, build of commit
-  7f32810). The clean build of the release run made all three DEFs byte for byte equal to those of runs 18, 19
-  and 24. `make check-released` holds the DEFs and netlists of a build to the digests of release 1.1's build in
-  `runs/released.sha256`, and passed on a build of commit 970a78b, whose flow has the grade's hooks.
-- 1.6 GHz grade: `SIGNOFF PASS sre_1600: 29 passed` in run 40 (`signoff run signoff/sre_1600.toml --record`, build
-  of commit 372b26d), with every own check passed on that build ([runs/fast_1.rst](runs/fast_1.rst)). It is signed
-  off on its own sign-off run, not in a release run.
-
-Release 1.2 is not declared. It needs one clean `make signoff SIGNOFF_FLAGS=--release` that passes all four
-databases and their own checks, and that run has not been made.
+  7f32810). `make check-released` holds the DEFs and netlists of a build to the digests of release 1.1's build in
+  `runs/released.sha256`, and passed in the release run.
+- 1.6 GHz grade: its figures were recorded by run 40 (`signoff run signoff/sre_1600.toml --record`, build of commit
+  372b26d, [runs/fast_1.rst](runs/fast_1.rst)).
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
@@ -40,7 +40,7 @@ at the same limits, keeps 1.0's function. The next stepping's high-end part take
 ECO's RTL synthesized and laid out afresh at 625 ps (`fast/`) with the released die, pins and pin order, at the same
 hold and transition limits. The integration notes say what differs between the four.
 
-| Target | Limit | Base, runs 18 and 28 | ECO, runs 19 and 29 | Functional ECO, runs 24 and 30 | 1.6 GHz grade, run 40 | Source |
+| Target | Limit | Base, runs 18, 28 and 41 | ECO, runs 19, 29 and 42 | Functional ECO, runs 24, 30 and 43 | 1.6 GHz grade, runs 40 and 44 | Source |
 |---|---|---|---|---|---|---|
 | core clock | 666.65 ps, 625 ps on the grade | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | setup +6.7 ps at SS, +97.3 ps at TT, +146.9 ps at FF, at 625 ps | sign-off `slack`, func |
 | hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | +3.5 ps (func and shift FF) | sign-off `slack` |
@@ -78,23 +78,18 @@ ECO's trials are in [runs/eco2_1.rst](runs/eco2_1.rst), and the grade's trials a
 The hand-off views of each database (`make views`) carry SDCs that read on their own: every port budget is written
 out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
 database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
-modes for the base and the ECO ([runs/view_timing.rst](runs/view_timing.rst)). The functional ECO's views
-matched the summary of run 24 in the same way, and the grade's views that of run 40, with the four databases'
-views built again on this machine, the released ones from DEFs that `make check-released` found equal to release
-1.1's, and the grade's from the build of commit 372b26d. The Liberty timing models are written from the same view files since
-commit 27947f6. The view scripts are those of commit f9d1b0d, and the third
-database was added to them in commit 767024c. The view SDCs are not inputs of sign-off, and the databases and
-constraints that sign-off reads did not change, so after the change only the constraint checks and the lock ran
-again: `signoff run ... --only lock,sdc,clocks,constrained,exceptions` passed all five on the base (run 25) and on
-the ECO (run 26).
+modes on all four databases ([runs/view_timing.rst](runs/view_timing.rst)). `make check-models` holds each
+Liberty timing model to flat timing of the view netlist at every data port, within 2 ps (0.82 ps at worst), and
+`make check-lite-offset` holds the crossings between the two clocks to each database's bound on the offset of the
+AXI4-Lite clock at the pins. All three passed on the databases of release 1.2
+([runs/release_3.rst](runs/release_3.rst)).
 
 Open items, none of which fails a check:
 
-- Release 1.2 is not declared: the clean `make signoff SIGNOFF_FLAGS=--release` of all four databases has not run.
-  Two sign-offs side by side at `-j 4` ran out of the machine's 47 GB within 8 minutes ([runs/runs.rst](runs/runs.rst)),
-  so `make signoff` signs off one database at a time. One sign-off of the grade at `-j 8` took 43 to 46 minutes and
-  peaked at about 31 GB of used memory, and the whole `make signoff` of four databases was not timed.
-- The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (run 40). The flow reads port paths
+- Two sign-offs side by side at `-j 4` ran out of the machine's 47 GB within 8 minutes ([runs/runs.rst](runs/runs.rst)),
+  so `make signoff` signs off one database at a time, 221 minutes for all four from a clean checkout. `make
+  check-hand-off`, now its last step, adds about half an hour and was run after the release run, not in it.
+- The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (runs 40 and 44). The flow reads port paths
   some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
   hold in hand.
 - The crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins, and
@@ -105,20 +100,22 @@ Open items, none of which fails a check:
 - Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
   swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
   starts, while `TVALID` is low. In the functional ECO's draw one survives, a reset bit of the extrinsic macros'
-  address register, which is unobservable as argued there but not proved by sign-off. The grade's draw (run 40)
-  leaves the same one.
+  address register, which is unobservable as argued there but not proved by sign-off. The grade's draws (runs 40
+  and 44) leave the same one.
 - Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
   decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B
   collapses in 22 of 188 stripes in release 1.0, because B's start counts A's check evidence twice. The next
   stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes at
   other settings, as the specification lists.
 - Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
-  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21, 24 and 27 to 30. The hold margin
-  at FF is thin on every database (+0.7, +1.6 and +1.6 ps).
+  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21, 24, 27 to 30 and 41
+  to 44. The hold margin at FF is thin on every database (+0.7, +1.6, +1.6 and +3.5 ps).
 - The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
   1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
-- The views' Liberty timing models are written from the same netlist, parasitics and SDC that `make check-views`
-  holds to sign-off, but nothing compares the models' own arcs with sign-off.
+- `make check-models` holds the views' Liberty timing models to flat timing of the view netlists at every data
+  port. It does not compare the models' clock-port arcs (minimum period, pulse width), shift mode, or input
+  transitions other than 30 ps. Before the models took OpenSTA's rule for gate inputs on one net, they read hold
+  up to 11.1 ps worse than flat timing at 13 inputs ([runs/view_timing.rst](runs/view_timing.rst)).
 
 ## Release 1.0
 
@@ -140,6 +137,16 @@ configuration's sign-off with the release bars and every own check, and ended wi
 after the layouts stood: runs 28, 29 and 30 ([runs/release_2.rst](runs/release_2.rst)). The next stepping's bench
 in that run is the one that closes review rows N3 and N4 and catches the lost `SLVERR` of the AXI4-Lite front end.
 What stays open is listed above.
+
+## Release 1.2
+
+Release 1.2 is the three databases of release 1.1 and the 1.6 GHz grade `sre_1600`, as the scripts of commit
+8715556 build them, with the figures above and the timing models of commit e8e1388. One `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout with the lock beside it built the four layouts (byte for byte those of
+runs 18, 19, 24 and 40), checked the released three against release 1.1's digests, ran each configuration's
+sign-off with the release bars and every own check, and ended without an error in 221 minutes: runs 41 to 44
+([runs/release_3.rst](runs/release_3.rst)). The controller's high-end part takes the grade in the released block's
+place. What stays open is listed above.
 
 ## Documents
 
@@ -187,7 +194,10 @@ byte for byte those of release 1.1 (`make check-released`), runs their sign-offs
 fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off, and
 `FAST_SIGNOFF_FLAGS` to the grade's alone.
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco`,
-`build/views/eco2` and `build/views/1600`, and `make check-views` compares their timing with sign-off's.
+`build/views/eco2` and `build/views/1600`. `make check-hand-off`, the last step of `make signoff`, runs `make
+check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
+between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
+which compares the timing models with flat timing of the view netlists.
 `.ci/run` installs what the tests need and calls `make ci`, which took 19 minutes on a clean checkout of commit
 1565497 with an empty home folder, beside a run of `make check-views`.
 
