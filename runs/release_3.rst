@@ -114,6 +114,19 @@ from DEFs and netlists byte for byte equal to the run's.
   (``runs/view_timing.rst``). The models of release 1.2 are those rewritten models. Only the models changed among
   the views, and the sign-off reads no view.
 
+The release checkout then moved to commit e8e1388, where ``make views`` rewrote the twelve timing models (80 s;
+the grade's closing stages ran again because ``fast/fast.mk`` changed, and gave run 40's DEF again, and
+``runs/released.sha256`` still held) and ``make check-hand-off`` passed in 34 minutes: ``check-views`` within
+0.05 ps of each sign-off summary in both modes at SS, TT and FF on all four databases, ``check-lite-offset`` at each
+database's bound, and ``check-models`` with 0.82 ps between a model and flat timing at worst.
+
+::
+
+   1600: the views time as sign-off does
+   pass lite offset eco2: every crossing meets setup and hold with s_axil_aclk 12 ps late and 12 ps early at SS, TT, FF
+   pass lite offset 1600: every crossing meets setup and hold with s_axil_aclk 18 ps late and 27 ps early at SS, TT, FF
+   1600: the models time every port as the flat netlist does
+
 Outcome
 -------
 

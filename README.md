@@ -88,7 +88,8 @@ Open items, none of which fails a check:
 
 - Two sign-offs side by side at `-j 4` ran out of the machine's 47 GB within 8 minutes ([runs/runs.rst](runs/runs.rst)),
   so `make signoff` signs off one database at a time, 221 minutes for all four from a clean checkout. `make
-  check-hand-off`, now its last step, adds about half an hour and was run after the release run, not in it.
+  check-hand-off`, now its last step, took 34 minutes more and ran after the release run, on its build at commit
+  e8e1388, not in it.
 - The grade's margins are thin: setup +6.7 ps at SS and hold +3.5 ps at FF (runs 40 and 44). The flow reads port paths
   some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
   hold in hand.
@@ -198,8 +199,8 @@ fails where any of them fails; `SIGNOFF_FLAGS=--record` or `--release` is passed
 check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
 between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
 which compares the timing models with flat timing of the view netlists.
-`.ci/run` installs what the tests need and calls `make ci`, which took 19 minutes on a clean checkout of commit
-1565497 with an empty home folder, beside a run of `make check-views`.
+`.ci/run` installs what the tests need and calls `make ci`, which took 16 minutes on a clean checkout of commit
+3d9bf7f with an empty home folder, beside a run of `make check-hand-off`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
