@@ -9,10 +9,11 @@ FAST_ENV = THREADS=$(THREADS) SDC=$(FAST)/sre_func.sdc OUT=$(FAST) PIN_SETTINGS=
 FAST_COMMON = flow/libraries.tcl flow/constraints.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
 FAST_LATE = flow/corners.tcl flow/constraints.tcl flow/report.tcl $(FAST)/sre_func.sdc $(FAST_SETTINGS)
 
-.PHONY: fast-sdc fast-synth fast-place fast-cts fast-groute fast-route fast fast-gds
+.PHONY: fast-sdc fast-synth fast-spares fast-place fast-cts fast-groute fast-route fast fast-gds
 
 fast-sdc: $(FAST)/sre_func.sdc $(FAST)/sre_shift.sdc
 fast-synth: $(FAST)/synth/sre.v
+fast-spares: $(FAST)/spares.odb
 fast-place: $(FAST)/placed.odb
 fast-cts: $(FAST)/cts.odb
 fast-groute: $(FAST)/global_route.odb
@@ -53,7 +54,9 @@ $(FAST)/scan.stamp: flow/scan_swap.tcl $(FAST_COMMON) $(FAST)/grid.odb FORCE
 	$(stamp)
 $(FAST)/global.stamp: flow/global_place.tcl $(FAST_COMMON) $(FAST)/scan.odb FORCE
 	$(stamp)
-$(FAST)/stitched.stamp: flow/scan_stitch.tcl $(FAST_COMMON) $(FAST)/global.odb FORCE
+$(FAST)/spares.stamp: fast/spares.tcl $(FAST_COMMON) $(FAST)/global.odb FORCE
+	$(stamp)
+$(FAST)/stitched.stamp: flow/scan_stitch.tcl $(FAST_COMMON) $(FAST)/spares.odb FORCE
 	$(stamp)
 $(FAST)/placed.stamp: flow/detail_place.tcl $(FAST_COMMON) $(FAST)/stitched.odb FORCE
 	$(stamp)
@@ -74,8 +77,13 @@ $(FAST)/global.odb: $(FAST)/global.stamp
 	$(FAST_ENV) $(call layout,flow/global_place.tcl) > $(FAST)/global.log 2>&1 \
 		|| (tail -20 $(FAST)/global.log; exit 1)
 
+# spare groups go in after global placement, ahead of the chains, so that their flip-flops are stitched
+$(FAST)/spares.odb: $(FAST)/spares.stamp
+	$(FAST_ENV) $(call layout,fast/spares.tcl) > $(FAST)/spares.log 2>&1 || (tail -20 $(FAST)/spares.log; exit 1)
+	grep "^spares: [0-9]* groups" $(FAST)/spares.log
+
 $(FAST)/stitched.odb: $(FAST)/stitched.stamp
-	$(FAST_ENV) $(call layout,flow/scan_stitch.tcl) > $(FAST)/stitch.log 2>&1 \
+	$(FAST_ENV) STITCH_FROM=$(FAST)/spares.odb $(call layout,flow/scan_stitch.tcl) > $(FAST)/stitch.log 2>&1 \
 		|| (tail -20 $(FAST)/stitch.log; exit 1)
 	grep "^scan stitch: chain" $(FAST)/stitch.log
 
@@ -197,6 +205,14 @@ $(FAST_ECO)/final.gds: $(FAST_ECO)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) > $(FAST_ECO)/gds.log 2>&1 \
 		|| (tail -20 $(FAST_ECO)/gds.log; exit 1)
 	grep "^gds:" $(FAST_ECO)/gds.log
+
+# cell density of the closed layout with the spare groups marked, kept in runs/
+.PHONY: spares-picture
+
+spares-picture: $(FAST_ECO)/final.def flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd def_file=$< -rd image=$(FAST_ECO)/spares.png \
+		-rd mark=spare_
+	cp $(FAST_ECO)/spares.png runs/spares.png
 
 # router violations and negative slack of the routed grade, and sign-off's early checks on its placed design
 .PHONY: fast-check-route fast-early eq-fast eq-fast-routed own-checks-fast check-floorplan-fast

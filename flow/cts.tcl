@@ -34,11 +34,72 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 
+# spare flip-flops
+# the core clock's spare flip-flops clock nothing, so they leave the tree while it is built and join a leaf after
+# it. As sinks of the tree builder, the 132 of the 1.6 GHz grade raised its core tree's skew from 29.7 to 70.3 ps.
+# The lite tree is a small one of its own, and its spares stay sinks.
+set spare_flops {}
+set ungated {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[$net getName] ne "clk_core"} continue
+    if {[string match spare_*_core_flop* [$inst getName]]} {
+        lappend spare_flops $inst
+        $clock_pin disconnect
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend ungated $inst
+    }
+}
+
 # trees
 # both trees aim at 52 ps slew on their clock pins at SS and 45 ps of skew. Routed, an aim of 60 ps read 68 ps at
 # SS, inside the specification's 70, but 58 ps at TT, where sign-off allows ASAP7 clock pins 60.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_slew 52 -max_skew 45 -clone_clock_gates -apply_ndr none
+
+# the spare stage puts each core spare flip-flop beside the nearest register of the ungated tree, and it joins
+# that register's leaf
+foreach inst $spare_flops {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 1e30
+    foreach register $ungated {
+        set distance [distance_to $register $x $y]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $register
+        }
+    }
+    [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+if {[llength $spare_flops]} {
+    puts "cts: [llength $spare_flops] core spare flip-flops on the leaves of their neighbour registers"
+}
+
+# clock gates beside their trees
+# the tree builder can leave a gate far from the root buffer of its own tree, whose wire the gate's weak output
+# then drives with a slow edge (112 ps over 49 um in a grade layout with spares), so such a gate moves beside it
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getInst}] $inst]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+    set root [lindex $loads 0]
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    set distance [ord::dbu_to_microns [expr {abs($root_x - $gate_x) + abs($root_y - $gate_y)}]]
+    if {$distance <= 10.0} continue
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth]}] $root_y
+    puts [format "cts: clock gate %s moved %.1f um to the root buffer of its tree" [$inst getName] $distance]
+}
 
 # SRAM clock pins back on the register tree
 # an SRAM clock pin loads 25 fF, as much as fifty flip-flops, so it does not join the leaf net itself: it gets

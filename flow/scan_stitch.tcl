@@ -1,5 +1,10 @@
 source [file dirname [info script]]/libraries.tcl
-read_db $::env(OUT)/global.odb
+# a layout with spare cells stitches the database of its spare stage
+if {[info exists ::env(STITCH_FROM)]} {
+    read_db $::env(STITCH_FROM)
+} else {
+    read_db $::env(OUT)/global.odb
+}
 source [file dirname [info script]]/constraints.tcl
 set block [ord::get_db_block]
 set chain_count 16
