@@ -5,11 +5,13 @@ import numpy
 import klayout.db as db
 import klayout.lay as lay
 
-# klayout -zz -r flow/floorplan_picture.py -rd def_file=... -rd image=...
+# klayout -zz -r flow/floorplan_picture.py -rd def_file=... -rd image=... [-rd mark=spare_]
+# mark=PREFIX draws one marker for each group of instances named PREFIX<number>_..., at the group's mean place
 def_file = globals().get("def_file", "")
 image = globals().get("image", "")
 bin_size = float(globals().get("bin", "2"))
 image_width = int(globals().get("width", "1100"))
+mark = globals().get("mark", "")
 
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 lef_files = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -27,6 +29,9 @@ macro_frame = "#1f3a68"
 label_color = "#10213f"
 frame_color = "#000000"
 empty_color = "#ffffff"
+marker_fill = "#00c8ff"
+marker_frame = "#002a5c"
+marker_size = 3.0
 
 if not def_file or not image:
     raise ValueError("def_file and image must be given with -rd")
@@ -134,6 +139,18 @@ for name, master, x, y, orientation in components:
         cells.append(footprint(master, x, y, orientation))
 if not cells:
     raise ValueError(f"no standard cells in {def_file}")
+
+# marked groups
+groups = {}
+if mark:
+    member = re.compile(re.escape(mark) + r"(\d+)_")
+    for name, master, x, y, orientation in components:
+        found = member.match(name.replace("\\", ""))
+        if found:
+            x0, y0, x1, y1 = footprint(master, x, y, orientation)
+            groups.setdefault(int(found.group(1)), []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if not groups:
+        raise ValueError(f"no instances named {mark}<number>_ in {def_file}")
 
 row_boxes = []
 for words in rows:
@@ -260,6 +277,20 @@ for name, string in entries:
     label("legend", f" {string}", legend_size, x + swatch, legend_middle, align=db.HAlign.HAlignLeft)
     x += swatch + character * (len(string) + 1) + 5.0
 
+# group markers and their legend line
+if groups:
+    for number, places in sorted(groups.items()):
+        x, y = numpy.mean(places, axis=0)
+        half = marker_size / 2
+        top.shapes(layer("marker")).insert(box(x - half, y - half, x + half, y + half))
+    legend_top = legend_bottom - 3.0
+    legend_bottom = legend_top - swatch
+    legend_middle = legend_bottom + swatch / 2
+    x = die[0] + character * len(heading)
+    top.shapes(layer("marker")).insert(box(x, legend_bottom, x + swatch, legend_top))
+    string = f" {mark.strip('_')} group: {len(groups)} groups of {mark}NN_* cells, marked at their mean place"
+    label("legend", string, legend_size, x + swatch, legend_middle, align=db.HAlign.HAlignLeft)
+
 # view
 view = lay.LayoutView()
 view.set_config("background-color", empty_color)
@@ -287,6 +318,8 @@ show("macro", macro_fill, macro_frame, 2)
 show("frame", frame_color, frame_color)
 show("label", label_color, label_color)
 show("legend", frame_color, frame_color)
+if groups:
+    show("marker", marker_fill, marker_frame, 2)
 view.max_hier()
 
 margin = 2.0
@@ -299,3 +332,6 @@ if not os.path.isfile(image) or os.path.getsize(image) == 0:
     raise RuntimeError(f"no picture written: {image}")
 print(f"floorplan picture: {len(cells)} cells of {numpy.sum(cell_area):.0f} um2, {len(macros)} macros, "
       f"{numpy.sum(cell_area) / numpy.sum(row_area):.1%} of the rows, {image}")
+if groups:
+    print(f"floorplan picture: {len(groups)} groups of {mark} marked, "
+          f"{sum(len(places) for places in groups.values())} cells")
