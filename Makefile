@@ -7,6 +7,7 @@ ECO := build/eco
 ECO2 := build/eco2
 FAST := build/fast
 FAST_ECO := build/fast/eco
+METAL := build/metal
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 SHELL := /bin/bash
@@ -26,7 +27,7 @@ LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p
 FLOW_COMMON = flow/libraries.tcl flow/constraints.tcl constraints/sre_func.sdc
 STAGE_ENV = THREADS=$(THREADS) SDC=constraints/sre_func.sdc OUT=$(FLOW)
 
-.PHONY: function-eco2 check-hand-off timing-summary timing-summary-eco2 timing-summary-1600 all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
+.PHONY: function-eco2 check-hand-off timing-summary timing-summary-eco2 timing-summary-1600 timing-summary-metal all synth floorplan grid scan global stitch place picture check-floorplan check-floorplan-fails \
 	early eq ci clean FORCE cts groute route check-route check-route-fails final gds layout-picture \
 	clock-report clock-report-fails own-checks signoff function
 
@@ -201,15 +202,18 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 	grep -F "FAIL func SS core_clk skew" $(FLOW)/clock/bad.txt && echo "the clock report fails a skew limit of 1 ps as expected"
 
 # sign-off: the command's whole run and the project's own checks on the base, then on the ECO, then on the next
-# stepping's functional ECO, then on the 1.6 GHz grade; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes
-# --record or --release, and FAST_SIGNOFF_FLAGS the grade's own, which default to the same.
+# stepping's functional ECO, then on the 1.6 GHz grade and its metal-only stepping, whose start must match its
+# digests first; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release, and
+# FAST_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS the grade's and the stepping's own, which default to the same.
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+METAL_SIGNOFF_FLAGS ?= $(FAST_SIGNOFF_FLAGS)
 own-checks: $(OWN_CHECKS)
 
 signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc $(ECO2)/final.gds \
-		$(ECO2)/final.def eco2-sources eco2-bench-sources $(FAST_ECO)/final.gds $(FAST_ECO)/final.def fast-sdc views
+		$(ECO2)/final.def eco2-sources eco2-bench-sources $(FAST_ECO)/final.gds $(FAST_ECO)/final.def fast-sdc \
+		$(METAL)/final.gds $(METAL)/final.def metal-sources metal-bench-sources metal-synth views
 	@status=0; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -220,6 +224,10 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def e
 	$(MAKE) --no-print-directory -k own-checks-eco2 || status=1; \
 	signoff run signoff/sre_1600.toml --out build/signoff/sre_1600 -j $(THREADS) $(FAST_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-fast || status=1; \
+	$(MAKE) --no-print-directory check-held || status=1; \
+	signoff run signoff/sre_1600_metal.toml --out build/signoff/sre_1600_metal -j $(THREADS) $(METAL_SIGNOFF_FLAGS) \
+		|| status=1; \
+	$(MAKE) --no-print-directory -k own-checks-metal check-held-m1 || status=1; \
 	$(MAKE) --no-print-directory -k check-hand-off || status=1; \
 	exit $$status
 
@@ -232,6 +240,7 @@ BASE_RUN ?= the base's sign-off in make signoff
 ECO_RUN ?= the ECO's sign-off in make signoff
 ECO2_RUN ?= the functional ECO's sign-off in make signoff
 FAST_RUN ?= the 1.6 GHz grade's sign-off in make signoff
+METAL_RUN ?= the metal-only stepping's sign-off in make signoff
 timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre --clock $(FLOW)/clock \
 		--title "Timing summary of the base database" --run "$(BASE_RUN)" \
@@ -240,12 +249,17 @@ timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco --clock $(ECO)/clock \
 		--title "Timing summary of the ECO database" --run "$(ECO_RUN)" \
 		> runs/timing_eco.rst.new && mv runs/timing_eco.rst.new runs/timing_eco.rst
-	$(MAKE) --no-print-directory timing-summary-eco2 timing-summary-1600
+	$(MAKE) --no-print-directory timing-summary-eco2 timing-summary-1600 timing-summary-metal
 
 timing-summary-1600: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_1600 --clock $(FAST_ECO)/clock \
 		--title "Timing summary of the 1.6 GHz grade" --run "$(FAST_RUN)" \
 		> runs/timing_1600.rst.new && mv runs/timing_1600.rst.new runs/timing_1600.rst
+
+timing-summary-metal: scripts/timing_summary.py
+	python3 scripts/timing_summary.py --signoff build/signoff/sre_1600_metal --clock $(METAL)/clock \
+		--title "Timing summary of the 1.6 GHz grade's metal-only stepping" --run "$(METAL_RUN)" \
+		> runs/timing_1600_metal.rst.new && mv runs/timing_1600_metal.rst.new runs/timing_1600_metal.rst
 
 timing-summary-eco2: scripts/timing_summary.py
 	python3 scripts/timing_summary.py --signoff build/signoff/sre_eco2 --clock build/eco2/clock \
@@ -298,16 +312,17 @@ function-eco2: eco2-sources eco2-bench-sources
 	signoff run signoff/sre_eco2.toml --only design,bench,coverage --out build/signoff/function_eco2 -j $(THREADS)
 
 # three branches side by side at pinned thread counts, after the shared patched sources and constraints
-CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorplan-fails check-route-fails
+CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorplan-fails check-route-fails \
+	check-held-m1-fails
 CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
 	check-released-fails
-CI_FAST = fast-eco fast-early eq-fast
+CI_FAST = fast-eco fast-early eq-fast metal metal-check-route eq-metal
 
 .PHONY: ci-function ci-base ci-fast
 
 ci:
 	@mkdir -p build
-	$(MAKE) --no-print-directory eco2-sources eco2-bench-sources eco-sdc fast-sdc
+	$(MAKE) --no-print-directory eco2-sources eco2-bench-sources eco-sdc fast-sdc metal-sources
 	$(MAKE) --no-print-directory -j3 ci-function ci-base ci-fast
 
 ci-function:
@@ -320,19 +335,21 @@ ci-base:
 
 ci-fast:
 	$(MAKE) --no-print-directory -j1 THREADS=6 $(CI_FAST) > build/ci_fast.log 2>&1 || (tail -40 build/ci_fast.log; exit 1)
-	grep -E "^SIGNOFF|^route:|^check_route|Verdict" build/ci_fast.log
+	grep -E "^SIGNOFF|^route:|^metal:|^check_route|Verdict" build/ci_fast.log
 
 clean:
 	rm -rf $(FLOW)
 
-include scripts/checks.mk scripts/views.mk scripts/models.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk
+include scripts/checks.mk scripts/views.mk scripts/models.mk tools/checks.mk eco/eco.mk eco2/eco2.mk fast/fast.mk \
+	metal/metal.mk metal/layout.mk scripts/held_m1.mk
 
-# the released databases of release 1.1, rebuilt byte for byte: the digests of its DEFs and netlists, as
-# released-digests wrote them from a build of that release, against the files just built, and a bad digest that
-# must fail. The GDS files are left out, because each holds the time it was written.
+# the released databases of release 1.1 and the 1.6 GHz grade's base layers, rebuilt byte for byte: the digests of
+# their DEFs and netlists, as released-digests wrote them from a build of the release, against the files just
+# built, and a bad digest that must fail. The GDS files are left out, because each holds the time it was written.
 .PHONY: released-digests check-released check-released-fails
 
-RELEASED_FILES = $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.v $(ECO)/final.v $(ECO2)/final.v
+RELEASED_FILES = $(FLOW)/final.def $(ECO)/final.def $(ECO2)/final.def $(FLOW)/final.v $(ECO)/final.v $(ECO2)/final.v \
+	$(FAST_ECO)/final.def $(FAST_ECO)/final.v
 
 released-digests: $(RELEASED_FILES)
 	sha256sum $^ > runs/released.sha256

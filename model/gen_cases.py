@@ -8,8 +8,9 @@ import numpy as np
 
 from channel import Channel, default_table, job_frames, sense_reads, stripe_members
 from gen_tables import threshold
-from sre_model import (CELLS, KIND_A, KIND_B, LANES, PROBABILITY, Beat, Code, Config, Decoder, MemberTrace,
-                       beat_word, decode_member, describe, flip, hard_decision, info_words, ingest, run_job)
+from sre_model import (CELLS, DEC_CFG, KIND_A, KIND_B, LANES, PROBABILITY, Beat, Code, Config, Decoder,
+                       MemberTrace, beat_word, decode_member, describe, flip, hard_decision, info_words, ingest,
+                       run_job)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -306,6 +307,21 @@ def check_em_member_b_limited(outcome, failing, case, code):
     assert off.extrinsic.max() > 4 and off.extrinsic.min() < -4, "the limit changes no stored value"
 
 
+# The metal stepping's bench starts this job with DEC_CFG as the core reset leaves it, so the case's write of
+# DEC_CFG must be that reset value. Decisions still change in the last iteration, so a decode that stops at 20
+# iterations also sends another frame.
+METAL_DEC_CFG_RESET = 0x0110_0015
+
+
+def check_max_iter_reset(outcome, failing, case, code):
+    a = outcome.members[0]
+    assert not case.two_members and dict(outcome.config.writes())[DEC_CFG] == METAL_DEC_CFG_RESET
+    assert a.iterations == case.max_iter == 21 and not a.converged
+    assert outcome.result >> 16 & 0xFF == 21 and a.stats[-1].changed > 0
+    shorter = run_job(*build(replace(case, max_iter=20), code)[:2], code)
+    assert not np.array_equal(shorter.frames[0][2], outcome.frames[0][2]), "the last iteration changes no frame"
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -334,6 +350,8 @@ CASES = [
           table_b=[10, 6, 4, 2, -2, -4, -6, -10], ext_limit=True), check_ext_limit_clamp),
     (Case("em_member_b_limited", seed=50, sigma=0.6, drift=-0.1, reads_a=4, reads_b=4, good=2, max_iter=5,
           em_after=2, em_rounds=1, tag=18, ext_limit=True), check_em_member_b_limited),
+    (Case("max_iter_reset", seed=61, sigma=0.55, reads_a=3, max_iter=21, tag=5, ext_limit=True),
+     check_max_iter_reset),
 ]
 
 

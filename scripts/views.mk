@@ -1,11 +1,12 @@
 # hand-off views of the routed databases, each in build/views/NAME. A database is named in VIEW_DATABASES and
 # described by VIEW_NAME: its layout folder, the folder of its constraints and its sign-off timing summary.
 # The folders become prerequisites where this file is included, so a variable that names them must be set before.
-VIEW_DATABASES = base eco eco2 1600
+VIEW_DATABASES = base eco eco2 1600 metal
 VIEW_base = $(FLOW) constraints runs/timing_base.rst
 VIEW_eco = $(ECO) $(ECO) runs/timing_eco.rst
 VIEW_eco2 = build/eco2 $(ECO) runs/timing_eco2.rst
 VIEW_1600 = $(FAST_ECO) $(FAST) runs/timing_1600.rst
+VIEW_metal = $(METAL) $(FAST) runs/timing_1600_metal.rst
 
 VIEWS ?= build/views/base
 VIEW_SDC_DIR ?= constraints
