@@ -142,9 +142,9 @@ $(FLOW)/final.def: $(FLOW)/final.stamp
 $(FLOW)/route.def $(FLOW)/route.v: $(FLOW)/route.odb
 $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.def
 
-# router violations and negative slack fail unless signoff/pending lists them, and the check is seen to fail
+# router violations and negative slack fail unless tb/pending lists them, and the check is seen to fail
 check-route: $(FLOW)/route.odb
-	python3 scripts/check_route.py --log $(FLOW)/route.log --pending signoff/pending
+	python3 scripts/check_route.py --log $(FLOW)/route.log --pending tb/pending
 
 check-route-fails:
 	@python3 scripts/check_route.py --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending \

@@ -26,9 +26,9 @@ $(METAL)/final.gds: $(METAL)/final.def flow/gds.py
 		|| (tail -20 $(METAL)/gds.log; exit 1)
 	grep "^gds:" $(METAL)/gds.log
 
-# router violations and negative slack outside signoff/pending
+# router violations and negative slack outside tb/pending
 metal-check-route: $(METAL)/final.def
-	python3 scripts/check_route.py --stage metal --log $(METAL)/final.log --pending signoff/pending
+	python3 scripts/check_route.py --stage metal --log $(METAL)/final.log --pending tb/pending
 
 # equivalence of the stepping's netlist with its patched RTL
 eq-metal: $(METAL)/final.v $(METAL)/synth/sre.v
@@ -37,7 +37,7 @@ eq-metal: $(METAL)/final.v $(METAL)/synth/sre.v
 
 # the project's own checks on the stepping's layout
 METAL_CHECKS = CHECKS=build/checks_metal CHECK_NETLIST=$(METAL)/final.v CHECK_DEF=$(METAL)/final.def \
-	CHECK_SPEF=$(METAL)/final.spef CLOCK_LAYOUT=$(METAL) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(METAL_RTL)" \
+	CHECK_SPEF=$(METAL)/final.spef CLOCK_LAYOUT=$(METAL) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(METAL_RTL)" FOURSTATE_ARGS=+id=53524502 \
 	CHECK_CHAINS=doc/chains/1600.txt
 
 own-checks-metal: $(METAL)/final.def fast-sdc

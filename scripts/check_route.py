@@ -46,5 +46,5 @@ for corner, setup, hold in slacks:
 for failure in failures:
     print(f"check_route: FAIL {failure}")
 if not failures:
-    print("check_route: pass, no router violation or negative slack outside signoff/pending")
+    print("check_route: pass, no router violation or negative slack outside tb/pending")
 sys.exit(1 if failures else 0)

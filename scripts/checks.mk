@@ -5,6 +5,7 @@ CHECK_DEF ?= $(FLOW)/final.def
 CHECK_SPEF ?= $(FLOW)/final.spef
 CHECK_CHAINS ?= doc/chains/base.txt
 FOURSTATE_RTL ?= $(RTL)
+FOURSTATE_ARGS ?=
 CHECK_CASES := tests/cases/checks
 KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
 
@@ -78,11 +79,11 @@ FOURSTATE_MODELS = $(PLATFORM)/verilog/fakeram_256x128.v rtl/fakeram7_64x256.sv
 
 check-fourstate: $(CHECK_NETLIST) tests/fourstate/sre_fourstate_tb.sv tests/fourstate/kit_cells.sv
 	rm -rf $(CHECKS)/fourstate && mkdir -p $(CHECKS)/fourstate
-	$(call four_states,tests/fourstate/kit_cells.sv $(KIT_MODELS) $(FOURSTATE_MODELS) $(FOURSTATE_RTL),$(CHECKS)/fourstate/rtl.log) \
+	$(call four_states,$(FOURSTATE_ARGS) tests/fourstate/kit_cells.sv $(KIT_MODELS) $(FOURSTATE_MODELS) $(FOURSTATE_RTL),$(CHECKS)/fourstate/rtl.log) \
 		|| (grep -v "Time:" $(CHECKS)/fourstate/rtl.log | tail -20; exit 1)
 	grep "^BENCH PASS" $(CHECKS)/fourstate/rtl.log
 	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)S?L /\1R /' $(CHECK_NETLIST) > $(CHECKS)/fourstate/netlist.v
-	$(call four_states,+netlist $(CHECKS)/fourstate/netlist.v $(KIT_MODELS) $(FOURSTATE_MODELS),$(CHECKS)/fourstate/netlist.log) \
+	$(call four_states,$(FOURSTATE_ARGS) +netlist $(CHECKS)/fourstate/netlist.v $(KIT_MODELS) $(FOURSTATE_MODELS),$(CHECKS)/fourstate/netlist.log) \
 		|| (grep -v "Time:" $(CHECKS)/fourstate/netlist.log | tail -20; exit 1)
 	grep "^BENCH PASS" $(CHECKS)/fourstate/netlist.log
 

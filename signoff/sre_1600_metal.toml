@@ -84,10 +84,6 @@ sdc = ["build/fast/sre_shift.sdc"]
 
 # mutants are drawn from sre_regs alone, the only module that the metal patch changes
 [[mutants.keep]]
-module = "sre"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
 module = "sre_axil"
 reason = "the metal patch leaves it as in the grade"
 

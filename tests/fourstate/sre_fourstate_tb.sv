@@ -9,6 +9,10 @@ module sre_fourstate_tb;
   localparam logic [11:0] JOB_TAG = 12'h014;
   localparam logic [31:0] ID_VALUE = 32'h5352_4501;
 
+  // a stepping with another revision byte gives its ID value as +id=HEX
+  logic [31:0] id_value = ID_VALUE;
+  initial void'($value$plusargs("id=%h", id_value));
+
   logic         clk_core = 1'b0;
   logic         s_axil_aclk = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -186,7 +190,7 @@ module sre_fourstate_tb;
     repeat (20) @(posedge s_axil_aclk);
     lite_write(JOB_TAG, 32'h0000_0015);
     lite_read(JOB_TAG, 32'h0000_0015);
-    lite_read(ID, ID_VALUE);
+    lite_read(ID, id_value);
   end
 
   initial begin
