@@ -82,69 +82,19 @@ sdc = ["build/fast/sre_func.sdc"]
 name = "shift"
 sdc = ["build/fast/sre_shift.sdc"]
 
-# mutants are drawn from sre_regs alone, the only module that the metal patch changes
-[[mutants.keep]]
-module = "sre_axil"
-reason = "the metal patch leaves it as in the grade"
-
+# mutants are drawn from sre_regs, the only module that the metal patch changes, and from the logic around it that
+# the grade's sign-off also drew from (the AXI4-Lite front end, the reset synchronizers and the front end's own
+# logic). Keeping those too left a bench run failing on the RTL as the mutant tool reads it.
 [[mutants.keep]]
 module = "sre_clock_gate"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
-module = "sre_dec"
+module = "sre_sram_256x128"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
-module = "sre_dec_code"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_dec_ctrl"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_dec_delay"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_dec_lane"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_dec_shift"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em_pair"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em_prob"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em_search"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em_threshold"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_em_tree"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_front"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_front_sweep"
+module = "sre_seq"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
@@ -156,33 +106,25 @@ module = "sre_llr_map"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
+module = "sre_xpose_buffer"
+reason = "the metal patch leaves it as in the grade"
+
+[[mutants.keep]]
+module = "sre_front_sweep"
+reason = "the metal patch leaves it as in the grade"
+
+[[mutants.keep]]
 module = "sre_out"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
-module = "sre_reset"
+module = "sre_dec"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
-module = "sre_seq"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_sram_256x128"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_sram_64x256"
+module = "sre_em"
 reason = "the metal patch leaves it as in the grade"
 
 [[mutants.keep]]
 module = "sre_stripe"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_sync"
-reason = "the metal patch leaves it as in the grade"
-
-[[mutants.keep]]
-module = "sre_xpose_buffer"
 reason = "the metal patch leaves it as in the grade"
