@@ -58,6 +58,12 @@ and SPEF with its own SDCs, the scan shift, the four-state check and the thresho
 count of changed cells, and the equivalence proof of its netlist against the RTL (``make eq-eco``). Their products
 go to ``build/checks_eco/`` and ``build/eco/``. ``make signoff`` runs them after the ECO's sign-off.
 
+The 1.6 GHz grade gets them through ``make own-checks-fast``, and its metal-only stepping through ``make
+own-checks-metal``, with the grade's chain table and ``FOURSTATE_ARGS=+id=53524502``, so that the four-state bench
+expects the stepping's ``ID``. The stepping's cells, fillers and taps against the held grade are judged by sign-off's
+``frozen`` check (``base_layers``) alone, and the project writes no copy of it. ``make check-held-m1`` stands in for
+that check's ``layer/M1`` item (below).
+
 ECO cells
 ---------
 
@@ -70,6 +76,19 @@ remove and insert them again. Sign-off's ``frozen`` check holds placement too, b
 four extrinsic SRAMs under its exceptions, and this comparison is what still holds their places. The functional
 ECO of the next stepping (``make check-eco2-changes``) is counted and compared the same way against the ECO
 database.
+
+M1 of the metal-only stepping
+-----------------------------
+
+Sign-off's ``frozen`` check with the layers V0 and M1 held counts every VIA12 at a new place as a change of M1,
+because DEF writes the V1 via on M1. ``scripts/check_held_m1.py`` reads the NETS and SPECIALNETS sections of the
+held grade's DEF and the stepping's DEF. Every M1 wire and shape must be the same in both, and every VIA12 that
+the stepping adds or removes must keep the M1 enclosure of the technology LEF's ``VIA12`` inside one M1 pin or
+obstruction shape of a cell under it, placed and oriented as the COMPONENTS section gives. ``make check-held-m1``
+fails on a difference, on a via whose enclosure leaves the pins, and on a line it cannot parse. The bad case
+``held_m1`` moves one M1 wire, adds a VIA12 that overhangs a pin and one inside a pin, and must fail on the first
+two alone. On the stepping of run 58 it compared 10,206 M1 segments with no difference and found 49 VIA12 new and
+37 gone, all inside pins.
 
 Scan shift
 ----------
@@ -123,7 +142,8 @@ Four states
 ``tests/fourstate/sre_fourstate_tb.sv`` runs the RTL and then the netlist in the simulator, in four states and from
 an unknown start. Both resets are low from time 0 for exactly their minimum length, 8 cycles of their own clock.
 The inputs stay idle except for one AXI4-Lite write of ``JOB_TAG``, its read back and a read of ``ID``, which must
-return the written value and the ID with ``OKAY``. From the release of the later reset for 400 core cycles, every
+return the written value and the ID with ``OKAY``. The ID is 0x5352_4501 unless the run gives another as
+``+id=HEX``. From the release of the later reset for 400 core cycles, every
 output but ``m_axis_cd_tdata`` is sampled at each edge of the core clock, and any unknown or floating bit fails the
 run. The report names each output that was unknown, when it first was, and in how many samples.
 

@@ -545,3 +545,150 @@ Only 27 signal pins keep their place, ``s_axil_aclk`` and 13 scan inputs among t
 G12. ``u_em.cell_bins[148]`` is clocked at 354.5 ps late behind ``u_em.u_cell_gate``, and the count tree's
 register at 281.6 ps early in the next cycle behind ``u_em.u_row_gate``, 72.9 ps apart, of which 21.9 ps come back as
 common-path credit.
+
+Spare cells and the metal-only stepping
+---------------------------------------
+
+The spare cells of the 1.6 GHz grade and its first metal-only stepping (``sre_1600_metal``) were reviewed in the
+same way, against the specification's sections on them, the released project and the sign-off command's help on
+its ``frozen`` check (T1 to T4). A second reading against the requirements and the built scripts added U1 to U8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 10 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Nothing holds the grade's base layers once they are made. The stepping's ``[frozen]`` start is the grade's
+       DEF as rebuilt, and the released digests cover only the three 1.5 GHz databases.
+     - serious
+     - The grade's closed DEF and netlist join the released digests in the release that adds spares. The digest
+       check runs before the stepping is built or signed off, and the stepping's ``[frozen]`` start is the held DEF.
+     - ``make check-released`` in ``make signoff``, sign-off ``frozen`` of ``sre_1600_metal``
+   * - T2
+     - A spare flip-flop with every input tied can be neither a clock sink nor a chain link
+     - moderate
+     - Clock, scan enable, scan input and scan output are connected and only the data input is tied, and the groups
+       are placed before the chains are stitched
+     - ``make check-floorplan-fast``, and ``make check-scan`` in ``make own-checks-fast``, which traces and
+       shifts every chain
+   * - T3
+     - With every spare flip-flop on the core clock, no spare can serve a change in the AXI4-Lite front end without
+       changing the tree
+     - moderate
+     - The 25 south-centre groups also hold two flip-flops each on ``s_axil_aclk``, on the lite chain
+     - ``make clock-report`` and ``make check-scan`` on the grade
+   * - T4
+     - Laying the grade out again with spares changes the chain table, the lite clock's offset bound, the tree and
+       the views that release 1.2 handed over
+     - moderate
+     - The grade with spares is a new release that withdraws release 1.2's grade. Its chain table, offset bound,
+       views and integration notes are written again from the new layout.
+     - the release record, ``make check-chain-notes``, ``make check-lite-offset`` and ``make check-views``
+   * - U1
+     - The plan put every spare flip-flop on the tree builder's sinks, which raised the core tree's skew from
+       29.7 to 70.3 ps
+     - serious
+     - Core spare flip-flops stand beside their nearest register of the ungated tree, leave the tree while it is
+       built and join that register's leaf after it. The lite spares stay sinks of the small lite tree.
+     - the grade's clock report at every corner and mode, sign-off ``clocks`` of ``sre_1600``
+   * - U2
+     - Bit 0 of the ``ID`` change is cleared by a write access to address 0x000 as well as by a read
+     - none
+     - None needed: a write access loads 0 into the response register in the RTL, so the old data input is 0 then
+       and the gate changes nothing
+     - sign-off ``equiv`` and ``rtl`` of ``sre_1600_metal``, and the stepping's equivalence proof
+   * - U3
+     - A channel's one group lies 42 um from the channel's ends, where a spare ``NAND2x1`` reaches 100 ps of
+       transition at SS
+     - moderate
+     - Two groups a channel were laid out and missed 625 ps by 7.6 ps, so the limit is stated in the plan, and a
+       change at a channel's end takes the group's buffer
+     - the plan's section on spare cells
+   * - U4
+     - A register or a select added to every one of the 64 lanes needs 64 flip-flops or gates, and the band holds 48
+     - moderate
+     - Stated in the plan as beyond the spares' reach; such a change needs new base layers
+     - the plan's section on spare cells
+   * - U5
+     - A metal-only change cannot resize or swap thresholds, so a spare in series with a path near zero slack
+       cannot be closed
+     - moderate
+     - The stepping's slacks at the changed data pins are read from its layout; where a data pin hung from hold
+       cells, the spare takes the input of the last one, whose delay it replaces
+     - the stepping's sign-off ``slack`` and the router check in CI
+   * - U6
+     - 21 iterations at 1.6 GHz fit the time of 20 at 1.5 GHz only without an estimation round after the 20th
+     - minor
+     - The plan states the comparison for iterations alone
+     - the plan's section on the metal-only stepping
+   * - U7
+     - Rerouting a whole tie net moves the vias of tied pins that the change does not take, and every new spare
+       output gets a new V1 via, whose M1 enclosure sign-off's ``frozen`` check counts as an M1 change
+     - moderate
+     - The vias stay inside the cells' M1 pins, so the M1 mask does not change. The item stays open as a tool
+       limit, and ``make check-held-m1`` compares the M1 wires and holds every changed via inside a pin.
+     - ``make check-held-m1``, sign-off ``frozen`` of ``sre_1600_metal``
+   * - U8
+     - The requirements ask that every cell serve the function, and no spare does yet
+     - minor
+     - The plan gives the spares' purpose, and the grade's equivalence proofs pass with them in place
+     - sign-off ``equiv`` and ``rtl`` of ``sre_1600``, ``make eq-fast``
+
+Failing cases
+~~~~~~~~~~~~~
+
+T1. The grade's closing settings, the hold margin of its closing stages and the slack from which the threshold stage
+takes cells back to LVT, changed between two runs of release 1.2, and the closed layout moved with them. A metal
+stepping built after such a change starts from the rebuilt DEF and passes its ``frozen`` check against it, while its
+V1 to M7 masks fit base layers that were never made.
+
+T2. With its clock pin on a tie cell, a flip-flop's clock traces back to the tie and not to a clock port, and the
+stitcher cannot place it on a chain of either clock. With its scan enable tied low, it loads its tied data input in
+shift mode, and its chain returns a constant from that flip-flop on. Groups inserted after stitching leave their
+flip-flops on no chain, and the scan check fails them.
+
+T3. A fix that holds an AXI4-Lite response for one more lite cycle needs a register on ``s_axil_aclk``. A core
+spare loads every 625 ps, twice in a lite cycle. Moving its clock pin onto the lite tree changes the tree's sinks,
+which the stepping's ``frozen`` check of ``clock_tree`` fails.
+
+T4. The stitcher shares the 132 core spare flip-flops over the 15 core chains and puts the 50 lite ones on chain 4,
+so every chain changes its length, and the order within each follows the new placement. Every scan flip-flop of the
+kit inverts, so a chain whose length changes by an odd count also changes its polarity. A test program made from
+release 1.2's chain table then fails on every chain. In the grade with spares each core chain grew by 8 or 10
+flip-flops and kept its polarity. The crossings between the two clocks and the tree are laid out again too, so the
+offset bound and the views of release 1.2 no longer describe the grade.
+
+U1. With the 132 core spare flip-flops on the port net, the tree builder reported 70.3 ps of skew on its own
+estimate, against 29.7 ps for release 1.2's grade, and the latest sinks were spare flip-flops in the band. A branch
+from the nearest leaf buffer to a far pair slowed that leaf's edge to 136 ps, and a copy of the leaf buffer beside
+the pair put 200 ps edges on the parent net.
+
+U2. The bit-0 gate clears the response register's next value on any access to 0x000. A read returns the new ``ID``.
+A write loads 0 in the RTL (``response_rdata <= request_write ? 0 : read_value``), so the old data input is already
+0 and the result is the same.
+
+U3. 42 um of wire on M2 and M3 holds about 7 fF. A spare ``INVx1`` reaches 94 ps, a ``NOR2x1`` 93 ps and a
+``NAND2x1`` 100 ps of transition there at SS, over the 90 ps limit, and the ``BUFx2`` 49 ps.
+
+U4. A one-bit register in each lane needs 64 spare flip-flops within reach of the lanes. The band's 24 groups hold
+48, and the next are in the channels, 42 um and more away.
+
+U5. The ``ID`` change puts one ``AO21x1`` in series with the read multiplexer's path into ``response_rdata[0]``.
+The pin had 55.4 ps of setup slack at SS on the grade. Placed behind the three hold cells on that data pin, the
+spare and its wires took 59.5 ps and left -4.1 ps. On the input of the last hold cell the pin reads +14.8 ps, and
+its hold at FF +37.5 ps.
+
+U6. With ``EM_AFTER`` at 20 and ``EM_ROUNDS`` above 0, a member that reaches the limit at 21 runs an estimation round
+after its 20th iteration, which a 1.5 GHz database stopping at 20 never runs.
+
+U7. The stepping reroutes the tie nets of the groups that it uses, and the router lands its V1 vias on the spare
+pins where it finds access, not where the tie net's vias stood. Sign-off's ``frozen`` check reads each VIA12 at a
+new place as an M1 change, though its M1 enclosure lies inside the pin.
+
+U8. 908 cells serve no present function: their inputs are tied, and the spare flip-flops feed only the next scan
+input.

@@ -45,13 +45,19 @@ wider than the grade allows. The chip's own margin for its tree comes out of the
      - core-to-lite hold into ``u_axil.irq`` at SS, 12.3 ps
      - lite-to-core hold into read data bit 20 (``response_rdata[20]``) at FF, 12.1 ps
    * - 1.6 GHz grade
-     - 18 late, 27 early
-     - core-to-lite hold into ``u_axil.irq`` at FF, 18.1 ps, and lite-to-core setup at SS, 18.7 ps
-     - lite-to-core hold into ``u_regs`` at FF, 27.3 ps
+     - 18 late, 20 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 18.2 ps
+     - lite-to-core hold into ``u_regs.response_error`` at FF, 20.6 ps
+   * - metal-only stepping
+     - 18 late, 10 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 18.3 ps
+     - lite-to-core hold from ``u_axil.request_write`` through two spare gates into ``u_regs.response_rdata[1]`` at
+       FF, 10.2 ps
 
 The ECO and functional ECO carry 10 ps of hold uncertainty against the base's 5 ps, which is most of the difference
 in the late bound. The functional ECO's early bound is set by the read data bit that its patch added, whose path
-from the AXI4-Lite request register is short.
+from the AXI4-Lite request register is short, and the metal-only stepping's by the spare gates that set bit 1 of
+the read data, whose path from the request register passes two gates only.
 
 In scan shift both clock ports carry the 10 ns shift clock.
 
@@ -105,7 +111,7 @@ shift mode. No chain mixes the two functional clocks. The four reset synchronize
 Databases
 ---------
 
-Four databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of
+Five databases are delivered. The current controller stepping takes the base database, signed off with 5 ps of
 hold uncertainty and a data transition limit of 120 ps. The ECO database, which the script in ``eco/`` makes from
 the routed base database, has the base's function and is signed off with 10 ps of hold uncertainty and a data
 transition limit of 90 ps. The next stepping takes the third database, which the functional ECO in ``eco2/`` makes
@@ -114,7 +120,13 @@ A's extrinsic. All three have the same ports, pin shapes, outline, macros and cl
 cell of the base, and the functional ECO moves no cell of the ECO database, removes 222 of its cells and adds ten
 flip-flops on existing leaf clock nets. The fourth database, ``sre_1600``, is the next stepping's function laid out
 afresh for a core clock of 1.6 GHz, at the ECO's limits, for the controller's high-end part (see below). It shares
-only the die, ports, pin shapes and pin order with the others.
+only the die, ports, pin shapes and pin order with the others, and it is the only one that carries spare cells. The
+fifth, ``sre_1600_metal``, is the grade's first metal-only stepping: its base layers are the grade's, and it
+changes two reset constants by rewiring the grade's spare cells on V1 to M7.
+
+The three 1.5 GHz databases carry no spare cells, so a change to any of them after its base layers are made needs
+new base layers as well as new metal masks. Release 1.3 withdraws release 1.2's grade, whose layout had no spares:
+the grade's cells, tree, chains, offset bound and views are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -125,46 +137,62 @@ only the die, ports, pin shapes and pin order with the others.
      - ECO
      - Functional ECO
      - 1.6 GHz grade
+     - Metal stepping
    * - stepping
      - current
      - release 1.0's database for the next stepping, kept for a controller that needs 1.0's function
      - next
      - next, high-end part
+     - next, high-end part, first metal-only stepping
    * - clocks
      - 1.5 GHz and 750 MHz
      - 1.5 GHz and 750 MHz
      - 1.5 GHz and 750 MHz
+     - 1.6 GHz and 800 MHz
      - 1.6 GHz and 800 MHz
    * - constraints
      - ``constraints/sre_func.sdc``, ``sre_shift.sdc``
      - the same files with ``eco/*.sdc.patch`` applied by make: hold uncertainty 10 ps, max transition 90 ps
      - the ECO's constraints
      - the ECO's constraints with ``fast/sre_func.sdc.patch``: core period 625 ps
+     - the grade's
    * - RTL
      - ``rtl/``
      - ``rtl/``
      - ``rtl/`` with ``eco2/rtl.patch``, in ``build/eco2/rtl``
      - the functional ECO's RTL
+     - the grade's RTL with ``metal/rtl.patch``, in ``build/metal/rtl``
    * - cells
      - the routed layout of the flow
      - the base cells in their places, plus about 1,700 buffers that the ECO adds for slews and hold
      - the ECO's cells in their places, less the replaced cones, plus the new logic and its repair
-     - a layout of its own, in ``build/fast/eco``
+     - a layout of its own with 66 spare groups, in ``build/fast/eco``
+     - the grade's cells, fillers and taps in their places, 16 spare gates rewired, in ``build/metal``
    * - scan
      - 16 chains of 85 to 1,851 flip-flops
      - the base's chains
      - the base's chains, with the new flip-flops at the ends of chains 1, 3 and 4 (see below)
-     - 16 chains of its own, 86 to 1,852 flip-flops (see below)
+     - 16 chains of its own, 136 to 1,861 flip-flops (see below)
+     - the grade's chains
    * - views
      - ``build/views/base/``
      - ``build/views/eco/``
      - ``build/views/eco2/``
      - ``build/views/1600/``
+     - ``build/views/metal/``
+   * - masks
+     - all
+     - all
+     - all
+     - base layers (every layer up to M1 and V0) and V1 to M9
+     - V1 to M9; every layer up to M1 and V0 from the grade
    * - sign-off
      - ``signoff/sre.toml``
      - ``signoff/sre_eco.toml``, with a ``[frozen]`` table against the base
      - ``signoff/sre_eco2.toml``, with a ``[frozen]`` table against the ECO database
      - ``signoff/sre_1600.toml``, with a ``[frozen]`` table against the base for ports, pins, pin order and outline
+     - ``signoff/sre_1600_metal.toml``, with a ``[frozen]`` table against the grade for base layers, ports, pins,
+       pin order, outline, clock tree and layers V0 and M1
 
 Each database's views, timing models and SDCs belong to its own netlist. The functional ECO appends its new
 flip-flops at the ends of three chains. Chain 1 gains the eight group flags of the stripe combiner and grows from
@@ -238,17 +266,17 @@ clock divided by two, with rising edges aligned, because paths between the two d
 paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, with 600 ps of each 1,250 ps
 period outside the block as before. The stream budgets stay at 270 ps in and 300 ps out, so the neighbours on both
 streams must meet their own paths at 1.6 GHz too. Port budgets count from the mean arrival at the block's
-registers, and the grade's tree is its own (335.3 ps at its latest sink at SS, with 48.0 ps of skew), so the
+registers, and the grade's tree is its own (343.2 ps at its latest sink at SS, with 38.1 ps of skew), so the
 chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
 
 The crossings between the two clocks lie inside the block and are timed with both clock pins switching together.
-On the grade, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` and at most 27 ps before it, less
-the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
+On the grade, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` and at most 20 ps before it (10 ps
+on the metal-only stepping), less the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
 
-The grade's workload power at SS is 186.5 mW against 168.1 mW for the functional ECO database at 1.5 GHz (runs 39
+The grade's workload power at SS is 186.9 mW against 168.1 mW for the functional ECO database at 1.5 GHz (runs 56
 and 24), 11% more for a clock 6.7% faster, since the grade has 17% more cells. Both figures are estimates, because
 most of the power is SRAM power from the typical-only views and the figure per macro that sign-off adds (1.28 mW on
-the grade, 1.2 mW at 1.5 GHz). Its static IR drop reads 1.25% on VDD and 1.09% on VSS, against the limit of 2%.
+the grade, 1.2 mW at 1.5 GHz). Its static IR drop reads 1.17% on VDD and 1.16% on VSS, against the limit of 2%.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
 must use them. They are listed chain by chain in ``doc/chains/1600.txt``, and the table below is written from that
@@ -266,22 +294,36 @@ clocked by ``s_axil_aclk``, the others by ``clk_core``.
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
    * - 0, 2, 5, 6, 8, 10, 11, 13, 15
-     - 1,852
+     - 1,860
      - not inverted
    * - 1, 3, 7, 9, 12, 14
-     - 1,851
+     - 1,861
      - inverted
    * - 4
-     - 86
+     - 136
      - not inverted
 
 .. end of chains 1600
 
+Metal-only stepping of the 1.6 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sre_1600_metal`` takes every layer up to M1 and V0 from the grade, whose closed DEF and netlist
+``make check-held`` holds to the digests in ``runs/released.sha256``, and only V1 to M9 from its own layout. The
+wafers of the grade and of the stepping share their base layers, and the stepping's metal masks fit only those.
+Firmware sees two changes: ``ID`` reads 0x5352_4502 (0x5352_4501 on the grade) and ``DEC_CFG`` resets to
+0x0110_0015, with ``MAX_ITER`` at 21 (0x0110_0014 on the grade). Firmware that writes ``DEC_CFG`` whole for each
+job, as the sequence under Firmware does, sets ``MAX_ITER`` itself and sees no other difference. The revision byte
+``ID[7:0]`` is the only way to tell the stepping from the grade. Cycle counts, ports, pins, chains, the clock tree
+and the offset bound of the AXI4-Lite clock are the grade's. The stepping's timing views in
+``build/views/metal/`` belong to its own netlist, whose response and reset paths through the rewired spares differ
+from the grade's.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/base/``, ``build/views/eco/``, ``build/views/eco2/`` and
-``build/views/1600/`` from the routed layouts as the flow and the ECO stages left them. It never reruns a layout stage for a view, so it builds the layouts first if they
+``make views`` writes the views below into ``build/views/base/``, ``build/views/eco/``, ``build/views/eco2/``,
+``build/views/1600/`` and ``build/views/metal/`` from the routed layouts as the flow and the ECO stages left them. It never reruns a layout stage for a view, so it builds the layouts first if they
 are missing.
 
 .. list-table::

@@ -217,7 +217,7 @@ and reads return 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_4501
+     - identification, with the revision in [7:0]. The value of each database is in the table below.
    * - 0x004
      - ``CTRL``
      - WO
@@ -237,7 +237,7 @@ and reads return 0.
      - RW
      - [7:0] ``MAX_ITER`` (0 is taken as 1), [15:8] ``EM_AFTER`` (0 disables estimation), [19:16] ``EM_ROUNDS``,
        [20] ``EXT_LIMIT`` (next stepping only, reserved in release 1.0), [25:24] ``OFFSET`` (the min-sum offset).
-       Reset 0x0100_0014 in release 1.0 and 0x0110_0014 in the next stepping.
+       The reset value of each database is in the table below.
    * - 0x014
      - ``JOB_TAG``
      - RW
@@ -280,6 +280,25 @@ and reads return 0.
      - RW
      - the same for member B
 
+``ID`` and the reset value of ``DEC_CFG`` differ between the databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Register
+     - Base and ECO (release 1.0)
+     - Functional ECO and 1.6 GHz grade (next stepping)
+     - Metal-only stepping of the grade
+   * - ``ID``
+     - 0x5352_4501
+     - 0x5352_4501
+     - 0x5352_4502
+   * - ``DEC_CFG`` after a core reset
+     - 0x0100_0014
+     - 0x0110_0014
+     - 0x0110_0015
+
 ``RESULT``, ``ITERATIONS`` and ``DECODE_CYCLES`` are cleared by ``CTRL.start`` and hold their values after the job.
 ``DROPPED`` is 0 after a core reset and keeps its value over a lite reset. It counts up to 0xFFFF and stays there. It
 is cleared by a start that the engine takes, also one that ends in a configuration error, and not by an abort, by a
@@ -307,6 +326,15 @@ format. It is 1 after a core reset, and writing it to 0 gives release 1.0's deco
 ``DEC_CFG``, it ignores a write while ``STATUS.busy`` is 1, which is answered with ``SLVERR``. Release 1.0 reads the
 bit as 0 and ignores writes to it, so firmware that writes ``DEC_CFG`` in full must set the bit on the next stepping
 to keep the limit on. The reason for the limit and the figures behind its reset value are in the specification.
+
+Metal-only stepping of the 1.6 GHz grade
+----------------------------------------
+
+The first metal-only stepping of the 1.6 GHz grade changes two register values and nothing else at the ports and
+registers, as the table above gives them. ``DEC_CFG.MAX_ITER`` is 21 after a core reset instead of 20, and the
+revision in ``ID`` is raised by one, so that firmware can tell the stepping from the grade. ``DEC_CFG`` keeps its
+fields and write rules, and a write of the whole register sets ``MAX_ITER`` to the written value, as on every
+database. The reason for 21 is in the specification.
 
 Interrupt
 ---------

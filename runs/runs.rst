@@ -420,6 +420,132 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 23,223
      - ``release_3.rst``
+   * - 45
+     - grade with spares, closing stages; spare flip-flops as tree sinks
+     - -32.2
+     - -1,071.9
+     - 4.8
+     - 0
+     - 0 router
+     - 23,221
+     - ``spares_1.rst``
+   * - 46
+     - as 45, clock gates beside their tree roots
+     - -12.4
+     - -295.2
+     - 4.8
+     - 0
+     - 0 router
+     - 23,175
+     - ``spares_1.rst``
+   * - 47
+     - as 46, the tree evened out once more; stopped after the tree
+     - -96.3
+     - -1,842.7
+     - 4.5
+     - 
+     - 
+     - 22,398
+     - ``spares_1.rst``
+   * - 48
+     - closing stages; core spare flip-flops off the tree, on the nearest register's leaf
+     - -8.5
+     - -8.5
+     - 3.8
+     - 0
+     - 0 router
+     - 23,428
+     - ``spares_1.rst``
+   * - 49
+     - as 48, leaf copies beside far pairs; stopped after detailed route
+     - -33.0
+     - -332.7
+     - 2.9
+     - 0
+     - 0 router
+     - 
+     - ``spares_1.rst``
+   * - 50
+     - as 48, BUFx16f beside the leaf for far pairs; stopped after the tree
+     - -77.1
+     - -211.8
+     - 5.0
+     - 
+     - 
+     - 21,779
+     - ``spares_1.rst``
+   * - 51
+     - closing stages; core spare flip-flops beside a register, on its leaf
+     - 8.2
+     - 0
+     - 4.4
+     - 0
+     - 0 router
+     - 23,293
+     - ``spares_1.rst``
+   * - 52
+     - as 51, two groups in each pin channel
+     - -7.6
+     - -29.5
+     - 4.0
+     - 0
+     - 0 router
+     - 23,063
+     - ``spares_1.rst``
+   * - 53
+     - as 51, tie nets renamed; the grade's layout
+     - 8.2
+     - 0
+     - 4.4
+     - 0
+     - 0 router
+     - 23,293
+     - ``spares_1.rst``
+   * - 54
+     - metal-only stepping, spares on the old data nets
+     - -4.1
+     - -4.1
+     - 4.4
+     - 0
+     - 0 router
+     - 23,293
+     - ``spares_1.rst``
+   * - 55
+     - metal-only stepping, spares ahead of the last hold cell
+     - 8.2
+     - 0
+     - 4.4
+     - 0
+     - 0 router
+     - 23,293
+     - ``spares_1.rst``
+   * - 56
+     - grade sign-off with ``--record``: SIGNOFF PASS
+     - 11.2
+     - 0
+     - 2.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,293
+     - ``spares_1.rst``
+   * - 57
+     - stepping sign-off: SIGNOFF FAIL on its mutants' keep list alone
+     - 11.2
+     - 0
+     - 2.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,293
+     - ``spares_1.rst``
+   * - 58
+     - stepping sign-off with ``--record``: SIGNOFF OPEN, ``frozen`` ``layer/M1`` in ``tb/pending``
+     - 11.2
+     - 0
+     - 2.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,293
+     - ``spares_1.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -450,6 +576,11 @@ the ECO past ``equiv`` and ``grid``, used memory reached the machine's
 47 GB, the kernel stopped a 14 GB process of one run, and both runs were stopped. Every check that had finished by
 then had passed. One sign-off at ``-j 8`` peaked at about 31 GB (runs 39 and 40), so ``make signoff`` runs its
 sign-offs one at a time, 43 to 46 minutes each for the grade.
+
+Rows 45 to 55 lay the 1.6 GHz grade out again with spare cells from its global placement, at 8 threads, and make
+its metal-only stepping on the result; rows 56 to 58 are their sign-offs, one at a time. Their figures are the
+flow's own on the closing stages' extraction, except the sign-off rows. ``spares.png`` marks the grade's spare groups
+on its cell density, drawn by ``make spares-picture``.
 
 ``floorplan.png``, the README's picture, shows the macros, channels and cell density of the base, drawn by
 ``make floorplan-picture``. ``layout.png`` is the routed base layout without the supply mesh above M7, drawn by

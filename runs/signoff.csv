@@ -19,20 +19,37 @@ sre,wire_length_um,1.32308e+06
 sre_1600,bench_cycles,35532
 sre_1600,bench_iteration_cycles,2092
 sre_1600,bench_lanes,64
-sre_1600,cell_area_um2,23223
+sre_1600,cell_area_um2,23293.5
 sre_1600,core_area_um2,83123.8
 sre_1600,die_area_um2,85702.7
 sre_1600,excepted_endpoints,16
 sre_1600,exceptions,8
-sre_1600,hold_slack_ns,0.003499
+sre_1600,hold_slack_ns,0.00282
 sre_1600,iteration_cycles_at_64_lanes,2092
 sre_1600,max_delays_ns,11.875
 sre_1600,period_ns,0.625
-sre_1600,power_mw,186.471
-sre_1600,setup_slack_ns,0.006678
+sre_1600,power_mw,186.944
+sre_1600,setup_slack_ns,0.011237
 sre_1600,synth_cells,90516
-sre_1600,timed_endpoints,119542
-sre_1600,wire_length_um,1.48789e+06
+sre_1600,timed_endpoints,119906
+sre_1600,wire_length_um,1.46851e+06
+sre_1600_metal,bench_cycles,35532
+sre_1600_metal,bench_iteration_cycles,2092
+sre_1600_metal,bench_lanes,64
+sre_1600_metal,cell_area_um2,23293.5
+sre_1600_metal,core_area_um2,83123.8
+sre_1600_metal,die_area_um2,85702.7
+sre_1600_metal,excepted_endpoints,16
+sre_1600_metal,exceptions,8
+sre_1600_metal,hold_slack_ns,0.00282
+sre_1600_metal,iteration_cycles_at_64_lanes,2092
+sre_1600_metal,max_delays_ns,11.875
+sre_1600_metal,period_ns,0.625
+sre_1600_metal,power_mw,186.944
+sre_1600_metal,setup_slack_ns,0.011237
+sre_1600_metal,synth_cells,91060
+sre_1600_metal,timed_endpoints,119906
+sre_1600_metal,wire_length_um,1.46899e+06
 sre_eco,bench_cycles,35532
 sre_eco,bench_iteration_cycles,2092
 sre_eco,bench_lanes,64

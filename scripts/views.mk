@@ -132,7 +132,8 @@ check-views-fails: views
 LITE_OFFSET_base = 16 32
 LITE_OFFSET_eco = 11 27
 LITE_OFFSET_eco2 = 12 12
-LITE_OFFSET_1600 = 18 27
+LITE_OFFSET_1600 = 18 20
+LITE_OFFSET_metal = 18 10
 offset_name = $(word 1,$(LITE_OFFSET_$(1)))_$(word 2,$(LITE_OFFSET_$(1)))
 OFFSET_REPORTS = $(foreach name,$(VIEW_DATABASES),$(foreach corner,$(VIEW_CORNERS), \
 	build/views/$(name)/offset/$(corner)_$(call offset_name,$(name)).txt))
