@@ -311,7 +311,9 @@ function:
 function-eco2: eco2-sources eco2-bench-sources
 	signoff run signoff/sre_eco2.toml --only design,bench,coverage --out build/signoff/function_eco2 -j $(THREADS)
 
-# three branches side by side at pinned thread counts, after the shared patched sources and constraints
+# three branches side by side at pinned thread counts, after the shared patched sources and constraints; the
+# grade's branch runs at the 8 threads of make signoff, because its closed layout must match its digest before the
+# metal-only stepping is built, and a layout repeats exactly only at the thread count that made it
 CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorplan-fails check-route-fails \
 	check-held-m1-fails
 CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
@@ -334,7 +336,7 @@ ci-base:
 	grep -E "^SIGNOFF|^route:|^eco:|^check_route|^pass eco|Verdict" build/ci_base.log
 
 ci-fast:
-	$(MAKE) --no-print-directory -j1 THREADS=6 $(CI_FAST) > build/ci_fast.log 2>&1 || (tail -40 build/ci_fast.log; exit 1)
+	$(MAKE) --no-print-directory -j1 THREADS=8 $(CI_FAST) > build/ci_fast.log 2>&1 || (tail -40 build/ci_fast.log; exit 1)
 	grep -E "^SIGNOFF|^route:|^metal:|^check_route|Verdict" build/ci_fast.log
 
 clean:
