@@ -108,3 +108,24 @@ the output pins of the 16 spares, the spare inputs that the router entered at an
 and the tie nets routed again. ``make check-held-m1`` found the M1 wires of both DEFs equal and every one of the 86
 vias' M1 enclosures inside a single M1 pin rectangle, so the stepping changes no M1 shape outside the pins. The item
 stays in ``tb/pending`` as a limit of the check.
+
+Own checks and hand-off checks
+------------------------------
+
+The own checks ran on both layouts between and after the sign-offs, one at a time to stay within the machine's
+memory beside a sign-off, with the settings of ``make own-checks-fast`` and ``make own-checks-metal``. The clock
+report passed at SS, TT and FF in both modes on both layouts, with the same figures, since the stepping changes no
+clock net: 343.2 ps of insertion and 38.1 ps of skew on the core clock at SS, 6.1 ps on the lite clock, and 67.8 ps
+of clock slew at worst. The floorplan and scan check passed on the grade's placement, which the stepping keeps.
+Every one of the 16 chains shifted its pattern on both netlists and matched ``doc/chains/1600.txt``. The four-state
+check passed on the grade's RTL and netlist and on the stepping's with ``+id=53524502``, whose netlist returned the
+new ``ID`` through the rewired spares. The cell mix read 19.3% SLVT and 5.73% hold cells on both. The equivalence
+proof found the grade's closed netlist equal to the next stepping's RTL and the stepping's netlist equal to its own
+RTL, and, run once by hand, found the stepping's netlist different from the grade's RTL at 18 points.
+
+The views of both were written again. ``make check-views`` matched sign-off's setup and hold WNS within 0.05 ps at
+every corner and mode on both, and ``make check-models`` held every port's Liberty model within 0.7 ps of flat
+timing. The lite clock's offset bounds were read from the views at SS, TT and FF. On the grade the late bound is set
+by the core-to-lite hold into ``u_axil.irq`` at FF (18.2 ps) and the early one by the lite-to-core hold into
+``u_regs.response_error`` at FF (20.6 ps). On the stepping the early bound falls to 10.2 ps, from
+``u_axil.request_write`` through two spare ``AO21x1`` into ``u_regs.response_rdata[1]``.
