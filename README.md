@@ -222,8 +222,8 @@ stepping's sign-off), runs their sign-offs and every own check on each, and fail
 check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
 between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
 which compares the timing models with flat timing of the view netlists.
-`.ci/run` installs what the tests need and calls `make ci`, which took 16 minutes on a clean checkout of commit
-3d9bf7f with an empty home folder, beside a run of `make check-hand-off`.
+`.ci/run` installs what the tests need and calls `make ci`, which took 15 minutes on a clean checkout of commit
+56d3983 with an empty home folder, beside a run of `make check-hand-off` on the grade and the stepping.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
