@@ -178,15 +178,21 @@ floorplan-picture: $(FLOW)/final.def flow/floorplan_picture.py
 CLOCK_LIMITS = MAX_INSERTION=380 MAX_SKEW=60 MAX_SLEW=70
 CLOCK_LAYOUT ?= $(FLOW)
 CLOCK_SDC_DIR ?= constraints
+# sessions at a time, about 2 GB each on the grade; make signoff runs three beside a sign-off
+CLOCK_JOBS ?= 6
 CLOCK_VIEWS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(CLOCK_LAYOUT)/clock/$(mode)_$(corner).txt))
 
 clock-report: $(CLOCK_LAYOUT)/final.def $(CLOCK_LAYOUT)/final.spef scripts/clock_report.tcl
-	@mkdir -p $(CLOCK_LAYOUT)/clock; status=0; \
+	@mkdir -p $(CLOCK_LAYOUT)/clock; status=0; started=0; \
 	for view in $(CLOCK_VIEWS); do \
 		name=$$(basename $$view .txt); mode=$${name%_*}; corner=$${name#*_}; \
 		DEF=$(CLOCK_LAYOUT)/final.def SPEF=$(CLOCK_LAYOUT)/final.spef CORNER=$$corner MODE=$$mode \
 			SDC=$(CLOCK_SDC_DIR)/sre_$$mode.sdc REPORT=$$view $(CLOCK_LIMITS) openroad -exit scripts/clock_report.tcl \
 			> $(CLOCK_LAYOUT)/clock/$$name.log 2>&1 & \
+		started=$$((started + 1)); \
+		if [ $$started -ge $(CLOCK_JOBS) ]; then \
+			for job in $$(jobs -p); do wait $$job || status=1; done; started=0; \
+		fi; \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for view in $(CLOCK_VIEWS); do test -s $$view || { echo "no report: $$view"; status=1; }; done; \
@@ -205,30 +211,53 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 # stepping's functional ECO, then on the 1.6 GHz grade and its metal-only stepping, whose start must match its
 # digests first; add further checks to OWN_CHECKS. SIGNOFF_FLAGS passes --record or --release, and
 # FAST_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS the grade's and the stepping's own, which default to the same.
+# One sign-off runs at a time (about 31 GB at its peak). The own checks of each database run beside the next
+# database's sign-off with three clock-report sessions at a time, and the grade's own checks and then the hand-off
+# checks beside the stepping's sign-off; their output follows each sign-off's. Used memory is logged every 30 s in
+# build/signoff/memory.log, the steps' start times in build/signoff/steps.log, and the peak is printed at the end.
 OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 METAL_SIGNOFF_FLAGS ?= $(FAST_SIGNOFF_FLAGS)
+SIGNOFF_LOG = build/signoff
+BESIDE = $(MAKE) --no-print-directory -k CLOCK_JOBS=3
 own-checks: $(OWN_CHECKS)
 
 signoff: $(FLOW)/final.gds $(FLOW)/final.def $(ECO)/final.gds $(ECO)/final.def eco-sdc $(ECO2)/final.gds \
 		$(ECO2)/final.def eco2-sources eco2-bench-sources $(FAST_ECO)/final.gds $(FAST_ECO)/final.def fast-sdc \
 		$(METAL)/final.gds $(METAL)/final.def metal-sources metal-bench-sources metal-synth views
-	@status=0; \
+	@mkdir -p $(SIGNOFF_LOG); : > $(SIGNOFF_LOG)/steps.log; status=0; \
+	scripts/memory_log.sh $$$$ $(SIGNOFF_LOG)/memory.log 30 & \
+	step() { echo "$$(date -u +%H:%M:%S) $$1" >> $(SIGNOFF_LOG)/steps.log; echo "make signoff: $$1"; }; \
+	step "digests of the released databases"; \
 	$(MAKE) --no-print-directory check-released || status=1; \
+	step "sign-off of sre"; \
 	signoff run signoff/sre.toml --out build/signoff/sre -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	step "sign-off of sre_eco, own checks of sre beside it"; \
+	$(BESIDE) own-checks > $(SIGNOFF_LOG)/own_sre.log 2>&1 & own=$$!; \
 	signoff run signoff/sre_eco.toml --out build/signoff/sre_eco -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
+	wait $$own || status=1; cat $(SIGNOFF_LOG)/own_sre.log; \
+	step "sign-off of sre_eco2, own checks of sre_eco beside it"; \
+	$(BESIDE) own-checks-eco > $(SIGNOFF_LOG)/own_sre_eco.log 2>&1 & own=$$!; \
 	signoff run signoff/sre_eco2.toml --out build/signoff/sre_eco2 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-eco2 || status=1; \
+	wait $$own || status=1; cat $(SIGNOFF_LOG)/own_sre_eco.log; \
+	step "sign-off of sre_1600, own checks of sre_eco2 beside it"; \
+	$(BESIDE) own-checks-eco2 > $(SIGNOFF_LOG)/own_sre_eco2.log 2>&1 & own=$$!; \
 	signoff run signoff/sre_1600.toml --out build/signoff/sre_1600 -j $(THREADS) $(FAST_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-fast || status=1; \
+	wait $$own || status=1; cat $(SIGNOFF_LOG)/own_sre_eco2.log; \
+	step "digests of the grade"; \
 	$(MAKE) --no-print-directory check-held || status=1; \
+	step "sign-off of sre_1600_metal, own checks of sre_1600 and hand-off checks beside it"; \
+	{ beside=0; $(BESIDE) own-checks-fast > $(SIGNOFF_LOG)/own_sre_1600.log 2>&1 || beside=1; \
+		echo "$$(date -u +%H:%M:%S) hand-off checks beside the sign-off of sre_1600_metal" >> $(SIGNOFF_LOG)/steps.log; \
+		$(BESIDE) check-hand-off > $(SIGNOFF_LOG)/hand_off.log 2>&1 || beside=1; exit $$beside; } & own=$$!; \
 	signoff run signoff/sre_1600_metal.toml --out build/signoff/sre_1600_metal -j $(THREADS) $(METAL_SIGNOFF_FLAGS) \
 		|| status=1; \
+	wait $$own || status=1; cat $(SIGNOFF_LOG)/own_sre_1600.log $(SIGNOFF_LOG)/hand_off.log; \
+	step "own checks of sre_1600_metal"; \
 	$(MAKE) --no-print-directory -k own-checks-metal check-held-m1 || status=1; \
-	$(MAKE) --no-print-directory -k check-hand-off || status=1; \
+	step "end"; \
+	python3 scripts/memory_peak.py $(SIGNOFF_LOG)/memory.log --steps $(SIGNOFF_LOG)/steps.log || status=1; \
 	exit $$status
 
 # the views of all four databases against sign-off, the lite clock's offset bound and flat timing
