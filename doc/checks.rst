@@ -56,7 +56,10 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
 The ECO layout gets the same checks on its own files, through ``make own-checks-eco``: the clock report on its DEF
 and SPEF with its own SDCs, the scan shift, the four-state check and the threshold mix on its netlist and DEF, the
 count of changed cells, and the equivalence proof of its netlist against the RTL (``make eq-eco``). Their products
-go to ``build/checks_eco/`` and ``build/eco/``. ``make signoff`` runs them after the ECO's sign-off.
+go to ``build/checks_eco/`` and ``build/eco/``. ``make signoff`` runs each database's own checks beside the next
+database's sign-off, with three clock-report sessions at a time (``CLOCK_JOBS=3``, six by default), and the grade's
+own checks and then the hand-off checks beside the stepping's sign-off. Their output follows the sign-off's in the
+log, and any failure fails ``make signoff``.
 
 The 1.6 GHz grade gets them through ``make own-checks-fast``, and its metal-only stepping through ``make
 own-checks-metal``, with the grade's chain table and ``FOURSTATE_ARGS=+id=53524502``, so that the four-state bench
