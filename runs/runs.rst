@@ -546,12 +546,59 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 23,293
      - ``spares_1.rst``
+   * - 59
+     - base sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 0.7
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,260
+     - ``release_4.rst``
+   * - 60
+     - ECO sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,381
+     - ``release_4.rst``
+   * - 61
+     - functional ECO sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 24.4
+     - 0
+     - 1.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,549
+     - ``release_4.rst``
+   * - 62
+     - grade sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 11.2
+     - 0
+     - 2.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,293
+     - ``release_4.rst``
+   * - 63
+     - stepping sign-off in ``make signoff``, no flag: SIGNOFF OPEN, ``frozen`` ``layer/M1`` in ``tb/pending``
+     - 11.2
+     - 0
+     - 2.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 23,293
+     - ``release_4.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
 65c9e17 whose layouts are byte for byte those of runs 18, 19 and 24. Rows 41 to 44 are the release run of release
 1.2, one ``make signoff`` on a clean checkout of commit 8715556 whose layouts are byte for byte those of runs 18,
-19, 24 and 40.
+19, 24 and 40. Rows 59 to 63 are the release run of release 1.3, one ``make signoff`` on a clean checkout of
+commit beb3f9d with an empty build folder, whose held layouts are byte for byte those of runs 18, 19, 24 and 56,
+and whose stepping the metal ECO built again on that grade.
 
 Rows 25 and 26 ran on commit a2acccc, on the databases of runs 18 and 19 as the cache held them (a clean build
 of the ECO database is byte-identical), after the views' SDCs changed. Those SDCs are not sign-off inputs, so the

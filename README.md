@@ -17,20 +17,21 @@ The routed view of the same layout is `runs/layout.png`. The 1.6 GHz grade with 
 
 ## Status
 
-Release 1.2 (commit 8715556, [runs/release_3.rst](runs/release_3.rst)) is the last declared release. Since then
-the 1.6 GHz grade has been laid out again with 66 spare groups, and its first metal-only stepping `sre_1600_metal`
-has been made on it. Release 1.3 will declare both and withdraw release 1.2's grade, which has no spares, after one
-clean `make signoff SIGNOFF_FLAGS=--release` of all five databases. That run has not been made yet.
+Release 1.3 (commit beb3f9d, [runs/release_4.rst](runs/release_4.rst)) is the last declared release: the base,
+ECO and functional ECO of release 1.1 and the 1.6 GHz grade `sre_1600` with its 66 spare groups. It withdraws
+release 1.2's grade, which has no spare cells. The grade's metal-only stepping `sre_1600_metal` is built and signed
+off in the same run, but is not signed off: its sign-off is open on one item that the check cannot pass on this
+kit (below), so it is not part of the release.
 
-- Base, ECO and functional ECO: as released in 1.2, runs 18, 19 and 24 recorded, runs 41 to 43 with `--release`.
-  `make check-released` holds their DEFs and netlists to release 1.1's digests in `runs/released.sha256`, and passed
-  on the build of commit 030b86c, whose changes to the tree and stitch stages apply only to a layout with spares.
-- 1.6 GHz grade with spares: `SIGNOFF PASS sre_1600: 29 passed` with `--record` (run 56, build of commit 030b86c,
-  [runs/spares_1.rst](runs/spares_1.rst)). Its closed DEF and netlist are held by digest in `runs/released.sha256`
-  from commit 030b86c on, and `make check-held` runs before the metal stepping is built or signed off.
-- Metal-only stepping: run 58 with `--record`, build of commit 2439168, `SIGNOFF OPEN sre_1600_metal`, with every check
-  passed but sign-off `frozen`, whose item `layer/M1` stays in `tb/pending` as a limit of the check (below). The
-  stepping is not signed off.
+- Base, ECO and functional ECO: runs 18, 19 and 24 recorded, runs 59 to 61 with `--release` in release 1.3's run.
+  `make check-released` holds their DEFs and netlists to release 1.1's digests in `runs/released.sha256`.
+- 1.6 GHz grade with spares: `SIGNOFF PASS sre_1600` with `--record` (run 56, build of commit 030b86c,
+  [runs/spares_1.rst](runs/spares_1.rst)) and with `--release` (run 62, build of commit beb3f9d). Its closed DEF
+  and netlist are held by digest in `runs/released.sha256`, and `make check-held` runs before the metal stepping
+  is built or signed off.
+- Metal-only stepping: run 58 with `--record` (build of commit 2439168) and run 63 in release 1.3's run, both
+  `SIGNOFF OPEN sre_1600_metal`, with every check passed but sign-off `frozen`, whose item `layer/M1` stays in
+  `tb/pending` as a limit of the check (below). The stepping is not signed off.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
@@ -42,7 +43,7 @@ hold and transition limits. Its metal-only stepping resets `DEC_CFG.MAX_ITER` to
 made by rewiring 16 spare gates and tie connections on the grade's closed database, and takes its base layers from
 the grade. The integration notes say what differs between the five.
 
-| Target | Limit | Base, runs 18, 28 and 41 | ECO, runs 19, 29 and 42 | Functional ECO, runs 24, 30 and 43 | 1.6 GHz grade with spares, run 56 | Metal stepping, run 58 | Source |
+| Target | Limit | Base, runs 18, 28, 41 and 59 | ECO, runs 19, 29, 42 and 60 | Functional ECO, runs 24, 30, 43 and 61 | 1.6 GHz grade with spares, runs 56 and 62 | Metal stepping, runs 58 and 63 | Source |
 |---|---|---|---|---|---|---|---|
 | core clock | 666.65 ps, 625 ps on the grade | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | setup +11.2 ps at SS, +113.5 ps at TT, +152.8 ps at FF, at 625 ps | setup +11.2 ps at SS, +113.2 ps at TT, +152.6 ps at FF, at 625 ps | sign-off `slack`, func |
 | hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | +2.8 ps (func and shift FF) | +2.8 ps (func and shift FF) | sign-off `slack` |
@@ -85,8 +86,8 @@ database from its views alone and matched sign-off's setup and hold WNS within 0
 modes on all four databases ([runs/view_timing.rst](runs/view_timing.rst)). `make check-models` holds each
 Liberty timing model to flat timing of the view netlist at every data port, within 2 ps (0.82 ps at worst), and
 `make check-lite-offset` holds the crossings between the two clocks to each database's bound on the offset of the
-AXI4-Lite clock at the pins. All three passed on the databases of release 1.2
-([runs/release_3.rst](runs/release_3.rst)).
+AXI4-Lite clock at the pins. All three passed on the five databases of release 1.3's run, beside the stepping's
+sign-off ([runs/release_4.rst](runs/release_4.rst)).
 
 Open items, none of which fails a check:
 
@@ -94,13 +95,15 @@ Open items, none of which fails a check:
   of M1, since DEF writes the V1 via on M1, and the stepping has 49 new and 37 removed ones: on the 16 spare outputs,
   which are open in the grade, and where the router entered a spare input or a tie net at another place than the
   grade's route. On ASAP7 every cell pin is on M1, so the check cannot hold M1 while V1 changes, and the item stands
-  in `tb/pending` as a limit of the check. `make check-held-m1` stands in for it: the M1 wires of both layouts are
+  in `tb/pending` as a limit of the check; run 63 with sign-off 1.6d lists it again. `make check-held-m1` stands in for it: the M1 wires of both layouts are
   equal, and every changed via's M1 enclosure lies inside an M1 pin. Vias drawn in the grade on every spare pin
   would let the check pass, and the grade's base layers are now held, so only a later grade layout can add them.
-- Release 1.3's run, one clean `make signoff SIGNOFF_FLAGS=--release` of all five databases, has not been made.
-  Two sign-offs side by side at `-j 4` ran out of the machine's 47 GB ([runs/runs.rst](runs/runs.rst)), so `make
-  signoff` signs off one database at a time: 221 minutes for four and 34 for the hand-off checks in release 1.2,
-  and about 35 minutes more for the stepping (runs 56 to 58).
+- `make signoff` took 354 minutes for release 1.3's run from an empty build folder, over the issue's aim of
+  about five and a half hours. The five layouts and their views stood after 63 minutes, with no earlier results
+  to reuse, and the five sign-offs 46 to 59 minutes each, where release 1.2's took 38 to 49:
+  sign-off's routing check alone took 2,775 to 3,535 s against 2,268 to 2,955 s. Two sign-offs side by side at
+  `-j 4` ran out of the machine's 47 GB ([runs/runs.rst](runs/runs.rst)), so they run one at a time, and the own
+  checks and hand-off checks run beside them instead, with used memory at 29.6 GB at its peak.
 - The three 1.5 GHz databases carry no spare cells, so a change to any of them after its base layers are made
   needs new base layers too. The spares of the grade cannot serve a change repeated in every lane (a register or a
   select in each of the 64 lanes), and a channel's group lies 42 um from the channel's ends, where only its buffer
@@ -168,6 +171,18 @@ sign-off with the release bars and every own check, and ended without an error i
 ([runs/release_3.rst](runs/release_3.rst)). The controller's high-end part takes the grade in the released block's
 place. What stays open is listed above.
 
+## Release 1.3
+
+Release 1.3 is the three databases of release 1.1 and the 1.6 GHz grade `sre_1600` with spare cells, as the scripts
+of commit beb3f9d build them, with the figures above. One `make signoff SIGNOFF_FLAGS=--release
+METAL_SIGNOFF_FLAGS=` on a clean checkout with the lock beside it and an empty build folder built the five layouts
+(the four held ones byte for byte those of their digests), signed off the four with the release bars in runs 59 to
+62, ran every own check and the hand-off checks, and signed off the metal-only stepping without a flag in run 63
+([runs/release_4.rst](runs/release_4.rst)). The run ended without an error in 354 minutes, and run 63 is SIGNOFF
+OPEN on its `tool:` row alone. The controller's high-end part takes the grade of
+release 1.3, and release 1.2's grade, which has no spare cells, is withdrawn. The stepping's metal masks are not
+released. What stays open is listed above.
+
 ## Documents
 
 | Document | Content |
@@ -214,16 +229,17 @@ equivalence proof. The mutants of the functional ECO, the grade and the stepping
 keep CI near half an hour.
 `make signoff` rebuilds the five databases from a clean checkout to GDS, checks that the three released ones and
 the grade are byte for byte those of the digests (`make check-released`, and `make check-held` again before the
-stepping's sign-off), runs their sign-offs and every own check on each, and fails where any of them fails;
+stepping's sign-off), runs their sign-offs one at a time with each database's own checks beside the next sign-off,
+logs used memory every 30 s, and fails where any of them fails;
 `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off, `FAST_SIGNOFF_FLAGS` to the grade's and
 `METAL_SIGNOFF_FLAGS` to the stepping's alone.
 `make views` writes the hand-off views of the databases into `build/views/base`, `build/views/eco`,
-`build/views/eco2`, `build/views/1600` and `build/views/metal`. `make check-hand-off`, the last step of `make signoff`, runs `make
-check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
+`build/views/eco2`, `build/views/1600` and `build/views/metal`. `make check-hand-off`, which `make signoff` runs beside
+the stepping's sign-off, runs `make check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
 between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
 which compares the timing models with flat timing of the view netlists.
-`.ci/run` installs what the tests need and calls `make ci`, which took 15 minutes on a clean checkout of commit
-56d3983 with an empty home folder, beside a run of `make check-hand-off` on the grade and the stepping.
+`.ci/run` installs what the tests need and calls `make ci`, which took 17 minutes on a clean checkout of commit
+1254268 with an empty home folder, beside the last own checks of release 1.3's run.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
