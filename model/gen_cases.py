@@ -322,6 +322,13 @@ def check_max_iter_reset(outcome, failing, case, code):
     assert not np.array_equal(shorter.frames[0][2], outcome.frames[0][2]), "the last iteration changes no frame"
 
 
+# the shortest job that checks a whole frame: one read without errors, decoded in one iteration
+def check_after_abort(outcome, failing, case, code):
+    a = outcome.members[0]
+    assert not case.two_members and case.reads_a == 1 and a.converged and a.iterations == 1
+    assert outcome.input_beats == 256 and len(outcome.frames) == 1 and all(delivered(outcome, failing))
+
+
 # em_edges runs six reads with the seven-read table, so bin 7 is empty and its nonzero entry must survive
 CASES = [
     (Case("workload", seed=2, sigma=0.48, drift=-0.5, reads_a=7, reads_b=7, good=3,
@@ -352,6 +359,7 @@ CASES = [
           em_after=2, em_rounds=1, tag=18, ext_limit=True), check_em_member_b_limited),
     (Case("max_iter_reset", seed=61, sigma=0.55, reads_a=3, max_iter=21, tag=5, ext_limit=True),
      check_max_iter_reset),
+    (Case("after_abort", seed=90, sigma=0.2, reads_a=1, max_iter=4, tag=19), check_after_abort),
 ]
 
 

@@ -56,10 +56,12 @@ module sre_axil (
   logic   read_taken;
 
   // the readies are registered pulses, one cycle after the request is seen, so that no input reaches an
-  // output in the same cycle. A write is taken ahead of a read presented with it. Only a transfer seen at the
-  // ports counts, so nothing is taken while the reset pin is low and the outputs are forced low.
-  assign write_taken = s_axil_awready && s_axil_wready && s_axil_awvalid && s_axil_wvalid;
-  assign read_taken = s_axil_arready && s_axil_arvalid;
+  // output in the same cycle. A write is taken ahead of a read presented with it. The transfer terms use the
+  // registers, not the port outputs that the reset pin forces low, so that no register sees the pin's
+  // asynchronous fall: a write or read in its accept cycle when the pin falls is taken whole, and the
+  // reset, two edges later, drops its response.
+  assign write_taken = awready && wready && s_axil_awvalid && s_axil_wvalid;
+  assign read_taken = arready && s_axil_arvalid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,14 +163,14 @@ module sre_axil (
 
         // responses
         STATE_WRITE_RESPONSE: begin
-          if (s_axil_bvalid && s_axil_bready) begin
+          if (bvalid && s_axil_bready) begin
             bvalid <= 1'b0;
             state <= STATE_IDLE;
           end
         end
 
         STATE_READ_RESPONSE: begin
-          if (s_axil_rvalid && s_axil_rready) begin
+          if (rvalid && s_axil_rready) begin
             rvalid <= 1'b0;
             state <= STATE_IDLE;
           end

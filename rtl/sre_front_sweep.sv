@@ -289,13 +289,15 @@ module sre_front_sweep (
     end
   end
 
-  // checks: a row lands only when no drain of an older pair still has to read its column
+  // checks: a row lands only when no drain of an older pair still has to read its column. An abort
+  // stops the drains but not the rows already in flight, and the transposer's contents are then
+  // discarded, so the order checks hold for sweeps that were not aborted.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !row_valid | (((drains_left == 3'd0) | (drain_address[7:2] == row_address[7:2]))
+    aborted | !row_valid | (((drains_left == 3'd0) | (drain_address[7:2] == row_address[7:2]))
                 & (!drain_issue | (drain_address[7:2] == row_address[7:2]))
                 & (!drain_valid[1] | (drain_stage_address[1][7:2] == row_address[7:2]))
                 & (!drain_valid[2] | (drain_stage_address[2][7:2] == row_address[7:2]))));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !arm | (drains_left == 3'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) aborted | !arm | (drains_left == 3'd0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'd4);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) em_valid |=> !em_valid);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !((load_start | unload_start) & busy));

@@ -145,6 +145,9 @@ module sre_ingest (
     end
   end
 
+  // A beat taken while no frame is open and without the first-beat mark is counted as dropped even
+  // when an abort arrives before or in its check cycle. An abort leaves frame_open as it is, so a
+  // beat taken inside the frame that the abort ends is not counted; the next start clears it.
   assign check      = input_valid & running & !ingest_abort;
   assign failure    = check & !discard & (kind_error | frame_error);
   assign take       = check & !discard & !kind_error & !frame_error;
@@ -179,7 +182,7 @@ module sre_ingest (
     end else begin
       ingest_done    <= finishing & !stage2_valid & !stage3_valid & !stage4_valid;
       ingest_error   <= failure;
-      ingest_dropped <= check & discard;
+      ingest_dropped <= input_valid & discard;
       if (failure) begin
         ingest_error_code <= kind_error ? 3'd2 : 3'd1;
       end
@@ -200,8 +203,7 @@ module sre_ingest (
         ready   <= running_next & !ready;
         running <= running_next;
         if (ingest_abort) begin
-          finishing  <= 1'b0;
-          frame_open <= 1'b0;
+          finishing <= 1'b0;
         end
         if (job_end) begin
           finishing <= 1'b1;

@@ -203,6 +203,27 @@ module sre_tb;
       irq_seen = 1'b1;
   end
 
+  // last rise of irq
+  realtime irq_rise_time = 0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
+  // beats discarded outside a frame, counted at the port
+  bit      stream_frame_open = 1'b0;
+  int      stream_discarded = 0;
+  realtime stream_taken_time = 0;
+
+  always @(posedge clk_core) begin
+    if (s_axis_rd_tvalid === 1'b1 && s_axis_rd_tready === 1'b1) begin
+      stream_taken_time = $realtime;
+      if (stream_frame_open || s_axis_rd_tuser[0])
+        stream_frame_open = !s_axis_rd_tlast;
+      else
+        stream_discarded++;
+    end
+  end
+
   // run state
   string  test_name = "workload";
   string  case_dir = "tests/cases/";
@@ -1447,6 +1468,217 @@ module sre_tb;
       clear_irq();
     endtask
 
+    // frames made by the bench, the same in every job of a sweep and in every simulator
+    longint unsigned pattern_state = 64'd1;
+
+    function logic [31:0] pattern_next();
+      pattern_state = pattern_state ^ (pattern_state << 13);
+      pattern_state = pattern_state ^ (pattern_state >> 7);
+      pattern_state = pattern_state ^ (pattern_state << 17);
+      return pattern_state[63:32];
+    endfunction
+
+    task push_pattern_frame(input int kind);
+      logic [127:0] data;
+      for (int beat = 0; beat < 256; beat++) begin
+        for (int word = 0; word < 4; word++)
+          data[32 * word +: 32] = pattern_next();
+        u_source.beats.push_back({3'b0, beat == 255, 5'b0, 2'(kind), beat == 0, data});
+      end
+    endtask
+
+    // A job of random frames whose tables never converge: bins 0 and 1, the only ones that one read fills, near
+    // +5 and -5, the rest random. The estimator rewrites the tables, so each job writes them again.
+    task sweep_job_start(input bit two_members, input int zero_llr, input int one_llr, output realtime started);
+      pattern_state = 64'h9e37_79b9_7f4a_7c15;
+      shadow_write(JOB_CFG, two_members ? 32'h113 : 32'h002, 4'hf);
+      shadow_write(DEC_CFG, 32'h0101_0103, 4'hf);
+      for (int b = 0; b < 8; b++) begin
+        shadow_write(TABLE_A + 12'(4 * b), b == 0 ? 32'(zero_llr) : b == 1 ? 32'(one_llr) : pattern_next(), 4'hf);
+        shadow_write(TABLE_B + 12'(4 * b), b == 0 ? 32'd5 : b == 1 ? -32'sd5 : pattern_next(), 4'hf);
+      end
+      shadow_write(IRQ_ENABLE, 32'h3, 4'hf);
+      u_source.gap_percent = 0;
+      u_monitor.ready_percent = 100;
+      push_pattern_frame(0);
+      if (two_members) begin
+        push_pattern_frame(1);
+        push_pattern_frame(2);
+      end
+      job_taken_before = u_source.taken;
+      job_beats_before = u_monitor.beats;
+      write_reg(CTRL, 32'h1);
+      engine_busy = 1'b1;
+      started = u_lite.write_taken_time;
+    endtask
+
+    function int cycles_after(input realtime from, input realtime to);
+      return int'((to - from) / core_period);
+    endfunction
+
+    // STATUS read back to back through member B's load after the extrinsic phase, or member A's after an
+    // estimate. The times are the handshakes of the last read before the load, the first and last reads in it
+    // and the first read after it, in core cycles after the start's handshake.
+    task watch_load(input bit member_b, input realtime started, output int times[4]);
+      logic [31:0] status;
+      longint begin_cycle;
+      bit after_phase;
+      bit in_load;
+      int at;
+
+      begin_cycle = cycle;
+      after_phase = 1'b0;
+      in_load = 1'b0;
+      times = '{0, 0, 0, 0};
+      forever begin
+        read_reg(STATUS, status);
+        at = cycles_after(started, u_lite.read_taken_time);
+        if (!in_load && after_phase && status[6:4] == 3'd2 && status[8] == member_b) begin
+          in_load = 1'b1;
+          times[1] = at;
+        end
+        else if (!in_load) begin
+          times[0] = at;
+          after_phase = status[6:4] == (member_b ? 3'd5 : 3'd4);
+        end
+        else if (status[6:4] != 3'd2) begin
+          times[3] = at;
+          break;
+        end
+        times[2] = at;
+        if (!status[0] || cycle - begin_cycle > 30000) begin
+          fail($sformatf("the load of member %0d not seen, STATUS 0x%08h", member_b, status));
+          break;
+        end
+      end
+    endtask
+
+    // A whole job. Two iterations and the output sweep follow the load on a fixed schedule, so the first
+    // corrected beat shows the load's phase against the AXI4-Lite clock.
+    task calibrate_member_a(input int zero_llr, input int one_llr, output int times[4], output int output_at);
+      realtime started;
+      longint waited;
+
+      sweep_job_start(1'b0, zero_llr, one_llr, started);
+      for (int i = 0; i < 256; i++)
+        u_monitor.expected.push_back({i == 255, shadow[JOB_TAG >> 2][4:0], 1'b0, 1'b0, i == 0, 128'b0});
+      u_monitor.check_data = 1'b0;
+      watch_load(1'b0, started, times);
+      wait_corrected(job_beats_before + 1, 20000);
+      output_at = cycles_after(started, u_monitor.taken_time);
+      wait_irq(5000, waited);
+      engine_busy = 1'b0;
+      pending = 2'b01;
+      u_monitor.check_data = 1'b1;
+      if (u_monitor.expected.size() != 0)
+        fail($sformatf("%0d corrected beats missing in a job of random frames", u_monitor.expected.size()));
+      u_monitor.expected.delete();
+      read_check(RESULT, 32'h0003_0101);
+      read_check(ITERATIONS, 32'd3);
+      clear_irq();
+    endtask
+
+    // member B's load watched, then an abort in its decode
+    task calibrate_member_b(input int zero_llr, input int one_llr, output int times[4]);
+      realtime started;
+      longint waited;
+
+      sweep_job_start(1'b1, zero_llr, one_llr, started);
+      watch_load(1'b1, started, times);
+      write_reg(CTRL, 32'h2);
+      wait_irq(64 + 4, waited);
+      engine_busy = 1'b0;
+      pending = 2'b11;
+      read_check(RESULT, 32'h41, 32'h0000_0071);
+      clear_irq();
+    endtask
+
+    // An aborted job and the next one, whose frame must be right. The abort is posted six core cycles ahead of
+    // its handshake, because the master presents it on the next AXI4-Lite edge and the front end takes it two
+    // edges later.
+    task load_abort_step(input bit member_b, input int zero_llr, input int one_llr, input int at);
+      realtime started;
+      longint job_cycles;
+      int taken_at;
+      int ended;
+
+      sweep_job_start(member_b, zero_llr, one_llr, started);
+      while ($realtime < started + (at - 6) * core_period)
+        core_wait(1);
+      write_reg(CTRL, 32'h2);
+      taken_at = cycles_after(started, u_lite.write_taken_time);
+      wait_irq(200, job_cycles);
+      ended = cycles_after(u_lite.write_taken_time, irq_rise_time);
+      engine_busy = 1'b0;
+      pending = 2'b11;
+      if (taken_at != at)
+        fail($sformatf("the abort write was taken %0d core cycles into the job, want %0d", taken_at, at));
+      if (ended > 64 + 3)
+        fail($sformatf("an abort %0d core cycles into the job ended it %0d core cycles after the write", taken_at,
+                       ended));
+      read_check(RESULT, 32'h41, 32'h0000_0071);
+      read_check(ITERATIONS, member_b ? 32'd3 : 32'd1);
+      read_check(STATUS, 32'h0, 32'h0000_0071);
+      read_check(IRQ_STATUS, 32'h3);
+      if (u_monitor.beats != job_beats_before)
+        fail($sformatf("a job aborted %0d core cycles in sent corrected beats", taken_at));
+      if (u_source.taken != job_taken_before + (member_b ? 768 : 256))
+        fail($sformatf("a job aborted %0d core cycles in took %0d read beats", taken_at,
+                       u_source.taken - job_taken_before));
+      clear_irq();
+      run_case("after_abort", 0, 100, 1'b0, 1'b0, 0, job_cycles);
+    endtask
+
+    task load_abort_sweep(input bit member_b, input int zero_llr, input int one_llr, input int from, input int to);
+      $display("aborts in member %s's load with bins 0 and 1 at %0d and %0d, %0d to %0d core cycles after the start",
+               member_b ? "B" : "A", zero_llr, one_llr, from, to);
+      for (int at = from; at <= to; at += 2)
+        load_abort_step(member_b, zero_llr, one_llr, at);
+    endtask
+
+    // Aborts in a load that follows another sweep. A job for every core cycle of the load would take too long,
+    // so the aborts cover two 8-cycle pair steps from just before the load, and the last two steps of member A's
+    // load. A write is taken only on an AXI4-Lite edge, so each sweep meets every other core cycle of a step, and
+    // the other cycles come from a table whose estimate is one core cycle longer or shorter. Member A's first
+    // corrected beat shows which table that is. No fixed schedule ties member B's load to an output, and
+    // TABLE_A[0] at +6 moves it by one core cycle.
+    task load_aborts();
+      int zero_llr[6];
+      int one_llr[6];
+      int times[4];
+      int first_times[4];
+      int output_at;
+      int first_output_at;
+      int other;
+
+      u_lite.random_timing = 1'b0;
+
+      // member A's load after the estimate, one member
+      zero_llr = '{5, 5, 4, 6, 5, 3};
+      one_llr = '{-5, -4, -5, -5, -6, -3};
+      calibrate_member_a(zero_llr[0], one_llr[0], first_times, first_output_at);
+      other = 0;
+      for (int i = 1; i < 6 && other == 0; i++) begin
+        calibrate_member_a(zero_llr[i], one_llr[i], times, output_at);
+        if ((output_at - first_output_at) % 2 != 0)
+          other = i;
+      end
+      if (other == 0)
+        fail("no table moves member A's load by an odd number of core cycles");
+      load_abort_sweep(1'b0, zero_llr[0], one_llr[0], first_times[0], first_times[1] + 18);
+      load_abort_sweep(1'b0, zero_llr[0], one_llr[0], first_times[2] - 18, first_times[3]);
+      load_abort_sweep(1'b0, zero_llr[other], one_llr[other], times[0], times[1] + 18);
+      load_abort_sweep(1'b0, zero_llr[other], one_llr[other], times[2] - 18, times[3]);
+
+      // member B's first load after the extrinsic phase
+      calibrate_member_b(5, -5, times);
+      load_abort_sweep(1'b1, 5, -5, times[0], times[1] + 18);
+      calibrate_member_b(6, -5, times);
+      load_abort_sweep(1'b1, 6, -5, times[0], times[1] + 18);
+
+      u_lite.random_timing = 1'b1;
+    endtask
+
     task test_abort();
       logic [31:0] result_before;
       longint taken;
@@ -1456,7 +1688,7 @@ module sre_tb;
       int count;
       string name;
 
-      watchdog_cycles = 1200000;
+      watchdog_cycles = 2000000;
       u_lite.random_timing = 1'b1;
       shadow_write(IRQ_ENABLE, 32'h3, 4'hf);
 
@@ -1556,6 +1788,9 @@ module sre_tb;
       abort_in_phase(short_case, 2);
       abort_in_phase("em_edges", 4);
       abort_in_phase(cheapest_case(2), 5);
+
+      // in loads after another sweep
+      load_aborts();
 
       // the next job works
       run_case(short_case, 0, 80, 1'b0, 1'b0, int'(u_source.beats.size()), job_cycles);
@@ -1968,12 +2203,69 @@ module sre_tb;
       run_case(short_case, 10, 80, 1'b0, 1'b0, 0, job_cycles);
     endtask
 
+    // A one-member job that takes loose beats (kind 2 without the first-beat mark) back to back and is aborted
+    // about 100 core cycles after its start. The stream stops a given number of core cycles after the abort is
+    // posted. With in_frame, a frame opens after 20 loose beats.
+    task dropped_abort_step(input int stop, input bit in_frame, output int distance, output bit offered);
+      logic [31:0] value;
+      longint waited;
+      int ended;
+
+      shadow_write(JOB_CFG, 32'h002, 4'hf);
+      shadow_write(DEC_CFG, 32'h0100_0001, 4'hf);
+      shadow_write(IRQ_ENABLE, 32'h3, 4'hf);
+      u_source.gap_percent = 0;
+      if (in_frame) begin
+        push_loose_beats(20);
+        push_partial_frame(0, 100);
+      end
+      else begin
+        push_loose_beats(120);
+      end
+      stream_frame_open = 1'b0;
+      stream_discarded = 0;
+      write_reg(CTRL, 32'h1);
+      engine_busy = 1'b1;
+      core_wait(100);
+      fork
+        write_reg(CTRL, 32'h2);
+        begin
+          core_wait(stop);
+          @(negedge clk_core);
+          u_source.keep(1);
+        end
+      join
+      wait_irq(200, waited);
+      ended = cycles_after(u_lite.write_taken_time, irq_rise_time);
+      distance = cycles_after(u_lite.write_taken_time, stream_taken_time);
+      offered = u_source.beats.size() > 0;
+      engine_busy = 1'b0;
+      pending = 2'b11;
+      if (ended > 64 + 3)
+        fail($sformatf("an abort in ingest ended the job %0d core cycles after the write", ended));
+      read_check(RESULT, 32'h41, 32'h0000_0071);
+      read_check(STATUS, 32'h0, 32'h0000_0071);
+      if (in_frame && stream_discarded != 20)
+        fail($sformatf("the bench counted %0d discarded beats, want the 20 before the frame", stream_discarded));
+      read_reg(DROPPED, value);
+      if (value !== 32'(stream_discarded))
+        fail($sformatf("DROPPED reads %0d after an abort with the last beat%s %0d core cycles after the write's handshake, want %0d",
+                       value, in_frame ? string'(" of a frame") : string'(""), distance, stream_discarded));
+      u_source.clear();
+      clear_irq();
+    endtask
+
     // DROPPED up to saturation at full rate, then the job's frames and the next job
     task test_dropped();
       localparam int FULL = 'hffff;
       longint taken;
       longint job_cycles;
       int extra;
+      int distance;
+      bit offered;
+      int earliest;
+      int latest;
+      int offered_steps;
 
       watchdog_cycles = 600000;
       u_lite.random_timing = 1'b1;
@@ -2013,6 +2305,26 @@ module sre_tb;
       lite_wait(40);
       read_check(STATUS, 32'h0);
       read_check(DROPPED, FULL);
+
+      // A beat discarded just before an abort counts, and a beat inside the frame that the abort ends does not.
+      // The stream stops a core cycle later at each step, until a beat is still offered when the job ends.
+      u_lite.random_timing = 1'b0;
+      earliest = 1000;
+      latest = -1000;
+      offered_steps = 0;
+      for (int in_frame = 0; in_frame < 2; in_frame++) begin
+        for (int stop = 0; stop < 14; stop++) begin
+          dropped_abort_step(stop, in_frame, distance, offered);
+          earliest = distance < earliest ? distance : earliest;
+          latest = distance > latest ? distance : latest;
+          offered_steps += offered;
+        end
+      end
+      $display("aborts in ingest with the last beat %0d to %0d core cycles after the abort write's handshake, %0d with a beat still offered",
+               earliest, latest, offered_steps);
+      if (earliest >= 0 || latest <= 0 || offered_steps == 0)
+        fail("the aborts in ingest did not move the last beat across the abort");
+      u_lite.random_timing = 1'b1;
 
       // the next start clears it, and the job counts afresh
       push_loose_beats(2);
