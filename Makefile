@@ -215,7 +215,7 @@ clock-report-fails: $(FLOW)/final.def $(FLOW)/final.spef scripts/clock_report.tc
 # database's sign-off with three clock-report sessions at a time, and the grade's own checks and then the hand-off
 # checks beside the stepping's sign-off; their output follows each sign-off's. Used memory is logged every 30 s in
 # build/signoff/memory.log, the steps' start times in build/signoff/steps.log, and the peak is printed at the end.
-OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco
+OWN_CHECKS = clock-report check-floorplan check-scan check-fourstate check-cell-mix check-eco check-async-fanout
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 METAL_SIGNOFF_FLAGS ?= $(FAST_SIGNOFF_FLAGS)
@@ -345,7 +345,7 @@ function-eco2: eco2-sources eco2-bench-sources
 # metal-only stepping is built, and a layout repeats exactly only at the thread count that made it
 CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorplan-fails check-route-fails \
 	check-held-m1-fails
-CI_BASE = place check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
+CI_BASE = place check-async-fanout-synth check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
 	check-released-fails
 CI_FAST = fast-eco fast-early eq-fast metal metal-check-route eq-metal
 

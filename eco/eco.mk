@@ -85,7 +85,7 @@ ECO_CHECKS = CHECKS=build/checks_eco CHECK_NETLIST=$(ECO)/final.v CHECK_DEF=$(EC
 
 own-checks-eco: $(ECO)/final.def eco-sdc
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) clock-report check-scan check-fourstate check-cell-mix \
-		check-eco-changes eq-eco
+		check-async-fanout check-eco-changes eq-eco
 
 # equivalence of the ECO netlist with the frozen RTL
 eq-eco: $(ECO)/final.v

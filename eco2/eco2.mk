@@ -107,4 +107,4 @@ ECO2_CHECKS = CHECKS=build/checks_eco2 CHECK_NETLIST=$(ECO2)/final.v CHECK_DEF=$
 
 own-checks-eco2: $(ECO2)/final.def eco-sdc
 	$(MAKE) --no-print-directory -k $(ECO2_CHECKS) clock-report check-scan check-fourstate check-cell-mix \
-		check-eco2-changes eq-eco2
+		check-async-fanout check-eco2-changes eq-eco2

@@ -242,4 +242,4 @@ FAST_CHECKS = CHECKS=build/checks_fast CHECK_NETLIST=$(FAST_ECO)/final.v CHECK_D
 
 own-checks-fast: $(FAST_ECO)/final.def fast-sdc
 	$(MAKE) --no-print-directory -k $(FAST_CHECKS) clock-report check-floorplan-fast check-scan check-fourstate \
-		check-cell-mix eq-fast
+		check-cell-mix check-async-fanout eq-fast

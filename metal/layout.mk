@@ -41,4 +41,4 @@ METAL_CHECKS = CHECKS=build/checks_metal CHECK_NETLIST=$(METAL)/final.v CHECK_DE
 	CHECK_CHAINS=doc/chains/1600.txt
 
 own-checks-metal: $(METAL)/final.def fast-sdc
-	$(MAKE) --no-print-directory -k $(METAL_CHECKS) clock-report check-scan check-fourstate check-cell-mix eq-metal
+	$(MAKE) --no-print-directory -k $(METAL_CHECKS) clock-report check-scan check-fourstate check-cell-mix check-async-fanout eq-metal

@@ -12,8 +12,8 @@ KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_
 .PHONY: checks checks-fail check-chain-notes check-chain-notes-fails check-scan check-scan-fails check-cell-mix check-cell-mix-fails check-fourstate \
 	check-fourstate-fails check-eco check-eco-fails
 
-checks: check-scan check-fourstate check-cell-mix check-eco
-checks-fail: check-chain-notes-fails check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
+checks: check-scan check-fourstate check-cell-mix check-eco check-async-fanout
+checks-fail: check-async-fanout-fails check-chain-notes-fails check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
 
 # a bad case must fail its check with every line of its expected.txt in the report: $(call expected_lines,CASE,REPORT)
 expected_lines = test -s $(1)/expected.txt || { echo "$(1) has no expected.txt"; exit 1; }; \
@@ -108,6 +108,31 @@ check-eco-fails:
 	@case=$(CHECK_CASES)/eco_overload; report=$(CHECKS)/cases/eco_overload.txt; \
 	if THREADS=$(THREADS) DEF=$$case/layout.def OUT=$(CHECKS)/cases/eco_overload MODES="func=$$case/case.sdc" \
 			$(call layout,scripts/eco_dry_run.tcl) > $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
+
+# fan-out of the asynchronous synchronizer stages up to the first registers, macros, clock gates and ports, on a
+# database's netlist, and on the synthesized one in CI
+ASYNC_NETLIST ?= $(CHECK_NETLIST)
+async_fanout = python3 scripts/check_async_fanout.py $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(foreach port,$(2),--reset $(port))
+
+.PHONY: check-async-fanout check-async-fanout-synth check-async-fanout-fails
+
+check-async-fanout: $(ASYNC_NETLIST) scripts/check_async_fanout.py
+	@mkdir -p $(CHECKS)
+	$(call async_fanout,$(ASYNC_NETLIST),rst_core_n s_axil_aresetn) > $(CHECKS)/async_fanout.txt \
+		|| (cat $(CHECKS)/async_fanout.txt; exit 1)
+	cat $(CHECKS)/async_fanout.txt
+
+check-async-fanout-synth: $(FLOW)/synth/sre.v
+	$(MAKE) --no-print-directory check-async-fanout ASYNC_NETLIST=$< CHECKS=$(CHECKS)/synth
+
+check-async-fanout-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/async_bad; report=$(CHECKS)/cases/async_bad.txt; \
+	if $(call async_fanout,$$case/netlist.v,s_axil_aresetn) > $$report 2>&1; then \
 		echo "the check passed the bad case $$case"; exit 1; \
 	fi; \
 	$(call expected_lines,$$case,$$report)
