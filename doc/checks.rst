@@ -46,12 +46,28 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
    * - ``check-eco``
      - ``eco_overload``
      - an input straight into a register and an inverter driving 200 fF
+   * - ``check-async-fanout``
+     - ``async_bad``
+     - a synchronizer whose output gates ``s_axil_awready`` and, through that gate, reaches a register's data pin
+       and a clock gate's enable
    * - ``check-eco-changes``
      - ``eco_cap``, ``eco_removed``, ``eco_moved``
      - one cell added and one resized, and two cells removed, each against a base of 40 cells, 5%; a macro moved,
        one cell moved and one flipped, with no cell added
 
-``make checks`` runs the first four checks and ``make checks-fail`` runs every bad case.
+``make checks`` runs the scan, four-state, threshold-mix, ECO dry-run and synchronizer fan-out checks, and ``make
+checks-fail`` runs every bad case.
+
+Reset synchronizers
+-------------------
+
+``make check-async-fanout`` reads a netlist with the kit's Liberty files and finds each reset synchronizer's two
+asynchronous-reset flip-flops. It follows every output through combinational cells to the first register, clock
+gate, macro pin or output port. The first stage may reach only the second, and the second only the resampling
+flip-flop of its ``sre_reset`` and the handshake ports. Any other register, clock gate or macro fails, as does a
+netlist in which no synchronizer is found. The check is structural, so a register whose data pin the logic masks
+would still fail. Each database's own checks run it on the final netlist (``ASYNC_NETLIST``, by default
+``CHECK_NETLIST``), and CI runs it on the base's synthesized netlist (``make check-async-fanout-synth``).
 
 The ECO layout gets the same checks on its own files, through ``make own-checks-eco``: the clock report on its DEF
 and SPEF with its own SDCs, the scan shift, the four-state check and the threshold mix on its netlist and DEF, the

@@ -85,8 +85,11 @@ and the test or run that covers it. The failing cases are written out below the 
      - An asynchronously asserted reset reaches synchronous-reset registers on different edges
      - serious
      - Two more stages resample the synchronizer's output, so both edges of the reset are synchronous and timed.
-       The asynchronous stage only gates handshake outputs.
-     - bench reset runs in each cycle of a transfer between the clocks, timing of the reset paths
+       The asynchronous stage gates only the handshake outputs, and every unit forms its transfer terms from its
+       own ready and valid registers, not from the gated outputs.
+     - ``make check-async-fanout`` (a netlist check that traces each asynchronous stage's fan-out to the first
+       flip-flops and fails on any flip-flop outside ``sre_reset``), bench reset runs in each cycle of a transfer
+       between the clocks, timing of the reset paths
    * - C3
      - After a core reset in mid-frame, the rest of the old frame is taken as a new frame
      - serious
@@ -151,8 +154,9 @@ returns -10, so ``P = 5``. Rows 3 and 4 return 0. In the next iteration row 1 co
 exact value is +5, so a correct bit sends the wrong sign.
 
 C2. A lite reset falls close to an ``s_axil_aclk`` edge. The synchronizer output falls with the pin and reaches the
-front end's registers at different times, so a request register keeps its 1 while the address and data registers
-clear, and the core performs a false register write during a job.
+front end's registers at different times, directly or through a handshake output that it gates and that a transfer
+term reads, so a request register keeps its 1 while the address and data registers clear, and the core performs a
+false register write during a job.
 
 C3. ``rst_core_n`` is asserted alone after 100 beats of a good member's frame. The upstream block holds beat 100 with
 ``TVALID`` high. After the next start the remaining 156 beats enter at address 0, and every later frame is displaced.

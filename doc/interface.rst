@@ -119,9 +119,10 @@ XORed into it. Sense reads are expected to come from thresholds in ascending ord
 voltage region, but the engine does not check this.
 
 The read stream is ready only while a job is in its ingest phase, and then accepts at most one beat every two
-cycles. A beat that arrives while no frame is open and that does not carry the first-beat mark is discarded with
-``TREADY`` high and counted in ``DROPPED``. This lets the engine find the next frame boundary after a reset or an
-error. The ingest phase ends when the job's configured number of frames of each kind has been taken.
+cycles. A beat that is taken while no frame is open and that does not carry the first-beat mark is discarded, which
+lets the engine find the next frame boundary after a reset or an error. Every discarded beat is counted in
+``DROPPED``, also when an abort arrives in the same or the next cycle. A beat taken inside the frame that an abort
+ends is not counted. The ingest phase ends when the job's configured number of frames of each kind has been taken.
 
 A job ends with an error, and ``TREADY`` falls after the offending beat, on any of the following. Where one beat
 breaks both rules, the code is 2.
@@ -202,9 +203,9 @@ Job sequence
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned addresses. Reserved bits read as 0 and ignore writes. ``WSTRB`` is
-honoured per byte on every writable register. A read or write of an address that is not listed returns ``OKAY``,
-and reads return 0.
+Registers are 32 bits wide at 4-byte aligned addresses. Address bits [1:0] are ignored, so an unaligned address
+reaches the register of its word. Reserved bits read as 0 and ignore writes. ``WSTRB`` is honoured per byte on every
+writable register. A read or write of an address that is not listed returns ``OKAY``, and reads return 0.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,8 @@ and reads return 0.
      - ``STATUS``
      - RO
      - [0] busy, [6:4] phase (0 idle, 1 ingest, 2 initialize, 3 decode, 4 estimate, 5 extrinsic, 6 output),
-       [8] member being decoded, [16] start_ignored
+       [8] member that phases 2 to 4 work on, [16] start_ignored. Bit 8 keeps its value through phases 5 and 6
+       and after the job, and a start that the engine takes, or a core reset, sets it to 0.
    * - 0x00C
      - ``JOB_CFG``
      - RW
@@ -245,8 +247,9 @@ and reads return 0.
    * - 0x018
      - ``RESULT``
      - RO
-     - [0] done, [1] converged, [2] member A decoded alone converged, [6:4] error code (0 none, 1 frame,
-       2 kind, 3 config, 4 abort), [15:8] estimation rounds made, [23:16] iterations of the last member decoded
+     - [0] done, [1] converged, [2] member A's own decode converged (in a one-member job the same as [1]),
+       [6:4] error code (0 none, 1 frame, 2 kind, 3 config, 4 abort), [15:8] estimation rounds made, [23:16]
+       iterations of the last member decoded
    * - 0x01C
      - ``ITERATIONS``
      - RO
@@ -266,7 +269,7 @@ and reads return 0.
    * - 0x02C
      - ``DROPPED``
      - RO
-     - [15:0] beats discarded while no frame was open, saturating; cleared by ``CTRL.start``
+     - [15:0] discarded read-stream beats
    * - 0x030
      - ``LANES``
      - RO
@@ -300,17 +303,20 @@ and reads return 0.
      - 0x0110_0015
 
 ``RESULT``, ``ITERATIONS`` and ``DECODE_CYCLES`` are cleared by ``CTRL.start`` and hold their values after the job.
+While a job runs, ``RESULT`` reads 0 and the two counters count up. After an error or an abort, ``RESULT`` holds only
+done and the error code, ``ITERATIONS`` the iterations completed, and ``DECODE_CYCLES`` every cycle spent in
+iterations, including an iteration that the abort cut off. ``DECODE_CYCLES`` counts each iteration from its first
+posterior read to two cycles past its last write-back, where convergence is decided, so
+``DECODE_CYCLES / ITERATIONS`` is the mean iteration length, 2,092 cycles at 64 lanes. ``RESULT[15:8]`` counts the
+estimation rounds of both members.
+
 ``DROPPED`` is 0 after a core reset and keeps its value over a lite reset. It counts up to 0xFFFF and stays there. It
 is cleared by a start that the engine takes, also one that ends in a configuration error, and not by an abort, by a
 start written together with an abort, or by a start while a job runs, which is ignored. It keeps its value after the
 job. A discarded beat shows in it about three core cycles after its handshake.
-``DECODE_CYCLES`` counts each iteration from its first posterior read to two cycles past its last write-back, where
-convergence is decided, so ``DECODE_CYCLES / ITERATIONS`` is the mean iteration length, 2,092 cycles at 64 lanes.
-``RESULT[15:8]`` counts the estimation rounds of both members. An error job sets ``RESULT.done`` with its error
-code. The reset value of every LLR table entry is 0.
 
-An LLR table entry holds -15 to +15. A write of -16 stores -15. The estimator overwrites the table of the member
-that it rebuilds, so firmware reads the rebuilt tables after the job.
+An LLR table entry holds -15 to +15 and is 0 after a core reset. A write of -16 stores -15. The estimator
+overwrites the table of the member that it rebuilds, so firmware reads the rebuilt tables after the job.
 
 Writes to ``JOB_CFG``, ``DEC_CFG``, ``JOB_TAG`` and the tables while ``STATUS.busy`` is 1 are ignored and answered
 with ``SLVERR``.
@@ -356,10 +362,12 @@ Requests that meet
    * - ``CTRL.start`` while busy
      - ignored, and ``STATUS.start_ignored`` is set. The next accepted start clears it.
    * - ``CTRL.start`` and ``CTRL.abort`` in one write
-     - the abort wins. An idle engine stays idle, and no job starts.
+     - the abort wins. An idle engine stays idle, no job starts, and ``STATUS.start_ignored`` is not set.
    * - ``CTRL.abort`` while busy
-     - the job ends with error code 4 within 64 cycles. If a corrected frame is being sent, that frame is completed
-       first and no further frame is sent.
+     - the job ends with error code 4 within 64 core cycles of the write's address and data handshake. If a
+       corrected frame is being sent, that frame is completed first, the 64 cycles count from its last beat, and no
+       further frame is sent. A frame counts as being sent once the engine has begun it, so its first beat can
+       follow the handshake by up to 12 core cycles.
    * - ``CTRL.abort`` while idle
      - no effect
    * - hardware setting an ``IRQ_STATUS`` bit in the cycle of a write of 1 to it
@@ -380,9 +388,10 @@ Only one AXI4-Lite transaction is in flight at a time. The front end takes a wri
 Resets
 ------
 
-Each reset is asynchronous at its pin and active low. Inside, each is synchronized to its own clock on both edges,
-so that every register sees the reset start and end on the same clock edge. Every handshake output of the reset's
-interfaces is forced low from the moment that the pin falls, until the logic behind it is out of reset.
+Each reset is asynchronous at its pin and active low. Inside, each is synchronized to its own clock for both its
+assertion and its release, so that all registers of the domain enter and leave reset on common clock edges. Only the
+handshake outputs of the reset's interfaces follow the pin at once. They are forced low from the moment that the pin
+falls until the logic behind them is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +403,7 @@ interfaces is forced low from the moment that the pin falls, until the logic beh
    * - ``rst_core_n`` alone
      - 8 ``clk_core`` cycles
      - The engine, the registers and both streams return to their reset state, and any job is lost without an
-       interrupt. ``s_axis_rd_tready``, ``m_axis_cd_tvalid`` fall with the pin. The AXI4-Lite front end keeps
+       interrupt. ``s_axis_rd_tready`` and ``m_axis_cd_tvalid`` fall with the pin. The AXI4-Lite front end keeps
        running. While the core is in reset it holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and completes an
        accepted transaction with ``SLVERR`` (reads return 0). The front end sees the core reset when the core's
        synchronizer asserts it, at most 3 core cycles after the pin falls, and an access that completes in that
@@ -402,9 +411,13 @@ interfaces is forced low from the moment that the pin falls, until the logic beh
        core reset takes effect, since the pending bits are cleared.
    * - ``s_axil_aresetn`` alone
      - 8 ``s_axil_aclk`` cycles
-     - Only the AXI4-Lite front end and ``irq`` are reset. ``AWREADY``, ``WREADY``, ``BVALID``, ``ARREADY`` and
-       ``RVALID`` fall with the pin. A running job continues. A transaction that was accepted is abandoned without
-       a response, and a write in it may or may not have reached the register, and ``irq`` returns to the level of the pending bits on the first AXI4-Lite edge after the reset.
+     - Only the AXI4-Lite front end and ``irq`` are reset, and a running job continues. ``AWREADY``, ``WREADY``,
+       ``BVALID``, ``ARREADY`` and ``RVALID`` fall with the pin. A write that was accepted and not yet answered,
+       or whose address and data handshake the fall cuts (``AWREADY``, ``WREADY``, ``AWVALID`` and ``WVALID``
+       high in that cycle), is performed whole, as written, and gets no response. A read in either position also
+       gets no response, and no register has a read side effect. A write that has not reached its handshake when
+       the pin falls is performed whole or not at all. While the core is in reset, no register is written.
+       ``irq`` returns to the level of the pending bits on the fifth ``s_axil_aclk`` edge after the pin rises.
    * - both
      - the longer of the two
      - the union of both
