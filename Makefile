@@ -119,7 +119,9 @@ $(FLOW)/global_route.stamp: flow/global_route.tcl $(LATE_COMMON) $(FLOW)/cts.odb
 	$(stamp)
 $(FLOW)/route.stamp: flow/detail_route.tcl $(LATE_COMMON) $(FLOW)/global_route.odb FORCE
 	$(stamp)
-$(FLOW)/final.stamp: flow/finish.tcl $(LATE_COMMON) $(FLOW)/route.odb FORCE
+$(FLOW)/hold_shift.stamp: eco/eco_hold.tcl $(LATE_COMMON) constraints/sre_shift.sdc $(FLOW)/route.odb FORCE
+	$(stamp)
+$(FLOW)/final.stamp: flow/finish.tcl $(LATE_COMMON) $(FLOW)/hold_shift.odb FORCE
 	$(stamp)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.stamp
@@ -135,8 +137,19 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	$(STAGE_ENV) $(call layout,flow/detail_route.tcl) > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; exit 1)
 	grep "^route:" $(FLOW)/route.log
 
+# In shift mode the AXI4-Lite inputs count from the scan clock's mean arrival, that of the core tree, and reach
+# registers of the later lite tree. The stages above time the functional constraints only, so hold in shift mode is
+# repaired here on the routed database, at the slow corner where that gap is widest, with 2 ps in hand.
+$(FLOW)/hold_shift.odb: $(FLOW)/hold_shift.stamp
+	rm -f $(FLOW)/locked.txt
+	$(STAGE_ENV) START=$(FLOW)/route.odb SDC=constraints/sre_shift.sdc SCAN_EN=1 CORNER=SS HOLD_UNCERTAINTY=5 \
+		HOLD_MARGIN=2 STAGE=hold_shift $(call layout,eco/eco_hold.tcl) > $(FLOW)/hold_shift.log 2>&1 \
+		|| (tail -20 $(FLOW)/hold_shift.log; exit 1)
+	grep -E "^eco:|RCX-091[01]" $(FLOW)/hold_shift.log
+
 $(FLOW)/final.def: $(FLOW)/final.stamp
-	$(STAGE_ENV) $(call layout,flow/finish.tcl) > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
+	$(STAGE_ENV) START=$(FLOW)/hold_shift.odb $(call layout,flow/finish.tcl) > $(FLOW)/final.log 2>&1 \
+		|| (tail -20 $(FLOW)/final.log; exit 1)
 	grep "^final:" $(FLOW)/final.log
 
 $(FLOW)/route.def $(FLOW)/route.v: $(FLOW)/route.odb

@@ -1,5 +1,9 @@
 source [file dirname [info script]]/corners.tcl
-read_db $::env(OUT)/route.odb
+set routed $::env(OUT)/route.odb
+if {[info exists ::env(START)]} {
+    set routed $::env(START)
+}
+read_db $routed
 source [file dirname [info script]]/constraints.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
