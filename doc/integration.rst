@@ -195,13 +195,13 @@ the grade's cells, tree, chains, offset bound and views are those of release 1.3
        pin order, outline, clock tree and layers V0 and M1
 
 Each database's views, timing models and SDCs belong to its own netlist. The functional ECO appends its new
-flip-flops at the ends of three chains. Chain 1 gains the eight group flags of the stripe combiner and grows from
-1,851 to 1,859 flip-flops, chain 3 gains ``EXT_LIMIT`` and grows to 1,852, and chain 4 gains the AXI4-Lite write data
-bit 20 and grows from 85 to 86. Every ASAP7 scan flip-flop inverts, so chains 3 and 4 change their polarity, and the
-test program of the next stepping must use the new lengths and polarities. The chains of the base and the ECO are
+flip-flops at the ends of three chains. Chain 4 gains the eight group flags of the stripe combiner and grows from
+1,851 to 1,859 flip-flops, chain 2 gains ``EXT_LIMIT`` and grows to 1,852, and chain 3 gains the AXI4-Lite write data
+bit 20 and grows from 85 to 86. Chain 3 changes its polarity, and the test program of the next stepping must use the
+new lengths and polarities. The chains of the base and the ECO are
 listed chain by chain in ``doc/chains/base.txt`` and those of the functional ECO in ``doc/chains/eco2.txt``, and the
 tables below are written from these files. ``make check-scan`` on each database traces every chain, shifts a
-pattern through it, and fails when a chain differs from its file. Chain 4 is clocked by ``s_axil_aclk``, the others
+pattern through it, and fails when a chain differs from its file. Chain 3 is clocked by ``s_axil_aclk``, the others
 by ``clk_core``.
 
 Base and ECO:
@@ -215,10 +215,10 @@ Base and ECO:
    * - Chains
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+   * - 0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
      - 1,851
      - inverted
-   * - 4
+   * - 3
      - 85
      - inverted
 
@@ -235,18 +235,18 @@ Functional ECO:
    * - Chains
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+   * - 0, 1, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
      - 1,851
      - inverted
-   * - 1
-     - 1,859
+   * - 2
+     - 1,852
      - inverted
    * - 3
-     - 1,852
-     - not inverted
-   * - 4
      - 86
      - not inverted
+   * - 4
+     - 1,859
+     - inverted
 
 .. end of chains eco2
 
@@ -294,13 +294,13 @@ clocked by ``s_axil_aclk``, the others by ``clk_core``.
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
    * - 0, 2, 5, 6, 8, 10, 11, 13, 15
-     - 1,860
+     - 1,858
      - not inverted
    * - 1, 3, 7, 9, 12, 14
-     - 1,861
+     - 1,857
      - inverted
    * - 4
-     - 136
+     - 86
      - not inverted
 
 .. end of chains 1600

@@ -95,19 +95,11 @@ module = "sre_seq"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "sre_ingest"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "sre_llr_map"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "sre_xpose_buffer"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "sre_front_sweep"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
