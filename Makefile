@@ -157,10 +157,10 @@ $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.def
 
 # router violations and negative slack fail unless tb/pending lists them, and the check is seen to fail
 check-route: $(FLOW)/route.odb
-	python3 scripts/check_route.py --log $(FLOW)/route.log --pending tb/pending
+	python3 scripts/check_route.py --design sre --log $(FLOW)/route.log --pending tb/pending
 
 check-route-fails:
-	@python3 scripts/check_route.py --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending \
+	@python3 scripts/check_route.py --design sre --log tests/cases/route_bad/route.log --pending tests/cases/route_bad/pending \
 		> $(FLOW)/check_route_bad.txt 2>&1 && { echo "the check passed a bad case"; exit 1; }; \
 	grep -qF "router violations" $(FLOW)/check_route_bad.txt && grep -qF "setup" $(FLOW)/check_route_bad.txt \
 		|| { cat $(FLOW)/check_route_bad.txt; exit 1; }; \

@@ -56,7 +56,7 @@ $(ECO)/final.def: $(ECO)/final.stamp
 	$(ECO_ENV) START=$(ECO)/slew.odb SDC=$(ECO)/sre_func.sdc $(call layout,eco/eco_finish.tcl) \
 		> $(ECO)/final.log 2>&1 || (tail -20 $(ECO)/final.log; exit 1)
 	grep "^eco:" $(ECO)/final.log
-	python3 scripts/check_route.py --stage eco --log $(ECO)/final.log --pending tb/pending
+	python3 scripts/check_route.py --design sre_eco --stage eco --log $(ECO)/final.log --pending tb/pending
 
 $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.odb: $(ECO)/final.def
 

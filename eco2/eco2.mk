@@ -86,7 +86,7 @@ $(ECO2)/final.def: $(ECO2)/final.stamp
 	$(ECO2_ENV) START=$(ECO2)/slew.odb SDC=$(ECO)/sre_func.sdc $(call layout,eco/eco_finish.tcl) \
 		> $(ECO2)/final.log 2>&1 || (tail -20 $(ECO2)/final.log; exit 1)
 	grep "^eco:" $(ECO2)/final.log
-	python3 scripts/check_route.py --stage eco --log $(ECO2)/final.log --pending tb/pending
+	python3 scripts/check_route.py --design sre_eco2 --stage eco --log $(ECO2)/final.log --pending tb/pending
 
 $(ECO2)/final.v $(ECO2)/final.spef $(ECO2)/final.odb: $(ECO2)/final.def
 

@@ -197,7 +197,7 @@ $(FAST_ECO)/final.def: $(FAST_ECO)/final.stamp
 	$(FAST_ECO_ENV) START=$(FAST_ECO)/slew.odb $(call layout,eco/eco_finish.tcl) \
 		> $(FAST_ECO)/final.log 2>&1 || (tail -20 $(FAST_ECO)/final.log; exit 1)
 	grep "^eco:" $(FAST_ECO)/final.log
-	python3 scripts/check_route.py --stage eco --log $(FAST_ECO)/final.log --pending tb/pending
+	python3 scripts/check_route.py --design sre_1600 --stage eco --log $(FAST_ECO)/final.log --pending tb/pending
 
 $(FAST_ECO)/final.v $(FAST_ECO)/final.spef $(FAST_ECO)/final.odb: $(FAST_ECO)/final.def
 
@@ -218,7 +218,7 @@ spares-picture: $(FAST_ECO)/final.def flow/floorplan_picture.py
 .PHONY: fast-check-route fast-early eq-fast eq-fast-routed own-checks-fast check-floorplan-fast
 
 fast-check-route: $(FAST)/route.odb
-	python3 scripts/check_route.py --log $(FAST)/route.log --pending tb/pending
+	python3 scripts/check_route.py --design sre_1600 --log $(FAST)/route.log --pending tb/pending
 
 fast-early: $(FAST)/placed.def
 	signoff run signoff/sre_1600.toml --early $(FAST)/placed.def --out $(FAST)/early -j $(THREADS)

@@ -28,7 +28,7 @@ $(METAL)/final.gds: $(METAL)/final.def flow/gds.py
 
 # router violations and negative slack outside tb/pending
 metal-check-route: $(METAL)/final.def
-	python3 scripts/check_route.py --stage metal --log $(METAL)/final.log --pending tb/pending
+	python3 scripts/check_route.py --design sre_1600_metal --stage metal --log $(METAL)/final.log --pending tb/pending
 
 # equivalence of the stepping's netlist with its patched RTL
 eq-metal: $(METAL)/final.v $(METAL)/synth/sre.v

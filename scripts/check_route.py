@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--pending", required=True)
 parser.add_argument("--stage", default="route", help="the stage name that starts the log's figure lines")
+parser.add_argument("--design", required=True, help="the configuration's name, which a pending row must give")
 args = parser.parse_args()
 
 keys = []
@@ -19,7 +20,7 @@ except FileNotFoundError:
 def listed(check, item):
     for key in keys:
         parts = key.split(":")
-        if len(parts) < 2 or parts[1] != check:
+        if len(parts) < 2 or parts[0] != args.design or parts[1] != check:
             continue
         if len(parts) == 2 or re.fullmatch(parts[2].replace("*", ".*"), item):
             return True
