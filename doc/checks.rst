@@ -32,7 +32,7 @@ and a target ``check-NAME-fails`` that passes only when the check fails that cas
      - the grade's chain table in a copy of the notes, with chain 4 one flip-flop short
    * - ``check-lite-offset``
      - ``lite_offset``
-     - the grade's bound on the AXI4-Lite clock's offset, 1 ps later than its layout allows
+     - the grade's bound on the AXI4-Lite clock's offset, 1 ps beyond what its layout allows each way
    * - ``check-models``
      - ``model_early_arc``
      - the base's FF timing model without the early clock-to-output arc of ``irq``, as a fast model that carries
@@ -356,3 +356,11 @@ cycles in which the enable is low. The address has no other load than the five e
 ignores its address with the enable low (the model writes nothing and drives unknown read data), so no port and no
 later macro content depends on the bit. Sign-off's rule for idle RAM pins would set it aside, but its analysis does
 not finish on this design.
+
+The draw of run 71, which now includes the ingest and the load sweep, leaves a second survivor: the term
+``awready && wready && s_axil_awvalid`` of the front end's ``write_taken`` stuck at 1. The front end enters its
+write-accept state only with both readies set and with ``AWVALID`` and ``WVALID`` high, and an AXI4-Lite master holds
+``AWVALID`` until its handshake and drives every valid low in reset. In that state the term is therefore 1 for
+every master that keeps to the protocol, and the mutant differs only where a master drops ``AWVALID`` before its
+handshake while ``WVALID`` stays high, which the interface does not allow, so no test that keeps to the interface
+can catch it.

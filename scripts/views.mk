@@ -129,11 +129,11 @@ check-views-fails: views
 # bound that the integration notes give each database: LITE_OFFSET_NAME = ps late, ps early. The crossings lie inside
 # the block, where timing on its views alone cannot see them, so the chip's clock tree must keep the two pins within
 # this bound. One session a corner, from the view files alone.
-LITE_OFFSET_base = 16 32
-LITE_OFFSET_eco = 11 27
-LITE_OFFSET_eco2 = 12 12
-LITE_OFFSET_1600 = 18 20
-LITE_OFFSET_metal = 18 10
+LITE_OFFSET_base = 25 23
+LITE_OFFSET_eco = 20 18
+LITE_OFFSET_eco2 = 20 18
+LITE_OFFSET_1600 = 7 29
+LITE_OFFSET_metal = 7 29
 offset_name = $(word 1,$(LITE_OFFSET_$(1)))_$(word 2,$(LITE_OFFSET_$(1)))
 OFFSET_REPORTS = $(foreach name,$(VIEW_DATABASES),$(foreach corner,$(VIEW_CORNERS), \
 	build/views/$(name)/offset/$(corner)_$(call offset_name,$(name)).txt))
