@@ -274,8 +274,8 @@ layout where they changed; its full sign-off is run 40.
      - New flip-flops on the scan chains
      - serious
      - Ten flip-flops are new and follow the last flip-flop of a chain of their clock, and the order of the others
-       is unchanged. In the final patch chain 1 grows to 1,859 and still inverts, chain 3 grows to 1,852 and chain 4
-       to 86, and neither of those inverts any more. The integration notes now give the new lengths and
+       is unchanged. On the present layouts chains 2 and 4 grow to 1,852 and 1,859 and still invert, while the
+       lite chain 3 grows to 86 and no longer inverts. The integration notes now give the new lengths and
        polarities for the test program of the next stepping.
      - ``make check-scan`` in ``make own-checks-eco2`` traces and shifts every chain (16 of 16 pass) and prints
        length and polarity. Nothing holds the chains to the delivered description automatically.
@@ -311,9 +311,9 @@ layout where they changed; its full sign-off is run 40.
        the hold ECO does, but the patch adds logic cells and clock sinks and removes cells of that database, so the
        ``frozen`` check must fail. Open: freeze what the patch keeps (ports, pins, pin order, outline) or list the
        patch's cells as exceptions with their reason, and count the change with ``make check-eco2-changes``.
-     - The configuration now lists the new flip-flops, the changed endpoints, the three chain ends and the 222
+     - The configuration now lists the new flip-flops, the changed endpoints, the three chain ends and the 382
        removed cells under ``except``, with one reason, and ``make check-eco2-changes`` counts the change. Sign-off
-       ``frozen`` of ``sre_eco2`` passed in run 24.
+       ``frozen`` of ``sre_eco2`` passed in run 24, and on the present layouts in run 71.
    * - N14
      - Firmware's first job after a rerun on the next stepping
      - moderate
@@ -406,10 +406,11 @@ layout where they changed; its full sign-off is run 40.
    * - G8
      - The next stepping's test program applied to the grade
      - serious
-     - The grade's chains are stitched after its own placement. Nine hold 1,852 flip-flops and shift uninverted, six
-       hold 1,851 and invert, and chain 4 holds 86 on ``s_axil_aclk``. Against the functional ECO database, eleven
-       chains differ in length and ten in polarity, and every order follows the grade's placement. The integration
-       notes now give the grade's lengths and polarities and require its own test program.
+     - The grade's chains are stitched after its own placement. In the present grade nine hold 1,858 flip-flops and
+       shift uninverted, six hold 1,857 and invert, and chain 4 holds 86 on ``s_axil_aclk``. Against the functional
+       ECO database, whose lite chain is chain 3, every chain differs in length and eleven in polarity, and every
+       order follows the grade's placement. The integration notes now give the grade's lengths and polarities and
+       require its own test program.
      - ``make check-scan`` in ``make own-checks-fast``: 16 of 16 chains shift and equal ``doc/chains/1600.txt``,
        from which the notes' table is written and which ``make check-chain-notes`` holds the notes to
    * - G9
@@ -584,7 +585,8 @@ its ``frozen`` check (T1 to T4). A second reading against the requirements and t
      - With every spare flip-flop on the core clock, no spare can serve a change in the AXI4-Lite front end without
        changing the tree
      - moderate
-     - The 25 south-centre groups also hold two flip-flops each on ``s_axil_aclk``, on the lite chain
+     - The 25 south-centre groups also hold two flip-flops each on ``s_axil_aclk``, on the lite chain. The present
+       grade has no dense south-centre grid and no lite spare, as the plan's section on spare cells states.
      - ``make clock-report`` and ``make check-scan`` on the grade
    * - T4
      - Laying the grade out again with spares changes the chain table, the lite clock's offset bound, the tree and
@@ -660,12 +662,12 @@ T3. A fix that holds an AXI4-Lite response for one more lite cycle needs a regis
 spare loads every 625 ps, twice in a lite cycle. Moving its clock pin onto the lite tree changes the tree's sinks,
 which the stepping's ``frozen`` check of ``clock_tree`` fails.
 
-T4. The stitcher shares the 132 core spare flip-flops over the 15 core chains and puts the 50 lite ones on chain 4,
-so every chain changes its length, and the order within each follows the new placement. Every scan flip-flop of the
-kit inverts, so a chain whose length changes by an odd count also changes its polarity. A test program made from
-release 1.2's chain table then fails on every chain. In the grade with spares each core chain grew by 8 or 10
-flip-flops and kept its polarity. The crossings between the two clocks and the tree are laid out again too, so the
-offset bound and the views of release 1.2 no longer describe the grade.
+T4. The stitcher shares the core spare flip-flops over the 15 core chains and puts the lite ones on chain 4, so the
+chains change their lengths, and the order within each follows the new placement. Every scan flip-flop of the kit
+inverts, so a chain whose length changes by an odd count also changes its polarity. A test program made from release
+1.2's chain table then fails on every chain. In the present grade the 90 core spare flip-flops add 6 to each core
+chain, which keeps its polarity, and chain 4 has no spare. The crossings between the two clocks and the tree are laid
+out again too, so the offset bound and the views of release 1.2 no longer describe the grade.
 
 U1. With the 132 core spare flip-flops on the port net, the tree builder reported 70.3 ps of skew on its own
 estimate, against 29.7 ps for release 1.2's grade, and the latest sinks were spare flip-flops in the band. A branch
@@ -694,5 +696,5 @@ U7. The stepping reroutes the tie nets of the groups that it uses, and the route
 pins where it finds access, not where the tie net's vias stood. Sign-off's ``frozen`` check reads each VIA12 at a
 new place as an M1 change, though its M1 enclosure lies inside the pin.
 
-U8. 908 cells serve no present function: their inputs are tied, and the spare flip-flops feed only the next scan
-input.
+U8. The spare cells, 585 in the present grade, serve no present function: their inputs are tied, and the spare
+flip-flops feed only the next scan input.

@@ -117,7 +117,7 @@ the routed base database, has the base's function and is signed off with 10 ps o
 transition limit of 90 ps. The next stepping takes the third database, which the functional ECO in ``eco2/`` makes
 from the routed ECO database at the same limits, and which adds the ``EXT_LIMIT`` field and the limit on member
 A's extrinsic. All three have the same ports, pin shapes, outline, macros and clock tree buffers. The ECO moves no
-cell of the base, and the functional ECO moves no cell of the ECO database, removes 222 of its cells and adds ten
+cell of the base, and the functional ECO moves no cell of the ECO database, removes 382 of its cells and adds ten
 flip-flops on existing leaf clock nets. The fourth database, ``sre_1600``, is the next stepping's function laid out
 afresh for a core clock of 1.6 GHz, at the ECO's limits, for the controller's high-end part (see below). It shares
 only the die, ports, pin shapes and pin order with the others, and it is the only one that carries spare cells. The
@@ -125,12 +125,11 @@ fifth, ``sre_1600_metal``, is the grade's first metal-only stepping: its base la
 changes two reset constants by rewiring the grade's spare cells on V1 to M7.
 
 The three 1.5 GHz databases carry no spare cells, so a change to any of them after its base layers are made needs
-new base layers as well as new metal masks. Release 1.3 withdraws release 1.2's grade, whose layout had no spares:
-the grade's cells, tree, chains, offset bound and views are those of release 1.3.
+new base layers as well as new metal masks. Release 1.2's grade, whose layout had no spares, is withdrawn.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 22 23 23
+   :widths: 10 18 18 18 18 18
 
    * -
      - Base
@@ -164,15 +163,15 @@ the grade's cells, tree, chains, offset bound and views are those of release 1.3
      - the grade's RTL with ``metal/rtl.patch``, in ``build/metal/rtl``
    * - cells
      - the routed layout of the flow
-     - the base cells in their places, plus about 1,700 buffers that the ECO adds for slews and hold
+     - the base cells in their places, plus 1,522 cells that the ECO adds for slews and hold
      - the ECO's cells in their places, less the replaced cones, plus the new logic and its repair
-     - a layout of its own with 66 spare groups, in ``build/fast/eco``
+     - a layout of its own with 45 spare groups, in ``build/fast/eco``
      - the grade's cells, fillers and taps in their places, 16 spare gates rewired, in ``build/metal``
    * - scan
      - 16 chains of 85 to 1,851 flip-flops
      - the base's chains
-     - the base's chains, with the new flip-flops at the ends of chains 1, 3 and 4 (see below)
-     - 16 chains of its own, 136 to 1,861 flip-flops (see below)
+     - the base's chains, with the new flip-flops at the ends of chains 2, 3 and 4 (see below)
+     - 16 chains of its own, 86 to 1,858 flip-flops (see below)
      - the grade's chains
    * - views
      - ``build/views/base/``
@@ -266,17 +265,18 @@ clock divided by two, with rising edges aligned, because paths between the two d
 paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, with 600 ps of each 1,250 ps
 period outside the block as before. The stream budgets stay at 270 ps in and 300 ps out, so the neighbours on both
 streams must meet their own paths at 1.6 GHz too. Port budgets count from the mean arrival at the block's
-registers, and the grade's tree is its own (343.2 ps at its latest sink at SS, with 38.1 ps of skew), so the
+registers, and the grade's tree is its own (351.4 ps at its latest sink at SS, with 47.0 ps of skew), so the
 chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
 
 The crossings between the two clocks lie inside the block and are timed with both clock pins switching together.
 On the grade, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` and at most 20 ps before it (10 ps
 on the metal-only stepping), less the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
 
-The grade's workload power at SS is 186.9 mW against 168.1 mW for the functional ECO database at 1.5 GHz (runs 56
-and 24), 11% more for a clock 6.7% faster, since the grade has 17% more cells. Both figures are estimates, because
+The grade's workload power at SS is 186.1 mW against 168.0 mW for the functional ECO database at 1.5 GHz (runs 72
+and 71), 11% more for a clock 6.7% faster, since the grade has 11% more cells. Both figures are estimates, because
 most of the power is SRAM power from the typical-only views and the figure per macro that sign-off adds (1.28 mW on
-the grade, 1.2 mW at 1.5 GHz). Its static IR drop reads 1.17% on VDD and 1.16% on VSS, against the limit of 2%.
+the grade, 1.2 mW at 1.5 GHz). The grade's static IR drop in run 72 reads 1.10% on VDD and 1.09% on VSS against the
+limit of 2%, an estimate for the same reason.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
 must use them. They are listed chain by chain in ``doc/chains/1600.txt``, and the table below is written from that
@@ -314,10 +314,11 @@ wafers of the grade and of the stepping share their base layers, and the steppin
 Firmware sees two changes: ``ID`` reads 0x5352_4502 (0x5352_4501 on the grade) and ``DEC_CFG`` resets to
 0x0110_0015, with ``MAX_ITER`` at 21 (0x0110_0014 on the grade). Firmware that writes ``DEC_CFG`` whole for each
 job, as the sequence under Firmware does, sets ``MAX_ITER`` itself and sees no other difference. The revision byte
-``ID[7:0]`` is the only way to tell the stepping from the grade. Cycle counts, ports, pins, chains, the clock tree
-and the offset bound of the AXI4-Lite clock are the grade's. The stepping's timing views in
-``build/views/metal/`` belong to its own netlist, whose response and reset paths through the rewired spares differ
-from the grade's.
+``ID[7:0]`` is the only way to tell the stepping from the grade. Cycle counts, ports, pins, chains and the clock
+tree are the grade's. The stepping's timing views in ``build/views/metal/`` belong to its own netlist, whose
+response and reset paths through the rewired spares differ from the grade's. The stepping is not signed off, since
+its path into read data bit 1 misses setup at SS and sign-off's ``frozen`` check cannot pass its ``M1`` item (see
+the specification's section on the stepping).
 
 Hand-off views
 --------------
