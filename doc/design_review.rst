@@ -376,11 +376,12 @@ layout where they changed; its full sign-off is run 40.
        hold of ``u_axil.request_wdata[24]`` to ``u_regs.cfg_offset[0]``, and one 44 ps late at SS the setup of
        ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
        timing on the block's views does not see them, and the integration notes ask for aligned edges without a
-       tolerance. The integration notes now bound the offset at the pins for every database, 18 ps late and 27 ps
-       early on the grade, less the chip's own margin. The released databases allow 16/32 ps (base), 11/27 ps (ECO)
-       and 12/12 ps (functional ECO).
+       tolerance. The integration notes now bound the offset at the pins for every database, less the chip's own
+       margin: 25/23 ps late and early on the base, 20/18 ps on the ECO and the functional ECO and 8/30 ps on the
+       grade of the mended RTL.
      - ``make check-lite-offset``: each database's views timed with the lite clock moved by its bound each way,
-       at SS, TT and FF; all four pass
+       at SS, TT and FF; the base, ECO, functional ECO and grade pass, and the metal-only stepping fails on its
+       open setup miss
    * - G6
      - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
      - moderate

@@ -33,31 +33,31 @@ wider than the grade allows. The chip's own margin for its tree comes out of the
      - ``s_axil_aclk`` late: binding crossing
      - ``s_axil_aclk`` early: binding crossing
    * - base
-     - 16 late, 32 early
-     - core-to-lite hold into ``u_axil.irq`` at SS, 16.7 ps
-     - lite-to-core hold into ``u_regs`` at FF, 32.3 ps
+     - 25 late, 23 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 25.7 ps
+     - lite-to-core hold into ``u_regs.cfg_em_after`` at FF, 23.9 ps
    * - ECO
-     - 11 late, 27 early
-     - core-to-lite hold into ``u_axil.irq`` at SS, 11.7 ps
-     - lite-to-core hold into ``u_regs`` at FF, 27.4 ps
+     - 20 late, 18 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 20.6 ps
+     - lite-to-core hold into ``u_regs.cfg_em_after`` at FF, 18.96 ps
    * - functional ECO
-     - 12 late, 12 early
-     - core-to-lite hold into ``u_axil.irq`` at SS, 12.3 ps
-     - lite-to-core hold into read data bit 20 (``response_rdata[20]``) at FF, 12.1 ps
+     - 20 late, 18 early
+     - core-to-lite hold into the AXI4-Lite read data (``s_axil_rdata[1]``) at FF, 20.9 ps
+     - lite-to-core hold into ``u_regs.cfg_em_after`` at FF, 18.97 ps
    * - 1.6 GHz grade
-     - 18 late, 20 early
-     - core-to-lite hold into ``u_axil.irq`` at FF, 18.2 ps
-     - lite-to-core hold into ``u_regs.response_error`` at FF, 20.6 ps
+     - 8 late, 30 early
+     - core-to-lite hold into the AXI4-Lite read data (``s_axil_rdata[31]``) at FF, 8.3 ps
+     - lite-to-core hold into ``u_regs.cfg_max_iter`` at FF, 30.3 ps
    * - metal-only stepping
-     - 18 late, 10 early
-     - core-to-lite hold into ``u_axil.irq`` at FF, 18.3 ps
-     - lite-to-core hold from ``u_axil.request_write`` through two spare gates into ``u_regs.response_rdata[1]`` at
-       FF, 10.2 ps
+     - none, 30 early
+     - lite-to-core setup from ``u_axil.request_address[4]`` through two spare gates into ``u_regs.response_rdata[1]``
+       at SS, -34.8 ps, which no offset meets
+     - lite-to-core hold into ``u_regs.cfg_max_iter`` at FF, 30.3 ps
 
 The ECO and functional ECO carry 10 ps of hold uncertainty against the base's 5 ps, which is most of the difference
-in the late bound. The functional ECO's early bound is set by the read data bit that its patch added, whose path
-from the AXI4-Lite request register is short, and the metal-only stepping's by the spare gates that set bit 1 of
-the read data, whose path from the request register passes two gates only.
+between their bounds and the base's. The metal-only stepping misses setup on its new read data path even with both
+clock pins together, so it has no late bound, and ``make check-lite-offset`` fails it at the grade's bound (see
+Metal-only stepping below).
 
 In scan shift both clock ports carry the 10 ns shift clock.
 
@@ -269,8 +269,8 @@ registers, and the grade's tree is its own (351.4 ps at its latest sink at SS, w
 chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
 
 The crossings between the two clocks lie inside the block and are timed with both clock pins switching together.
-On the grade, ``s_axil_aclk`` may reach its pin at most 18 ps after ``clk_core`` and at most 20 ps before it (10 ps
-on the metal-only stepping), less the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
+On the grade, ``s_axil_aclk`` may reach its pin at most 8 ps after ``clk_core`` and at most 30 ps before it, less
+the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
 
 The grade's workload power at SS is 186.1 mW against 168.0 mW for the functional ECO database at 1.5 GHz (runs 72
 and 71), 11% more for a clock 6.7% faster, since the grade has 11% more cells. Both figures are estimates, because
