@@ -364,3 +364,9 @@ write-accept state only with both readies set and with ``AWVALID`` and ``WVALID`
 every master that keeps to the protocol, and the mutant differs only where a master drops ``AWVALID`` before its
 handshake while ``WVALID`` stays high, which the interface does not allow, so no test that keeps to the interface
 can catch it.
+
+The stepping's draw (run 73) leaves one more: bit 1 of ``STATE_IDLE`` inverted where the write response ends, so
+the front end goes to its read-accept state instead of idle. With ``ARREADY`` low it takes nothing there and
+returns to idle on the next edge, so the next request is accepted one ``s_axil_aclk`` cycle later. The interface
+gives no accept latency, and the bench, which keeps to it, does not time the front end's accept, so the mutant is
+not caught. A bench check of the latency from ``BVALID`` to the next ``AWREADY`` would catch it.

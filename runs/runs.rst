@@ -591,6 +591,96 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 23,293
      - ``release_4.rst``
+   * - 64
+     - base of the mended RTL, ``--only slack,electrical``: FAIL, shift-mode hold at SS and TT on three AXI4-Lite inputs
+     - 25.6
+     - 0
+     - -5.2
+     - 0
+     - not run
+     - 20,338
+     - ``repair_1.rst``
+   * - 65
+     - grade of the mended RTL before the hold stages read wires, ``--only slack,electrical``: PARTIAL, both passed
+     - 12.0
+     - 0
+     - 4.6
+     - 0
+     - not run
+     - 22,724
+     - ``repair_1.rst``
+   * - 66
+     - base with the shift-mode hold stage, ``--only slack,electrical``: PARTIAL, both passed
+     - 25.6
+     - 0
+     - 1.3
+     - 0
+     - not run
+     - 20,338
+     - ``repair_1.rst``
+   * - 67
+     - base sign-off with ``--record``, stopped: its GDS was written before the hold stage, and sign-off found 39 fillers out of place
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 20,338
+     - ``repair_1.rst``
+   * - 68
+     - base sign-off with ``--record``: SIGNOFF PASS
+     - 25.6
+     - 0
+     - 1.3
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,338
+     - ``repair_1.rst``
+   * - 69
+     - grade flow run with the nearest south gap as the dense one, 66 spare groups, closing stages
+     - -11.7
+     - -58.2
+     - 3.0
+     - 0
+     - not run
+     - 23,467
+     - ``repair_1.rst``
+   * - 70
+     - ECO sign-off with ``--record``: SIGNOFF PASS
+     - 25.5
+     - 0
+     - 1.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,449
+     - ``repair_1.rst``
+   * - 71
+     - functional ECO sign-off with ``--record``: SIGNOFF PASS
+     - 19.7
+     - 0
+     - 1.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,602
+     - ``repair_1.rst``
+   * - 72
+     - grade sign-off with ``--record``: SIGNOFF PASS
+     - 12.0
+     - 0
+     - 4.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,722
+     - ``repair_1.rst``
+   * - 73
+     - stepping sign-off with ``--record``: SIGNOFF FAIL, ``electrical`` failed on 46 slews at SS, ``slack`` and ``frozen`` open
+     - -34.8
+     - -34.8
+     - 4.6
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,722
+     - ``repair_1.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -605,11 +695,16 @@ of the ECO database is byte-identical), after the views' SDCs changed. Those SDC
 runs take the constraint checks and the lock only. Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
 uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database of release 1.0 as the cache held it.
 
-``signoff.csv`` holds the figures of runs 18 (``sre``), 19 (``sre_eco``), 24 (``sre_eco2``) and 40 (``sre_1600``),
-written with ``--record``, against which later sign-off runs hold their main figures. ``timing_base.rst``,
-``timing_eco.rst``, ``timing_eco2.rst`` and ``timing_1600.rst`` are the timing summaries of the four databases, made
-from those runs by ``make timing-summary``. ``released.sha256`` holds the digests of release 1.1's DEFs and
-netlists, from a build of commit 76f6587, whose layout inputs are those of the release run.
+``signoff.csv`` holds the figures of runs 68 (``sre``), 70 (``sre_eco``), 71 (``sre_eco2``), 72 (``sre_1600``) and
+73 (``sre_1600_metal``), written with ``--record``, against which later sign-off runs hold their main figures. The
+timing summaries ``timing_base.rst``, ``timing_eco.rst``, ``timing_eco2.rst``, ``timing_1600.rst`` and
+``timing_1600_metal.rst`` are made from those runs by ``make timing-summary``. ``released.sha256`` holds the digests
+of the DEFs and netlists that those runs judged.
+
+Rows 64 to 73 are the databases of the mended RTL, laid out again and signed off one at a time
+(``repair_1.rst``). Rows 64 to 67 and 69 are trials: sign-off's timing checks alone on the first base and grade
+layouts, the base's first full run, stopped on a GDS older than its DEF, and a flow run of the grade with 66 spare
+groups.
 
 Rows 31 to 40 are the 1.6 GHz grade at 625 ps, on commits 76f6587 to 372b26d with the grade's files as
 ``runs/fast_1.rst`` describes them. Rows 31 to 33 ran the flow's stages from the scan database by hand into folders

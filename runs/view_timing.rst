@@ -9,6 +9,27 @@ runs 20 and 21 repeated with ``--release``. Both summaries round to 0.1 ps. The 
 ``build/signoff/base_timing`` and ``build/signoff/eco_try5`` read the same DEF and SDC files (equal hashes) and give
 every figure to the femtosecond, and the views give the same figures to the femtosecond.
 
+Views of the mended RTL's databases
+-----------------------------------
+
+The views of the five databases laid out again from the mended RTL were held to their sign-off runs 68 and 70 to 73
+through the timing summaries of those runs. ``make check-views`` passed on all five, every figure within 0.05 ps of
+the summary, which rounds to 0.1 ps. ``make check-models`` passed on all five. ``make check-lite-offset`` passed on
+the base, the ECO, the functional ECO and the grade at their new bounds, and failed on the metal-only stepping,
+whose read-data path misses setup with both clock pins together.
+
+::
+
+   base: the views time as sign-off does
+   eco: the views time as sign-off does
+   eco2: the views time as sign-off does
+   1600: the views time as sign-off does
+   metal: the views time as sign-off does
+   pass lite offset 1600: every crossing meets setup and hold with s_axil_aclk 8 ps late and 30 ps early at SS, TT, FF
+   FAIL lite offset metal: setup of lite_clk->core_clk at SS, offset +8 ps: -42.78 ps, from u_axil.request_address[4]$_DFFE_PP_/QN to u_regs.response_rdata[1]$_DFFE_PP_/D
+
+The tables below are those of release 1.0's base and ECO, the layouts that the comparison was first made on.
+
 Final comparison
 ----------------
 
