@@ -9,179 +9,180 @@ controller stepping, `sre_1600`, takes its place in the controller's high-end pa
 and its first metal-only stepping, `sre_1600_metal`, changes two reset constants on the grade's base layers. Reads enter on a 128-bit AXI4-Stream on the west
 edge, corrected members leave on another on the east edge, and firmware controls the block over AXI4-Lite.
 
-![Floorplan of the signed-off base layout: macro rows along the north and south edges, the cells in the band between them and in the pin channels of the macro pairs, coloured by density in 2 um bins](runs/floorplan.png)
+![Floorplan of the base layout of the mended RTL: macro rows along the north and south edges, the cells in the band between them and in the pin channels of the macro pairs, coloured by density in 2 um bins](runs/floorplan.png)
 
-The routed view of the same layout is `runs/layout.png`. The 1.6 GHz grade with its 66 spare groups marked:
+The routed view of the same layout is `runs/layout.png`. The 1.6 GHz grade with its 45 spare groups marked:
 
-![The 1.6 GHz grade's cell density with each spare group marked at the mean place of its cells: 24 in the band, 13 in the pin channels, 4 at the east end and 25 in the south-centre gap](runs/spares.png)
+![The 1.6 GHz grade's cell density with each spare group marked at the mean place of its cells: 24 in the band, 13 in the pin channels and 8 in the south gaps](runs/spares.png)
 
 ## Status
 
-Release 1.3 (commit beb3f9d, [runs/release_4.rst](runs/release_4.rst)) is the last declared release: the base,
-ECO and functional ECO of release 1.1 and the 1.6 GHz grade `sre_1600` with its 66 spare groups. It withdraws
-release 1.2's grade, which has no spare cells. The grade's metal-only stepping `sre_1600_metal` is built and signed
-off in the same run, but is not signed off: its sign-off is open on one item that the check cannot pass on this
-kit (below), so it is not part of the release.
+The current RTL mends three faults that every earlier release carries: a design assertion of the load sweep that
+fired on a legal abort, a discarded read beat missing from `DROPPED` when an abort followed it, and the lite
+reset's asynchronous stage reaching about 90 registers of the AXI4-Lite front end. All five databases were laid
+out again from it with the project's own stages, and the ECO, the functional ECO and the metal-only stepping were
+made again on the new layouts by the same scripts, so no ECO or metal script is left without a use
+([runs/repair_1.rst](runs/repair_1.rst)). Each database was signed off at its own limits with `--record`, one at
+a time, on one build of these scripts, from the base's run at commit bdae8fb to the stepping's at commit 5e3b3e1,
+with no layout input changed between them. The figures below come from those runs:
 
-- Base, ECO and functional ECO: runs 18, 19 and 24 recorded, runs 59 to 61 with `--release` in release 1.3's run.
-  `make check-released` holds their DEFs and netlists to release 1.1's digests in `runs/released.sha256`.
-- 1.6 GHz grade with spares: `SIGNOFF PASS sre_1600` with `--record` (run 56, build of commit 030b86c,
-  [runs/spares_1.rst](runs/spares_1.rst)) and with `--release` (run 62, build of commit beb3f9d). Its closed DEF
-  and netlist are held by digest in `runs/released.sha256`, and `make check-held` runs before the metal stepping
-  is built or signed off.
-- Metal-only stepping: run 58 with `--record` (build of commit 2439168) and run 63 in release 1.3's run, both
-  `SIGNOFF OPEN sre_1600_metal`, with every check passed but sign-off `frozen`, whose item `layer/M1` stays in
-  `tb/pending` as a limit of the check (below). The stepping is not signed off.
+- Base: `SIGNOFF PASS sre: 28 passed` (run 68).
+- ECO: `SIGNOFF PASS sre_eco: 29 passed` (run 70).
+- Functional ECO: `SIGNOFF PASS sre_eco2: 29 passed` (run 71).
+- 1.6 GHz grade: `SIGNOFF PASS sre_1600: 29 passed` (run 72).
+- Metal-only stepping: `SIGNOFF FAIL sre_1600_metal: 26 passed; failed: electrical; open: frozen, slack` (run 73),
+  so the stepping is not signed off (below).
+
+No release is declared on the mended RTL: that needs one clean `make signoff` from an empty build folder, which was
+not run. Release 1.3 (commit beb3f9d, [runs/release_4.rst](runs/release_4.rst)) is the last declared release, and
+it carries the three faults. `runs/released.sha256` now holds the DEFs and netlists of the build above, and
+`make check-released` and `make check-held` hold a rebuild to them.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
 and which is signed off at 10 ps and 90 ps. It adds `DEC_CFG.EXT_LIMIT`, which limits member A's extrinsic to
--4 .. 4 as it is written and is on after reset. The ECO database of release 1.0, made by `eco/` from the routed base
-at the same limits, keeps 1.0's function. The next stepping's high-end part takes the 1.6 GHz grade, the functional
-ECO's RTL synthesized and laid out afresh at 625 ps (`fast/`) with the released die, pins and pin order, at the same
-hold and transition limits. Its metal-only stepping resets `DEC_CFG.MAX_ITER` to 21 and reads `ID` as 0x5352_4502,
-made by rewiring 16 spare gates and tie connections on the grade's closed database, and takes its base layers from
-the grade. The integration notes say what differs between the five.
+-4 .. 4 as it is written and is on after reset. The ECO database, made by `eco/` from the routed base at the same
+limits, keeps the base's function. The next stepping's high-end part takes the 1.6 GHz grade, the functional ECO's
+RTL synthesized and laid out afresh at 625 ps (`fast/`) with the base's die, pins and pin order, at the same hold
+and transition limits. Its metal-only stepping resets `DEC_CFG.MAX_ITER` to 21 and reads `ID` as 0x5352_4502, made
+by rewiring 16 spare gates and tie connections on the grade's closed database, and takes its base layers from the
+grade. The integration notes say what differs between the five.
 
-| Target | Limit | Base, runs 18, 28, 41 and 59 | ECO, runs 19, 29, 42 and 60 | Functional ECO, runs 24, 30, 43 and 61 | 1.6 GHz grade with spares, runs 56 and 62 | Metal stepping, runs 58 and 63 | Source |
+| Target | Limit | Base, run 68 | ECO, run 70 | Functional ECO, run 71 | 1.6 GHz grade, run 72 | Metal stepping, run 73 | Source |
 |---|---|---|---|---|---|---|---|
-| core clock | 666.65 ps, 625 ps on the grade | setup +24.4 ps at SS, +129.6 ps at TT, +172.5 ps at FF | setup +24.4 ps at SS, +129.3 ps at TT, +172.6 ps at FF | setup +24.4 ps at SS, +129.9 ps at TT, +172.9 ps at FF | setup +11.2 ps at SS, +113.5 ps at TT, +152.8 ps at FF, at 625 ps | setup +11.2 ps at SS, +113.2 ps at TT, +152.6 ps at FF, at 625 ps | sign-off `slack`, func |
-| hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +0.7 ps (shift FF), +1.1 ps (func FF) | +1.6 ps (func and shift FF) | +1.6 ps (func and shift FF) | +2.8 ps (func and shift FF) | +2.8 ps (func and shift FF) | sign-off `slack` |
-| max data transition | 120 ps (base), 90 ps (ECOs, grade) | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode, 83.9 ps at worst | met at every corner and mode, 83.9 ps at worst | sign-off `electrical` |
-| clock transition | 70 ps | 59.4 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 50.4 ps at TT | 59.3 ps at SS, 49.4 ps at TT | 67.8 ps at SS, 56.4 ps at TT | 67.8 ps at SS, 56.4 ps at TT | `make clock-report` |
-| insertion delay | 380 ps | core 316.6 ps, lite 307.0 ps at SS | core 316.6 ps, lite 307.0 ps at SS | core 320.4 ps, lite 307.4 ps at SS | core 343.2 ps, lite 311.1 ps at SS | core 343.2 ps, lite 311.1 ps at SS | `make clock-report` |
-| skew | 60 ps | core 33.1 ps, lite 0.8 ps at SS | core 33.1 ps, lite 0.8 ps at SS | core 36.6 ps, lite 1.2 ps at SS | core 38.1 ps, lite 6.1 ps at SS | core 38.1 ps, lite 6.1 ps at SS | `make clock-report` |
-| port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | met, at 625 ps and 1,250 ps | sign-off `clocks`, `slack` |
-| SLVT share | 25% of cells | 10.9% | 10.8% | 10.8% | 19.3% | 19.3% | `make check-cell-mix` |
-| hold buffers | under 7% of cell area after an ECO | 5.03% | 5.02% | 5.08% | 5.73% | 5.73% | `make check-cell-mix` |
-| ECO cells | 3% of the start database's cells | | 1,669 added, 0 removed, 0 resized, 1.29% of 129,312; 0 of 141,907 kept cells and macros moved | 2,325 added, 222 removed, 0 resized, 1.94% of 130,981; 0 of 143,354 kept cells and macros moved, the four extrinsic SRAMs among them | a layout of its own, with 908 spare cells in 66 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 594 spare gates rewired, 45 nets rerouted | `make check-eco-changes`, `check-eco2-changes`; sign-off `frozen` |
-| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 222 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 41 VIA12 at new places, all inside M1 pins (`make check-held-m1`) | sign-off `frozen` |
-| static IR drop | 2% per rail | 0.96% (6.05 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 0.96% (6.06 mV) at SS, an estimate | 1.17% (7.38 mV) on VDD, 1.16% on VSS at SS, an estimate | 1.17% (7.38 mV) on VDD, 1.16% on VSS at SS, an estimate | sign-off `ir` |
+| core clock | 666.65 ps, 625 ps on the grade | setup +25.6 ps at SS, +138.7 ps at TT, +183.1 ps at FF | setup +25.5 ps at SS, +137.9 ps at TT, +183.1 ps at FF | setup +19.7 ps at SS, +138.2 ps at TT, +182.9 ps at FF | setup +12.0 ps at SS, +104.6 ps at TT, +153.2 ps at FF, at 625 ps | setup -34.8 ps at SS (open), +104.8 ps at TT, +153.8 ps at FF, at 625 ps | sign-off `slack`, func |
+| hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +1.3 ps (func FF), +1.6 ps (shift FF) | +1.8 ps (func and shift FF) | +1.8 ps (func and shift FF) | +4.6 ps (func and shift FF) | +4.6 ps (func and shift FF) | sign-off `slack` |
+| max data transition | 120 ps (base), 90 ps (ECOs, grade) | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode, 80.3 ps at worst | failed: 46 pins over 90 ps at SS (132.9 ps at worst) and 2 at TT, on the spare gates' wires (open) | sign-off `electrical` |
+| clock transition | 70 ps | 60.0 ps at SS, 48.4 ps at TT | 60.0 ps at SS, 48.4 ps at TT | 60.6 ps at SS, 48.3 ps at TT | 67.0 ps at SS, 54.5 ps at TT | 67.0 ps at SS, 54.5 ps at TT | `make clock-report` |
+| insertion delay | 380 ps | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.1 ps at SS | core 351.4 ps, lite 335.6 ps at SS | core 351.4 ps, lite 335.6 ps at SS | `make clock-report` |
+| skew | 60 ps | core 25.3 ps, lite 1.3 ps at SS | core 25.3 ps, lite 1.3 ps at SS | core 25.5 ps, lite 1.3 ps at SS | core 47.0 ps, lite 1.2 ps at SS | core 47.0 ps, lite 1.2 ps at SS | `make clock-report` |
+| port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | met, at 625 ps and 1,250 ps, but the read-data path above | sign-off `clocks`, `slack` |
+| SLVT share | 25% of cells | 14.4% | 14.3% | 14.1% | 19.8% | 19.8% | `make check-cell-mix` |
+| hold buffers | under 7% of cell area after an ECO | 5.07% | 5.06% | 5.11% | 6.04% | 6.04% | `make check-cell-mix` |
+| ECO cells | 3% of the start database's cells | | 1,522 added, 0 removed, 0 resized, 1.15% of 132,404; 0 of 144,999 kept cells and macros moved | 2,402 added, 382 removed, 0 resized, 2.08% of 133,926; 0 of 146,139 kept cells and macros moved | a layout of its own, with 585 spare cells in 45 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 405 spare gates rewired, 36 nets routed again or extended | `make check-eco-changes`, `check-eco2-changes`; sign-off `frozen` |
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 382 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 36 changes, each a VIA12 at a new place (`make check-held-m1`) | sign-off `frozen` |
+| static IR drop | 2% per rail | 1.05% (6.63 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.10% (6.94 mV) at SS, an estimate | 1.10% (6.94 mV) at SS, an estimate | sign-off `ir` |
 | die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the grade's outline | sign-off `goals` |
 | starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | 62.1% on the same outline | the grade's placement | `make check-floorplan` |
 | iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
 | router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
-| equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the stepping's RTL, and shown to differ from the grade's | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 136 to 1,861 flip-flops, all shift | the grade's 16 chains, all shift | `make check-scan`, against `doc/chains/` |
+| equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the stepping's RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
+| reset synchronizers | no register but the synchronizer's own behind an asynchronous stage | met | met | met | met | met | `make check-async-fanout` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 86 to 1,858 flip-flops, all shift | the grade's 16 chains, all shift | `make check-scan`, against `doc/chains/` |
 | four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | none, every assertion on | none, every assertion on, `ID` read as 0x5352_4502 | `make check-fourstate` |
-| line and branch coverage | 90% | 99.5% and 99.4% | the same | 99.5% and 99.4% of the patched RTL | 99.5% and 99.4% of the patched RTL | 99.5% and 99.4% of the stepping's RTL | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 20 of 20, drawn from the changed units (run 30) | 29 of 30, 20 of 20, drawn from the changed units | 29 of 30, 20 of 20, drawn from `sre_regs` and the logic around it | sign-off `mutants` |
+| line and branch coverage | 90% | 99.6% and 99.5% | the same | 99.6% and 99.5% of the patched RTL | 99.6% and 99.5% of the patched RTL | 99.6% and 99.5% of the stepping's RTL | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 28 of 30, 20 of 20, drawn from the changed units | 28 of 30, 20 of 20, drawn from the changed units | 27 of 30, 20 of 20, drawn from `sre_regs` and the logic around it | sign-off `mutants` |
 
-Other figures of run 18: 90,064 cells after synthesis, 129,312 placed cells with taps, tree and repair, 20,260 um2
-of cell area, 69.1% final utilization and 167.9 mW of workload power at SS. Run 24: 90,347 cells after synthesis of
-the patched RTL, 133,084 placed cells, 20,549 um2 and 168.1 mW. Run 40, the 1.6 GHz grade: 90,516 cells after
-synthesis at high effort, 155,509 placed cells, 23,223 um2 and 186.5 mW. Run 56, the grade with spares: the same
-synthesis, 155,785 placed cells, 23,293 um2 and 186.9 mW; the stepping (run 58) has the same cells and power. The power figures are estimates, since most of the
-power is SRAM power from typical-only views and the 1.2 mW per macro that sign-off adds. Every figure on a path
-through an SRAM rests on the kit's typical-only SRAM views and is an estimate. The timing summaries with the worst
-paths are [runs/timing_base.rst](runs/timing_base.rst), [runs/timing_eco.rst](runs/timing_eco.rst) and
-[runs/timing_eco2.rst](runs/timing_eco2.rst), [runs/timing_1600.rst](runs/timing_1600.rst) and
-[runs/timing_1600_metal.rst](runs/timing_1600_metal.rst), the functional
-ECO's trials are in [runs/eco2_1.rst](runs/eco2_1.rst), and the grade's trials and closing in
-[runs/fast_1.rst](runs/fast_1.rst).
+Other figures of run 68: 89,930 cells after synthesis, 132,404 placed cells with taps, tree, repair and the
+shift-mode hold stage, 20,338 um2 of cell area, 69.2% final utilization and 167.8 mW of workload power at SS. Run
+71: 90,422 cells after synthesis of the patched RTL, 135,946 placed cells, 20,602 um2 and 168.0 mW. Run 72, the
+grade: 90,360 cells after synthesis at high effort, 150,913 placed cells, 22,722 um2 and 186.1 mW. The power figures
+are estimates, since most of the power is SRAM power from typical-only views and the 1.2 mW per macro that sign-off
+adds. Every figure on a path through an SRAM rests on the kit's typical-only SRAM views and is an estimate. The
+timing summaries with the worst paths are [runs/timing_base.rst](runs/timing_base.rst),
+[runs/timing_eco.rst](runs/timing_eco.rst), [runs/timing_eco2.rst](runs/timing_eco2.rst),
+[runs/timing_1600.rst](runs/timing_1600.rst) and [runs/timing_1600_metal.rst](runs/timing_1600_metal.rst), the
+functional ECO's first trials are in [runs/eco2_1.rst](runs/eco2_1.rst), and the grade's trials and closing in
+[runs/fast_1.rst](runs/fast_1.rst) and [runs/spares_1.rst](runs/spares_1.rst).
 
 The hand-off views of each database (`make views`) carry SDCs that read on their own: every port budget is written
 out with its clock and reference register, resolved on that database at each corner. `make check-views` times each
-database from its views alone and matched sign-off's setup and hold WNS within 0.05 ps at SS, TT and FF in both
-modes on all four databases ([runs/view_timing.rst](runs/view_timing.rst)). `make check-models` holds each
-Liberty timing model to flat timing of the view netlist at every data port, within 2 ps (0.82 ps at worst), and
-`make check-lite-offset` holds the crossings between the two clocks to each database's bound on the offset of the
-AXI4-Lite clock at the pins. All three passed on the five databases of release 1.3's run, beside the stepping's
-sign-off ([runs/release_4.rst](runs/release_4.rst)).
+database from its views alone against sign-off's setup and hold WNS at SS, TT and FF in both modes, `make
+check-models` holds each Liberty timing model to flat timing of the view netlist at every data port, within 2 ps,
+and `make check-lite-offset` holds the crossings between the two clocks to each database's bound on the offset of
+the AXI4-Lite clock at the pins (25 ps late and 23 ps early on the base, 20 and 18 on the ECO and the functional
+ECO, 8 and 30 on the grade). On the five databases of runs 68 to 73 the views timed within 0.05 ps of sign-off and
+the models within 2 ps of flat timing, and the offset check passed on all but the metal-only stepping, whose
+read-data path misses setup with both clock pins together ([runs/view_timing.rst](runs/view_timing.rst)).
 
-Open items, none of which fails a check:
+Open items:
 
-- The metal-only stepping is not signed off. Sign-off's `frozen` check counts each VIA12 at a new place as a change
-  of M1, since DEF writes the V1 via on M1, and the stepping has 49 new and 37 removed ones: on the 16 spare outputs,
-  which are open in the grade, and where the router entered a spare input or a tie net at another place than the
-  grade's route. On ASAP7 every cell pin is on M1, so the check cannot hold M1 while V1 changes, and the item stands
-  in `tb/pending` as a limit of the check; run 63 with sign-off 1.6d lists it again. `make check-held-m1` stands in for it: the M1 wires of both layouts are
-  equal, and every changed via's M1 enclosure lies inside an M1 pin. Vias drawn in the grade on every spare pin
-  would let the check pass, and the grade's base layers are now held, so only a later grade layout can add them.
-- `make signoff` took 354 minutes for release 1.3's run from an empty build folder, over the issue's aim of
-  about five and a half hours. The five layouts and their views stood after 63 minutes, with no earlier results
-  to reuse, and the five sign-offs 46 to 59 minutes each, where release 1.2's took 38 to 49:
-  sign-off's routing check alone took 2,775 to 3,535 s against 2,268 to 2,955 s. Two sign-offs side by side at
-  `-j 4` ran out of the machine's 47 GB ([runs/runs.rst](runs/runs.rst)), so they run one at a time, and the own
-  checks and hand-off checks run beside them instead, with used memory at 29.6 GB at its peak.
+- No release is declared on the mended RTL, because the clean `make signoff` that declares one was not run. Release
+  1.3's took 354 minutes, over the aim of about five and a half hours, with the five sign-offs at 46 to 59 minutes
+  each; this build's sign-offs took 36, 38, 43, 40 and 42 minutes each, one at a time.
+- The grade's spare plan is not met. The spare stage gives the dense 15 um grid, and the lite spare flip-flops, to
+  the south gap that holds the mean place of the register block and the front end. In the grade of the mended RTL
+  that place lies 1 um west of the south-centre gap, so the grade has 45 groups, 585 spare cells, 90 core and no
+  lite spare flip-flops, against the plan's 66, 908, 132 and 50. Taking the nearest gap as the dense one placed the
+  66 groups, but the grade then closed at -11.7 ps of setup at SS, and at -9.8 ps with the estimator's clock gate fed
+  one level nearer the root, where the tree builder had clocked the gated registers 81 ps after those that they
+  feed ([runs/repair_1.rst](runs/repair_1.rst)). A late change in the AXI4-Lite domain has no spare flip-flop.
+- The metal-only stepping is not signed off. Its ID read path takes gates of the 30 um grid, and from the AXI4-Lite
+  request registers, launched 68 ps after the core register that captures it, it misses setup at SS by 34.8 ps in
+  sign-off (run 73), and its spare gates drive wires that leave 46 pins over the 90 ps transition limit at SS (132.9
+  ps at worst) and 2 at TT, which a metal-only change cannot buffer. The same path fails `make check-lite-offset` at
+  the grade's bound. `tb/pending` lists both misses. Sign-off's `frozen` check also counts each VIA12 at a new place
+  as a change of M1, since DEF writes the V1 via on M1, and the stepping has new ones on the spare outputs, which
+  are open in the grade, and where the router entered a spare input or a tie net at another place than the grade's
+  route. On ASAP7 every cell pin is on M1, so the check cannot hold M1 while V1 changes, and that item stands in
+  `tb/pending` as a limit of the check. `make check-held-m1` stands in for it.
 - The three 1.5 GHz databases carry no spare cells, so a change to any of them after its base layers are made
-  needs new base layers too. The spares of the grade cannot serve a change repeated in every lane (a register or a
-  select in each of the 64 lanes), and a channel's group lies 42 um from the channel's ends, where only its buffer
-  drives the wire within the transition limit. Placement repair sized 37 spare flip-flops up before they became
-  `dont_touch`, and legalization moved five groups to the edges of the placement bounds (one into a pin channel).
+  needs new base layers too, as the repairs above did. The spares of the grade cannot serve a change repeated in
+  every lane (a register or a select in each of the 64 lanes).
 - The RTL builds 64 lanes only, since `sre_dec` fixes the lane count and its 384-bit posterior buses as local
-  parameters, so the `LANES` parameter of `sre` and `sre_regs` sets only the value that the `LANES` register reads,
-  and the released RTL stays locked as it is.
-- The grade's hold margin is thin, +2.8 ps at FF (run 56). The flow reads port paths some ps better than sign-off
-  does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of hold in hand.
-- The crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins, and
-  the chip's tree must keep within it: 16 ps late and 32 ps early on the base, 11 and 27 on the ECO, 12 and 12 on
-  the functional ECO, whose new read data bit 20 has a short path from the AXI4-Lite request register, and
-  18 and 20 on the grade, and 18 and 10 on the metal-only stepping, whose spare gates give read data bit 1 a
-  path of two gates from the AXI4-Lite request register. `make check-lite-offset` holds each database's views to its bound.
-
-- Release 1.0's two mutants survive, each argued equivalent in [doc/checks.rst](doc/checks.rst): the code-table
-  swap of column positions `j` and `j ^ 8`, and the member bit of `TUSER` changed in the one cycle after a frame
-  starts, while `TVALID` is low. In the functional ECO's draw one survives, a reset bit of the extrinsic macros'
-  address register, which is unobservable as argued there but not proved by sign-off. The grade's draws (runs 40,
-  44 and 56) and the stepping's (run 58) leave the same one.
+  parameters, so the `LANES` parameter of `sre` and `sre_regs` sets only the value that the `LANES` register reads.
+- The hold margin at FF is thin on every database (+1.3, +1.8, +1.8, +4.6 and +4.6 ps). The flow reads port paths
+  some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
+  hold in hand, and its hold stages read the SDC only after the wires are extracted.
+- The crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins, and the
+  chip's tree must keep within it. The grade's bound is 8 ps late, against 18 ps on release 1.3's grade.
+- Mutant survivors, each argued in [doc/checks.rst](doc/checks.rst): on the base and the ECO the code-table swap of
+  column positions `j` and `j ^ 8` and the member bit of `TUSER` changed in the one cycle after a frame starts,
+  while `TVALID` is low; on the functional ECO a reset bit of the extrinsic macros' address register, which is
+  unobservable but not proved by sign-off, and the front end's write-accept term stuck at 1, which only a master
+  that breaks AXI4-Lite could see. The grade's draw (run 72) leaves the same two as the functional ECO's, and the
+  stepping's (run 73) those two and a third, the front end's return from the write response to its read-accept state
+  instead of idle, which takes nothing there and costs one `s_axil_aclk` cycle before the next request, a latency
+  that the interface leaves open.
 - Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
   decoder recovers 47 of 48 stripes at noise 0.69, 21 at 0.70 and none at 0.71. When member A fails, member B
-  collapses in 22 of 188 stripes in release 1.0, because B's start counts A's check evidence twice. The next
-  stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes at
-  other settings, as the specification lists.
-- Sign-off's deck samples 178 of the die's 888 windows. The lock check was not applicable in runs 18 and 19,
-  which ran from a checkout without the lock beside it, and passed in CI and in runs 20, 21, 24, 27 to 30 and 41
-  to 44. The hold margin at FF is thin on every database (+0.7, +1.6, +1.6, +2.8 and +2.8 ps).
-- The ECO dry run on the base (`make check-eco`) counted 259 cells to touch. It times FF only, so it misses the
-  1,454 nets between 90 and 120 ps at SS that took most of the ECO's 1,669 cells, and it overcounts hold endpoints.
+  collapses in 22 of 188 stripes in release 1.0's function, because B's start counts A's check evidence twice. The
+  next stepping's limit removes 20 of them, but it can add wrong bits to unconverged frames and lose single stripes
+  at other settings, as the specification lists.
+- Sign-off's deck samples 178 of the die's 888 windows.
+- The ECO dry run on the base (`make check-eco`) counted 253 cells to touch, against the ECO's 1,522. It times FF
+  only, so it misses the nets between 90 and 120 ps at SS that take most of the ECO's cells, and it overcounts hold
+  endpoints.
 - `make check-models` holds the views' Liberty timing models to flat timing of the view netlists at every data
   port. It does not compare the models' clock-port arcs (minimum period, pulse width), shift mode, or input
-  transitions other than 30 ps. Before the models took OpenSTA's rule for gate inputs on one net, they read hold
-  up to 11.1 ps worse than flat timing at 13 inputs ([runs/view_timing.rst](runs/view_timing.rst)).
+  transitions other than 30 ps.
 
 ## Release 1.0
 
-Release 1.0 is the base and ECO databases that the scripts of commit 47f9b0d build, with the figures above.
+Release 1.0 is the base and ECO databases that the scripts of commit 47f9b0d build, with the figures of its runs.
 After runs 18 and 19, both configurations ran again with `--release`, which fails any open item, on the same build
 and on commit b640ea8, which adds only documents, records and the recorded figures: `SIGNOFF PASS sre: 29 passed`
 (run 20) and `SIGNOFF PASS sre_eco: 30 passed` (run 21), with the lock compared and every main figure equal to the
-recorded one ([runs/release_1.rst](runs/release_1.rst)). What stays open is listed above: two mutants argued
-equivalent rather than caught, the decoding weaknesses that the model shows, the thin hold margin at FF, the
-deck's sampled windows, and every power, IR-drop and SRAM-path timing figure, which rests on the kit's
-typical-only SRAM views and is an estimate.
+recorded one ([runs/release_1.rst](runs/release_1.rst)).
 
 ## Release 1.1
 
 Release 1.1 is the base and ECO databases of release 1.0 and the next stepping's functional ECO database, as the
-scripts of commit 65c9e17 build them, with the figures above. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+scripts of commit 65c9e17 build them. One `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout with the lock beside it built the three layouts (byte for byte those of runs 18, 19 and 24), ran each
 configuration's sign-off with the release bars and every own check, and ended without an error in 163 minutes
 after the layouts stood: runs 28, 29 and 30 ([runs/release_2.rst](runs/release_2.rst)). The next stepping's bench
 in that run is the one that closes review rows N3 and N4 and catches the lost `SLVERR` of the AXI4-Lite front end.
-What stays open is listed above.
 
 ## Release 1.2
 
 Release 1.2 is the three databases of release 1.1 and the 1.6 GHz grade `sre_1600`, as the scripts of commit
-8715556 build them, with the figures above and the timing models of commit e8e1388. One `make signoff
+8715556 build them, with the timing models of commit e8e1388. One `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout with the lock beside it built the four layouts (byte for byte those of
 runs 18, 19, 24 and 40), checked the released three against release 1.1's digests, ran each configuration's
 sign-off with the release bars and every own check, and ended without an error in 221 minutes: runs 41 to 44
-([runs/release_3.rst](runs/release_3.rst)). The controller's high-end part takes the grade in the released block's
-place. What stays open is listed above.
+([runs/release_3.rst](runs/release_3.rst)).
 
 ## Release 1.3
 
 Release 1.3 is the three databases of release 1.1 and the 1.6 GHz grade `sre_1600` with spare cells, as the scripts
-of commit beb3f9d build them, with the figures above. One `make signoff SIGNOFF_FLAGS=--release
+of commit beb3f9d build them. One `make signoff SIGNOFF_FLAGS=--release
 METAL_SIGNOFF_FLAGS=` on a clean checkout with the lock beside it and an empty build folder built the five layouts
 (the four held ones byte for byte those of their digests), signed off the four with the release bars in runs 59 to
 62, ran every own check and the hand-off checks, and signed off the metal-only stepping without a flag in run 63
 ([runs/release_4.rst](runs/release_4.rst)). The run ended without an error in 354 minutes, and run 63 is SIGNOFF
-OPEN on its `tool:` row alone. The controller's high-end part takes the grade of
-release 1.3, and release 1.2's grade, which has no spare cells, is withdrawn. The stepping's metal masks are not
-released. What stays open is listed above.
+OPEN on its `tool:` row alone. Release 1.2's grade, which has no spare cells, is withdrawn, and the stepping's metal
+masks are not released. Releases 1.0 to 1.3 carry the three faults that the current RTL mends.
 
 ## Documents
 
@@ -218,8 +219,8 @@ released. What stays open is listed above.
 The test command is `make ci`. It runs three branches side by side at pinned thread counts. The first runs the
 model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, `design`,
 `bench` and `coverage` on the next stepping's patched RTL and bench, and the bad cases of the own checks. The
-second runs the flow at full size through detailed routing, `signoff run --early` on the placed design, the
-floorplan and scan check, the equivalence proof of the routed netlist, the ECO through its routing, cell count and
+second runs the flow at full size through detailed routing, the synchronizer fan-out check on the synthesized
+netlist, `signoff run --early` on the placed design, the floorplan and scan check, the equivalence proof of the routed netlist, the ECO through its routing, cell count and
 equivalence proof, and the functional ECO through its proof, routing and repair, its cell count and its
 equivalence proof. The third runs the 1.6 GHz grade through synthesis, detailed routing and its closing stages,
 whose last step fails on router violations and on negative slack that `tb/pending` does not list,
@@ -227,8 +228,8 @@ whose last step fails on router violations and on negative slack that `tb/pendin
 stepping's ECO on that netlist's layout after its digest check, with the same router and slack check and its own
 equivalence proof. The mutants of the functional ECO, the grade and the stepping run only in their sign-offs, to
 keep CI near half an hour.
-`make signoff` rebuilds the five databases from a clean checkout to GDS, checks that the three released ones and
-the grade are byte for byte those of the digests (`make check-released`, and `make check-held` again before the
+`make signoff` rebuilds the five databases from a clean checkout to GDS, checks that the base, ECO, functional ECO
+and grade are byte for byte those of the digests (`make check-released`, and `make check-held` again before the
 stepping's sign-off), runs their sign-offs one at a time with each database's own checks beside the next sign-off,
 logs used memory every 30 s, and fails where any of them fails;
 `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off, `FAST_SIGNOFF_FLAGS` to the grade's and
@@ -238,8 +239,8 @@ logs used memory every 30 s, and fails where any of them fails;
 the stepping's sign-off, runs `make check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
 between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
 which compares the timing models with flat timing of the view netlists.
-`.ci/run` installs what the tests need and calls `make ci`, which took 17 minutes on a clean checkout of commit
-1254268 with an empty home folder, beside the last own checks of release 1.3's run.
+`.ci/run` installs what the tests need and calls `make ci`, which took 21 minutes on a clean checkout of commit
+f0fdc46 with an empty home folder, beside the grade's sign-off (run 72).
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
