@@ -412,11 +412,13 @@ falls until the logic behind them is out of reset.
    * - ``s_axil_aresetn`` alone
      - 8 ``s_axil_aclk`` cycles
      - Only the AXI4-Lite front end and ``irq`` are reset, and a running job continues. ``AWREADY``, ``WREADY``,
-       ``BVALID``, ``ARREADY`` and ``RVALID`` fall with the pin. A write that was accepted and not yet answered,
-       or whose address and data handshake the fall cuts (``AWREADY``, ``WREADY``, ``AWVALID`` and ``WVALID``
-       high in that cycle), is performed whole, as written, and gets no response. A read in either position also
-       gets no response, and no register has a read side effect. A write that has not reached its handshake when
-       the pin falls is performed whole or not at all. While the core is in reset, no register is written.
+       ``BVALID``, ``ARREADY`` and ``RVALID`` fall with the pin. A write that was accepted and not yet answered
+       is performed whole, as written, and gets no response. So is a write whose address and data handshake the
+       fall cuts (``AWREADY`` and ``WREADY`` high in that cycle) if ``AWVALID`` and ``WVALID`` are still high at
+       the next ``s_axil_aclk`` edge, and it is not performed if the master has driven them low. A read in either
+       position also gets no response, and no register has a read side effect. A write that has not reached its
+       handshake when the pin falls is performed whole or not at all. While the core is in reset, no register is
+       written.
        ``irq`` returns to the level of the pending bits on the fifth ``s_axil_aclk`` edge after the pin rises.
    * - both
      - the longer of the two

@@ -58,8 +58,8 @@ module sre_axil (
   // the readies are registered pulses, one cycle after the request is seen, so that no input reaches an
   // output in the same cycle. A write is taken ahead of a read presented with it. The transfer terms use the
   // registers, not the port outputs that the reset pin forces low, so that no register sees the pin's
-  // asynchronous fall: a write or read in its accept cycle when the pin falls is taken whole, and the
-  // reset, two edges later, drops its response.
+  // asynchronous fall: a write or read in its accept cycle when the pin falls is taken whole if its valids
+  // are still high at the next edge, and the reset, two edges later, drops its response.
   assign write_taken = awready && wready && s_axil_awvalid && s_axil_wvalid;
   assign read_taken = arready && s_axil_arvalid;
 
