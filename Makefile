@@ -360,7 +360,7 @@ CI_FUNCTION = function function-eco2 check-chain-notes checks-fail check-floorpl
 	check-held-m1-fails
 CI_BASE = place check-async-fanout-synth check-floorplan early route eq eco check-eco-changes eq-eco eco2 check-eco2-changes eq-eco2 \
 	check-released-fails
-CI_FAST = fast-eco fast-early eq-fast metal metal-check-route eq-metal
+CI_FAST = fast-eco check-spares-fast fast-early eq-fast metal metal-check-route eq-metal
 
 .PHONY: ci-function ci-base ci-fast
 
@@ -379,7 +379,7 @@ ci-base:
 
 ci-fast:
 	$(MAKE) --no-print-directory -j1 THREADS=8 $(CI_FAST) > build/ci_fast.log 2>&1 || (tail -40 build/ci_fast.log; exit 1)
-	grep -E "^SIGNOFF|^route:|^metal:|^check_route|Verdict" build/ci_fast.log
+	grep -E "^SIGNOFF|^route:|^metal:|^check_route|^pass spares|Verdict" build/ci_fast.log
 
 clean:
 	rm -rf $(FLOW)

@@ -215,7 +215,7 @@ spares-picture: $(FAST_ECO)/final.def flow/floorplan_picture.py
 	cp $(FAST_ECO)/spares.png runs/spares.png
 
 # router violations and negative slack of the routed grade, and sign-off's early checks on its placed design
-.PHONY: fast-check-route fast-early eq-fast eq-fast-routed own-checks-fast check-floorplan-fast
+.PHONY: fast-check-route fast-early eq-fast eq-fast-routed own-checks-fast check-floorplan-fast check-spares-fast
 
 fast-check-route: $(FAST)/route.odb
 	python3 scripts/check_route.py --design sre_1600 --log $(FAST)/route.log --pending tb/pending
@@ -235,11 +235,18 @@ eq-fast: $(FAST_ECO)/final.v $(FAST)/synth/sre.v
 check-floorplan-fast: $(FAST)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(FAST)/floorplan.def --placed $(FAST)/placed.def --flow flow
 
+# the specification's spare table (plan.rst, Spare cells): groups, cells, and spare flip-flops of each clock
+FAST_SPARE_TABLE = --groups 66 --cells 908 --flops clk_core=132 --flops s_axil_aclk=50
+
 # the project's own checks on the grade's closed layout
 FAST_CHECKS = CHECKS=build/checks_fast CHECK_NETLIST=$(FAST_ECO)/final.v CHECK_DEF=$(FAST_ECO)/final.def \
 	CHECK_SPEF=$(FAST_ECO)/final.spef CLOCK_LAYOUT=$(FAST_ECO) CLOCK_SDC_DIR=$(FAST) FOURSTATE_RTL="$(ECO2_RTL)" \
-	CHECK_CHAINS=doc/chains/1600.txt
+	CHECK_CHAINS=doc/chains/1600.txt SPARE_TABLE="$(FAST_SPARE_TABLE)"
+
+# the spare table alone, in CI
+check-spares-fast: $(FAST_ECO)/final.v
+	$(MAKE) --no-print-directory $(FAST_CHECKS) check-spares
 
 own-checks-fast: $(FAST_ECO)/final.def fast-sdc
 	$(MAKE) --no-print-directory -k $(FAST_CHECKS) clock-report check-floorplan-fast check-scan check-fourstate \
-		check-cell-mix check-async-fanout eq-fast
+		check-cell-mix check-async-fanout check-spares eq-fast

@@ -13,7 +13,7 @@ KIT_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_
 	check-fourstate-fails check-eco check-eco-fails
 
 checks: check-scan check-fourstate check-cell-mix check-eco check-async-fanout
-checks-fail: check-async-fanout-fails check-chain-notes-fails check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
+checks-fail: check-async-fanout-fails check-spares-fails check-chain-notes-fails check-scan-fails check-fourstate-fails check-cell-mix-fails check-eco-fails check-eco-changes-fails
 
 # a bad case must fail its check with every line of its expected.txt in the report: $(call expected_lines,CASE,REPORT)
 expected_lines = test -s $(1)/expected.txt || { echo "$(1) has no expected.txt"; exit 1; }; \
@@ -133,6 +133,27 @@ check-async-fanout-fails:
 	@mkdir -p $(CHECKS)/cases
 	@case=$(CHECK_CASES)/async_bad; report=$(CHECKS)/cases/async_bad.txt; \
 	if $(call async_fanout,$$case/netlist.v,s_axil_aresetn) > $$report 2>&1; then \
+		echo "the check passed the bad case $$case"; exit 1; \
+	fi; \
+	$(call expected_lines,$$case,$$report)
+
+# spare groups, spare cells and spare flip-flops of each clock on a netlist against the specification's spare table,
+# which SPARE_TABLE gives as the check's arguments
+spares_check = python3 scripts/check_spares.py $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(2)
+
+.PHONY: check-spares check-spares-fails
+
+check-spares: $(CHECK_NETLIST) scripts/check_spares.py scripts/check_async_fanout.py
+	@mkdir -p $(CHECKS)
+	@test -n "$(SPARE_TABLE)" || { echo "check-spares: no SPARE_TABLE"; exit 1; }
+	$(call spares_check,$(CHECK_NETLIST),$(SPARE_TABLE)) > $(CHECKS)/spares.txt || (cat $(CHECKS)/spares.txt; exit 1)
+	cat $(CHECKS)/spares.txt
+
+check-spares-fails:
+	@mkdir -p $(CHECKS)/cases
+	@case=$(CHECK_CASES)/spares_short; report=$(CHECKS)/cases/spares_short.txt; \
+	if $(call spares_check,$$case/netlist.v,--groups 2 --cells 6 --flops clk_core=1 --flops s_axil_aclk=1) \
+			> $$report 2>&1; then \
 		echo "the check passed the bad case $$case"; exit 1; \
 	fi; \
 	$(call expected_lines,$$case,$$report)
