@@ -60,34 +60,18 @@ set band_y1 [tcl::mathfunc::min {*}[lmap box [dict get $rows north] {lindex $box
 
 # the register block, the sequencer's control and the AXI4-Lite front end, whose south-centre gap gets the
 # densest groups, since late changes are likeliest there
-set sum_x 0.0
-set count 0
+set register_xs {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_(regs|axil)\.} [string map {\\ {}} [$inst getName]]]} {
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
-        incr count
+        lappend register_xs [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
     }
 }
-if {$count == 0} {
+if {[llength $register_xs] == 0} {
     error "spares: no register block or front-end cells found"
 }
-set register_x [expr {$sum_x / $count}]
 
-# group sites
-# the band gets two lines of groups 30 um apart, each channel one group at mid-height, and the wide gaps a grid,
-# 15 um in the south-centre gap and 30 um elsewhere, so that no logic cell of the band and the gaps is more than
-# about 15 um from spares in either direction. Two groups a channel put eight spare flip-flops on one leaf and
-# left the grade 7.6 ps short of 625 ps, so a channel keeps one, whose ends lie 42 um away.
-set pitch 30.0
-set dense_pitch 15.0
-set sites {}
-foreach fraction {0.25 0.75} {
-    set y [expr {$band_y0 + $fraction * ($band_y1 - $band_y0)}]
-    for {set x [expr {$core_x0 + $pitch / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
-        lappend sites [list $x $y band 0]
-    }
-}
+# the macro rows' gaps: a gap of 4 to 20 um is a pin channel, and a wider one a region of its own
+set gaps {}
 dict for {row boxes} $rows {
     set boxes [lsort -real -index 0 $boxes]
     set row_y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
@@ -105,20 +89,68 @@ dict for {row boxes} $rows {
     foreach {gap_x0 gap_x1} $edges {
         set width [expr {$gap_x1 - $gap_x0}]
         if {$width < 4.0} continue
-        if {$width < 20.0} {
-            lappend sites [list [expr {($gap_x0 + $gap_x1) / 2.0}] [expr {($row_y0 + $row_y1) / 2.0}] channel 0]
-            continue
+        lappend gaps [list $row $gap_x0 $gap_x1 $row_y0 $row_y1 [expr {$width < 20.0 ? "channel" : "gap"}]]
+    }
+}
+
+# the dense gap is the south gap that holds the most of those cells in its span along x, so that a drift of the
+# placement does not move the grid or drop it; its share is reported
+set dense_gap -1
+set dense_count 0
+set index 0
+foreach gap $gaps {
+    lassign $gap row gap_x0 gap_x1 row_y0 row_y1 kind
+    set inside 0
+    foreach x $register_xs {
+        if {$x >= $gap_x0 && $x < $gap_x1} {
+            incr inside
         }
-        set dense [expr {$row eq "south" && $register_x > $gap_x0 && $register_x < $gap_x1}]
-        set step [expr {$dense ? $dense_pitch : $pitch}]
-        set columns [expr {max(1, int(floor($width / $step)))}]
-        set lines [expr {max(1, int(floor(($row_y1 - $row_y0) / $step)))}]
-        for {set i 0} {$i < $columns} {incr i} {
-            for {set j 0} {$j < $lines} {incr j} {
-                set x [expr {$gap_x0 + ($i + 0.5) * $width / $columns}]
-                set y [expr {$row_y0 + ($j + 0.5) * ($row_y1 - $row_y0) / $lines}]
-                lappend sites [list $x $y [expr {$dense ? "register" : "gap"}] $dense]
-            }
+    }
+    if {$row eq "south" && $kind eq "gap" && $inside > $dense_count} {
+        set dense_count $inside
+        set dense_gap $index
+    }
+    incr index
+}
+if {$dense_gap < 0} {
+    error "spares: no south gap holds a register block or front-end cell"
+}
+lassign [lindex $gaps $dense_gap] row gap_x0 gap_x1
+puts [format "spares: dense grid in the south gap at x %.1f to %.1f um, with %d of the %d register block and\
+    front-end cells" $gap_x0 $gap_x1 $dense_count [llength $register_xs]]
+
+# group sites
+# the band gets two lines of groups 30 um apart, each channel one group at mid-height, and the wide gaps a grid,
+# 15 um in the dense gap and 30 um elsewhere, so that no logic cell of the band and the gaps is more than about
+# 15 um from spares in either direction. Two groups a channel put eight spare flip-flops on one leaf and left the
+# grade 7.6 ps short of 625 ps, so a channel keeps one, whose ends lie 42 um away.
+set pitch 30.0
+set dense_pitch 15.0
+set sites {}
+foreach fraction {0.25 0.75} {
+    set y [expr {$band_y0 + $fraction * ($band_y1 - $band_y0)}]
+    for {set x [expr {$core_x0 + $pitch / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
+        lappend sites [list $x $y band 0]
+    }
+}
+set index 0
+foreach gap $gaps {
+    lassign $gap row gap_x0 gap_x1 row_y0 row_y1 kind
+    set dense [expr {$index == $dense_gap}]
+    incr index
+    if {$kind eq "channel"} {
+        lappend sites [list [expr {($gap_x0 + $gap_x1) / 2.0}] [expr {($row_y0 + $row_y1) / 2.0}] channel 0]
+        continue
+    }
+    set width [expr {$gap_x1 - $gap_x0}]
+    set step [expr {$dense ? $dense_pitch : $pitch}]
+    set columns [expr {max(1, int(floor($width / $step)))}]
+    set lines [expr {max(1, int(floor(($row_y1 - $row_y0) / $step)))}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $lines} {incr j} {
+            set x [expr {$gap_x0 + ($i + 0.5) * $width / $columns}]
+            set y [expr {$row_y0 + ($j + 0.5) * ($row_y1 - $row_y0) / $lines}]
+            lappend sites [list $x $y [expr {$dense ? "register" : "gap"}] $dense]
         }
     }
 }
