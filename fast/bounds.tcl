@@ -39,7 +39,8 @@ proc bound {name box patterns {excluded {}}} {
 bound corrected_stream {338.0 70.0 366.0 130.0} {u_front.u_out.*} {u_front.u_out.g_queue*}
 
 # estimator cells
-# each half-beat's bin registers select the pairs of all eight subset trees, so they sit with the probability
-# and pair registers beside the trees, not with the front store that loads them. Placed freely, they stood
-# 90 um west of the trees on a clock branch 70 ps later than the trees' own.
-bound estimator_cells {112.0 48.0 176.0 110.0} {u_em.cell_bins*}
+# each half-beat's bin registers select the pairs of all eight subset trees, and those paths are the estimator's
+# longest, while the paths from the front store that loads the registers have slack to spare. So the registers
+# sit in a box beside the trees in the south-centre gap, and the trees gather round it. The box takes no other
+# cell, so it is kept small: 24 um square, about eight times the registers' 71 um2.
+bound estimator_cells {160.0 60.0 184.0 84.0} {u_em.cell_bins*}
