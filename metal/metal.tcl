@@ -144,8 +144,20 @@ proc attach {inst pin net} {
 }
 
 # a spare gate on the given input nets, hi and lo naming its group's ties, with a new net on its output
+# The gate is the free spare of its kind nearest the mean place of the register that the change serves (x, y) and
+# of its inputs' drivers, so that a gate that joins earlier spares stands among them and its wires stay short.
 proc gate {kind name inputs x y} {
-    set inst [take_spare $kind $x $y]
+    set sum_x $x
+    set sum_y $y
+    set count 1
+    foreach {pin net} $inputs {
+        if {$net in {hi lo}} continue
+        lassign [driver_place $net] nx ny
+        set sum_x [expr {$sum_x + $nx}]
+        set sum_y [expr {$sum_y + $ny}]
+        incr count
+    }
+    set inst [take_spare $kind [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     regexp {^(spare_[0-9]+)_} [$inst getName] -> group
     foreach {pin net} $inputs {
         if {$net in {hi lo}} {
