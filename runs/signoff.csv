@@ -19,20 +19,20 @@ sre,wire_length_um,1.29684e+06
 sre_1600,bench_cycles,35532
 sre_1600,bench_iteration_cycles,2092
 sre_1600,bench_lanes,64
-sre_1600,cell_area_um2,22722.3
+sre_1600,cell_area_um2,22890.7
 sre_1600,core_area_um2,83123.8
 sre_1600,die_area_um2,85702.7
 sre_1600,excepted_endpoints,16
 sre_1600,exceptions,8
-sre_1600,hold_slack_ns,0.004632
+sre_1600,hold_slack_ns,0.004112
 sre_1600,iteration_cycles_at_64_lanes,2092
 sre_1600,max_delays_ns,11.875
 sre_1600,period_ns,0.625
-sre_1600,power_mw,186.078
-sre_1600,setup_slack_ns,0.012016
+sre_1600,power_mw,186.43
+sre_1600,setup_slack_ns,0.014641
 sre_1600,synth_cells,90360
-sre_1600,timed_endpoints,119722
-sre_1600,wire_length_um,1.46294e+06
+sre_1600,timed_endpoints,119906
+sre_1600,wire_length_um,1.40946e+06
 sre_1600_metal,bench_cycles,35532
 sre_1600_metal,bench_iteration_cycles,2092
 sre_1600_metal,bench_lanes,64
