@@ -294,13 +294,13 @@ clocked by ``s_axil_aclk``, the others by ``clk_core``.
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
    * - 0, 2, 5, 6, 8, 10, 11, 13, 15
-     - 1,858
+     - 1,860
      - not inverted
    * - 1, 3, 7, 9, 12, 14
-     - 1,857
+     - 1,861
      - inverted
    * - 4
-     - 86
+     - 136
      - not inverted
 
 .. end of chains 1600
