@@ -132,8 +132,8 @@ check-views-fails: views
 LITE_OFFSET_base = 25 23
 LITE_OFFSET_eco = 20 18
 LITE_OFFSET_eco2 = 20 18
-LITE_OFFSET_1600 = 8 30
-LITE_OFFSET_metal = 8 30
+LITE_OFFSET_1600 = 16 23
+LITE_OFFSET_metal = 16 14
 offset_name = $(word 1,$(LITE_OFFSET_$(1)))_$(word 2,$(LITE_OFFSET_$(1)))
 OFFSET_REPORTS = $(foreach name,$(VIEW_DATABASES),$(foreach corner,$(VIEW_CORNERS), \
 	build/views/$(name)/offset/$(corner)_$(call offset_name,$(name)).txt))
