@@ -36,20 +36,20 @@ sre_1600,wire_length_um,1.40946e+06
 sre_1600_metal,bench_cycles,35532
 sre_1600_metal,bench_iteration_cycles,2092
 sre_1600_metal,bench_lanes,64
-sre_1600_metal,cell_area_um2,22722.3
+sre_1600_metal,cell_area_um2,22890.7
 sre_1600_metal,core_area_um2,83123.8
 sre_1600_metal,die_area_um2,85702.7
 sre_1600_metal,excepted_endpoints,16
 sre_1600_metal,exceptions,8
-sre_1600_metal,hold_slack_ns,0.004632
+sre_1600_metal,hold_slack_ns,0.004112
 sre_1600_metal,iteration_cycles_at_64_lanes,2092
 sre_1600_metal,max_delays_ns,11.875
 sre_1600_metal,period_ns,0.625
-sre_1600_metal,power_mw,186.079
-sre_1600_metal,setup_slack_ns,-0.034785
+sre_1600_metal,power_mw,186.43
+sre_1600_metal,setup_slack_ns,0.014459
 sre_1600_metal,synth_cells,91695
-sre_1600_metal,timed_endpoints,119722
-sre_1600_metal,wire_length_um,1.46437e+06
+sre_1600_metal,timed_endpoints,119906
+sre_1600_metal,wire_length_um,1.40986e+06
 sre_eco,bench_cycles,35532
 sre_eco,bench_iteration_cycles,2092
 sre_eco,bench_lanes,64
