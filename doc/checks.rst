@@ -107,8 +107,22 @@ the stepping adds or removes must keep the M1 enclosure of the technology LEF's 
 obstruction shape of a cell under it, placed and oriented as the COMPONENTS section gives. ``make check-held-m1``
 fails on a difference, on a via whose enclosure leaves the pins, and on a line it cannot parse. The bad case
 ``held_m1`` moves one M1 wire, adds a VIA12 that overhangs a pin and one inside a pin, and must fail on the first
-two alone. On the stepping of run 58 it compared 10,206 M1 segments with no difference and found 49 VIA12 new and
-37 gone, all inside pins.
+two alone. On the stepping of run 86 it compared 10,206 M1 segments with no difference and found 56 VIA12 new and
+42 gone, all inside pins.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` counts the spare cells of the grade's closed netlist, the instances named
+``spare_NN_*`` with ``NN`` their group, and the spare flip-flops among them by the clock port that each one's clock
+pin reaches through the tree's buffers and inverters. ``make check-spares``, one of the grade's own checks, fails
+when the groups, the cells or the flip-flops of either clock differ from the specification's spare table (66
+groups, 908 cells, 132 flip-flops on ``clk_core`` and 50 on ``s_axil_aclk``, ``FAST_SPARE_TABLE`` in
+``fast/fast.mk``), when a spare flip-flop's clock reaches no port or one that the table does not name, and when the
+netlist cannot be read. On the grade of run 72 it failed with 45 groups, 585 cells and 90 and 0 flip-flops. The bad
+case ``spares_short`` is a netlist of one group with two core flip-flops and none on the lite clock, which must
+fail on all four counts. The check does not judge where the groups stand, which the plan's spare section and
+``runs/spares.png`` give.
 
 Scan shift
 ----------
@@ -154,7 +168,7 @@ latency of the lite clock set to 0, to the late bound and to minus the early bou
 of one clock and end at the other clock. Port paths are left out, because their budgets count from a register of
 their own clock and move with it. ``scripts/check_offset.py`` fails when a figure is missing or unparsed, or when
 any of them is negative at either bound, and it prints the bound that the slacks at offset 0 allow. ``make
-check-lite-offset`` runs it on all four databases at SS, TT and FF.
+check-lite-offset`` runs it on all five databases at SS, TT and FF.
 
 Four states
 -----------
@@ -357,7 +371,7 @@ ignores its address with the enable low (the model writes nothing and drives unk
 later macro content depends on the bit. Sign-off's rule for idle RAM pins would set it aside, but its analysis does
 not finish on this design.
 
-The draw of run 71, which now includes the ingest and the load sweep, leaves a second survivor: the term
+The draws of runs 71 and 74, which now include the ingest and the load sweep, leave a second survivor: the term
 ``awready && wready && s_axil_awvalid`` of the front end's ``write_taken`` stuck at 1. The front end enters its
 write-accept state only with both readies set and with ``AWVALID`` and ``WVALID`` high, and an AXI4-Lite master holds
 ``AWVALID`` until its handshake and drives every valid low in reset. In that state the term is therefore 1 for
@@ -365,7 +379,7 @@ every master that keeps to the protocol, and the mutant differs only where a mas
 handshake while ``WVALID`` stays high, which the interface does not allow, so no test that keeps to the interface
 can catch it.
 
-The stepping's draw (run 73) leaves one more: bit 1 of ``STATE_IDLE`` inverted where the write response ends, so
+The stepping's draw (runs 73 and 86) leaves one more: bit 1 of ``STATE_IDLE`` inverted where the write response ends, so
 the front end goes to its read-accept state instead of idle. With ``ARREADY`` low it takes nothing there and
 returns to idle on the next edge, so the next request is accepted one ``s_axil_aclk`` cycle later. The interface
 gives no accept latency, and the bench, which keeps to it, does not time the front end's accept, so the mutant is

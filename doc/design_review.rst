@@ -377,11 +377,10 @@ layout where they changed; its full sign-off is run 40.
        ``u_axil.request_address[4]`` to ``u_regs.cfg_em_after[2]``. These paths lie inside the block, so chip-level
        timing on the block's views does not see them, and the integration notes ask for aligned edges without a
        tolerance. The integration notes now bound the offset at the pins for every database, less the chip's own
-       margin: 25/23 ps late and early on the base, 20/18 ps on the ECO and the functional ECO and 8/30 ps on the
-       grade of the mended RTL.
+       margin: 25/23 ps late and early on the base, 20/18 ps on the ECO and the functional ECO, 16/23 ps on the
+       grade and 16/14 ps on the metal-only stepping.
      - ``make check-lite-offset``: each database's views timed with the lite clock moved by its bound each way,
-       at SS, TT and FF; the base, ECO, functional ECO and grade pass, and the metal-only stepping fails on its
-       open setup miss
+       at SS, TT and FF, on all five databases
    * - G6
      - Hold at FF with 10 ps of uncertainty after the SLVT share rose from 10.8% to 22.9%
      - moderate
@@ -407,8 +406,8 @@ layout where they changed; its full sign-off is run 40.
    * - G8
      - The next stepping's test program applied to the grade
      - serious
-     - The grade's chains are stitched after its own placement. In the present grade nine hold 1,858 flip-flops and
-       shift uninverted, six hold 1,857 and invert, and chain 4 holds 86 on ``s_axil_aclk``. Against the functional
+     - The grade's chains are stitched after its own placement. In the present grade nine hold 1,860 flip-flops and
+       shift uninverted, six hold 1,861 and invert, and chain 4 holds 136 on ``s_axil_aclk``. Against the functional
        ECO database, whose lite chain is chain 3, every chain differs in length and eleven in polarity, and every
        order follows the grade's placement. The integration notes now give the grade's lengths and polarities and
        require its own test program.
@@ -586,9 +585,8 @@ its ``frozen`` check (T1 to T4). A second reading against the requirements and t
      - With every spare flip-flop on the core clock, no spare can serve a change in the AXI4-Lite front end without
        changing the tree
      - moderate
-     - The 25 south-centre groups also hold two flip-flops each on ``s_axil_aclk``, on the lite chain. The present
-       grade has no dense south-centre grid and no lite spare, as the plan's section on spare cells states.
-     - ``make clock-report`` and ``make check-scan`` on the grade
+     - The 25 south-centre groups also hold two flip-flops each on ``s_axil_aclk``, on the lite chain.
+     - ``make clock-report``, ``make check-scan`` and ``make check-spares`` on the grade
    * - T4
      - Laying the grade out again with spares changes the chain table, the lite clock's offset bound, the tree and
        the views that release 1.2 handed over
@@ -697,5 +695,5 @@ U7. The stepping reroutes the tie nets of the groups that it uses, and the route
 pins where it finds access, not where the tie net's vias stood. Sign-off's ``frozen`` check reads each VIA12 at a
 new place as an M1 change, though its M1 enclosure lies inside the pin.
 
-U8. The spare cells, 585 in the present grade, serve no present function: their inputs are tied, and the spare
+U8. The spare cells, 908 in the present grade, serve no present function: their inputs are tied, and the spare
 flip-flops feed only the next scan input.

@@ -45,19 +45,19 @@ wider than the grade allows. The chip's own margin for its tree comes out of the
      - core-to-lite hold into the AXI4-Lite read data (``s_axil_rdata[1]``) at FF, 20.9 ps
      - lite-to-core hold into ``u_regs.cfg_em_after`` at FF, 18.97 ps
    * - 1.6 GHz grade
-     - 8 late, 30 early
-     - core-to-lite hold into the AXI4-Lite read data (``s_axil_rdata[31]``) at FF, 8.3 ps
-     - lite-to-core hold into ``u_regs.cfg_max_iter`` at FF, 30.3 ps
+     - 16 late, 23 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 16.7 ps
+     - lite-to-core hold into ``u_regs.cfg_em_rounds`` at FF, 23.8 ps
    * - metal-only stepping
-     - none, 30 early
-     - lite-to-core setup from ``u_axil.request_address[4]`` through two spare gates into ``u_regs.response_rdata[1]``
-       at SS, -34.8 ps, which no offset meets
-     - lite-to-core hold into ``u_regs.cfg_max_iter`` at FF, 30.3 ps
+     - 16 late, 14 early
+     - core-to-lite hold into ``u_axil.irq`` at FF, 16.7 ps
+     - lite-to-core hold from ``u_axil.request_write`` through the spare gates into ``u_regs.response_rdata[1]`` at
+       FF, 14.4 ps
 
 The ECO and functional ECO carry 10 ps of hold uncertainty against the base's 5 ps, which is most of the difference
-between their bounds and the base's. The metal-only stepping misses setup on its new read data path even with both
-clock pins together, so it has no late bound, and ``make check-lite-offset`` fails it at the grade's bound (see
-Metal-only stepping below).
+between their bounds and the base's. The metal-only stepping's early bound is the grade's less the hold slack that
+its new read data path gives up: the spare gates of the ``ID`` change give ``request_write`` a path into that
+register with less delay than any that the grade has.
 
 In scan shift both clock ports carry the 10 ns shift clock.
 
@@ -165,13 +165,13 @@ new base layers as well as new metal masks. Release 1.2's grade, whose layout ha
      - the routed layout of the flow
      - the base cells in their places, plus 1,522 cells that the ECO adds for slews and hold
      - the ECO's cells in their places, less the replaced cones, plus the new logic and its repair
-     - a layout of its own with 45 spare groups, in ``build/fast/eco``
+     - a layout of its own with 66 spare groups, in ``build/fast/eco``
      - the grade's cells, fillers and taps in their places, 16 spare gates rewired, in ``build/metal``
    * - scan
      - 16 chains of 85 to 1,851 flip-flops
      - the base's chains
      - the base's chains, with the new flip-flops at the ends of chains 2, 3 and 4 (see below)
-     - 16 chains of its own, 86 to 1,858 flip-flops (see below)
+     - 16 chains of its own, 136 to 1,861 flip-flops (see below)
      - the grade's chains
    * - views
      - ``build/views/base/``
@@ -265,17 +265,17 @@ clock divided by two, with rising edges aligned, because paths between the two d
 paths of 625 ps. The AXI4-Lite interconnect and its master therefore run at 800 MHz, with 600 ps of each 1,250 ps
 period outside the block as before. The stream budgets stay at 270 ps in and 300 ps out, so the neighbours on both
 streams must meet their own paths at 1.6 GHz too. Port budgets count from the mean arrival at the block's
-registers, and the grade's tree is its own (351.4 ps at its latest sink at SS, with 47.0 ps of skew), so the
+registers, and the grade's tree is its own (319.1 ps at its latest sink at SS, with 31.8 ps of skew), so the
 chip-level tree balances the neighbours to the grade's views, not to the 1.5 GHz figures.
 
 The crossings between the two clocks lie inside the block and are timed with both clock pins switching together.
-On the grade, ``s_axil_aclk`` may reach its pin at most 8 ps after ``clk_core`` and at most 30 ps before it, less
+On the grade, ``s_axil_aclk`` may reach its pin at most 16 ps after ``clk_core`` and at most 23 ps before it, less
 the chip's own margin (see Clocks above, where ``make check-lite-offset`` holds every database to its bound).
 
-The grade's workload power at SS is 186.1 mW against 168.0 mW for the functional ECO database at 1.5 GHz (runs 72
-and 71), 11% more for a clock 6.7% faster, since the grade has 11% more cells. Both figures are estimates, because
+The grade's workload power at SS is 186.4 mW against 168.0 mW for the functional ECO database at 1.5 GHz (runs 74
+and 71), 11% more for a clock 6.7% faster, since the grade has 11% more cell area. Both figures are estimates, because
 most of the power is SRAM power from the typical-only views and the figure per macro that sign-off adds (1.28 mW on
-the grade, 1.2 mW at 1.5 GHz). The grade's static IR drop in run 72 reads 1.10% on VDD and 1.09% on VSS against the
+the grade, 1.2 mW at 1.5 GHz). The grade's static IR drop in run 74 reads 1.31% on VDD and 1.25% on VSS against the
 limit of 2%, an estimate for the same reason.
 
 The grade's chains have other lengths and polarities than the released ones, and the test program of the grade
@@ -317,8 +317,7 @@ job, as the sequence under Firmware does, sets ``MAX_ITER`` itself and sees no o
 ``ID[7:0]`` is the only way to tell the stepping from the grade. Cycle counts, ports, pins, chains and the clock
 tree are the grade's. The stepping's timing views in ``build/views/metal/`` belong to its own netlist, whose
 response and reset paths through the rewired spares differ from the grade's. The stepping is not signed off, since
-its path into read data bit 1 misses setup at SS and sign-off's ``frozen`` check cannot pass its ``M1`` item (see
-the specification's section on the stepping).
+sign-off's ``frozen`` check cannot pass its ``M1`` item (see the specification's section on the stepping).
 
 Hand-off views
 --------------
