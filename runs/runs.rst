@@ -681,6 +681,132 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 22,722
      - ``repair_1.rst``
+   * - 74
+     - grade sign-off with ``--record``: SIGNOFF PASS
+     - 14.6
+     - 0
+     - 4.1
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,891
+     - ``spares_2.rst``
+   * - 75
+     - grade flow run with the dense gap taken by its count of register-block and front-end cells, 66 spare groups, closing stages
+     - -11.7
+     - -
+     - -
+     - 0
+     - not run
+     - -
+     - ``spares_2.rst``
+   * - 76
+     - grade clock tree with 60 ps of useful skew on the layout of run 75: the tree equal to run 75's, stopped
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - ``spares_2.rst``
+   * - 77
+     - grade flow run with the estimator's bins in a 24 um box beside the subset trees, closing stages
+     - 7.0
+     - 0
+     - -
+     - 0
+     - not run
+     - -
+     - ``spares_2.rst``
+   * - 78
+     - as run 77 with the box across the band, 7 threads, closing stages
+     - 5.3
+     - 0
+     - -
+     - 0
+     - not run
+     - -
+     - ``spares_2.rst``
+   * - 79
+     - as run 77 with 35 ps of repair margin on ``u_regs`` and ``u_axil``, 7 threads, closing stages
+     - 12.4
+     - 0
+     - -
+     - 0
+     - not run
+     - -
+     - ``spares_2.rst``
+   * - 80
+     - as run 77 with 50 ps of repair margin on ``u_regs`` and ``u_axil``, closing stages: the layout of run 74
+     - 10.7
+     - 0
+     - 4.1
+     - 0
+     - not run
+     - 22,891
+     - ``spares_2.rst``
+   * - 81
+     - metal-only stepping on run 77
+     - -21.4
+     - -
+     - -
+     - -
+     - 0 router
+     - -
+     - ``spares_2.rst``
+   * - 82
+     - metal-only stepping on run 79, gates taken by the register's place: 10 pins over 90 ps at SS
+     - -
+     - -
+     - -
+     - -
+     - 0 router
+     - -
+     - ``spares_2.rst``
+   * - 83
+     - metal-only stepping on run 80, gates taken by the register's place: 3 pins of 90.4 to 90.6 ps at SS
+     - 10.7
+     - 0
+     - -
+     - -
+     - 0 router
+     - 22,891
+     - ``spares_2.rst``
+   * - 84
+     - metal-only stepping on run 80, gates taken by the mean place of register and drivers: no pin over 85.6 ps
+     - 10.7
+     - 0
+     - 4.0
+     - -
+     - 0 router
+     - 22,891
+     - ``spares_2.rst``
+   * - 85
+     - stepping sign-off on run 84: stopped, its build folder lost
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``spares_2.rst``
+   * - 86
+     - stepping sign-off with ``--record`` on a new build: SIGNOFF OPEN, ``frozen`` open on ``layer/M1`` alone
+     - 14.5
+     - 0
+     - 4.1
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,891
+     - ``spares_2.rst``
+   * - 87
+     - grade sign-off with ``--record`` on the same build: SIGNOFF PASS, every figure as run 74's
+     - 14.6
+     - 0
+     - 4.1
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,891
+     - ``spares_2.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -695,8 +821,8 @@ of the ECO database is byte-identical), after the views' SDCs changed. Those SDC
 runs take the constraint checks and the lock only. Rows 22 to 24 are runs of the next stepping's functional ECO on the routed ECO database of run 19, at the same
 uncertainty. Run 24 ran on a build of commit 7f32810 and used the ECO database of release 1.0 as the cache held it.
 
-``signoff.csv`` holds the figures of runs 68 (``sre``), 70 (``sre_eco``), 71 (``sre_eco2``), 72 (``sre_1600``) and
-73 (``sre_1600_metal``), written with ``--record``, against which later sign-off runs hold their main figures. The
+``signoff.csv`` holds the figures of runs 68 (``sre``), 70 (``sre_eco``), 71 (``sre_eco2``), 87 (``sre_1600``) and
+86 (``sre_1600_metal``), written with ``--record``, against which later sign-off runs hold their main figures. The
 timing summaries ``timing_base.rst``, ``timing_eco.rst``, ``timing_eco2.rst``, ``timing_1600.rst`` and
 ``timing_1600_metal.rst`` are made from those runs by ``make timing-summary``. ``released.sha256`` holds the digests
 of the DEFs and netlists that those runs judged.
@@ -705,6 +831,13 @@ Rows 64 to 73 are the databases of the mended RTL, laid out again and signed off
 (``repair_1.rst``). Rows 64 to 67 and 69 are trials: sign-off's timing checks alone on the first base and grade
 layouts, the base's first full run, stopped on a GDS older than its DEF, and a flow run of the grade with 66 spare
 groups.
+
+Rows 74 to 87 bring the grade back to the specification's 66 spare groups and remake its metal-only stepping on it
+(``spares_2.rst``). Rows 75 to 85 ran before run 74 and are numbered after it: the flow runs of the grade and the
+stepping that led to the layout of run 74 (rows 75 to 84, at 8 threads unless the row says otherwise), and the
+stepping's first sign-off (row 85), stopped with no result when its build folder was lost. Runs 86 and 87 ran on a
+new build from an empty build folder, whose five layouts equal the digests of ``released.sha256`` byte for byte.
+``signoff.csv`` holds the figures of runs 87 (``sre_1600``, equal to run 74's) and 86 (``sre_1600_metal``).
 
 Rows 31 to 40 are the 1.6 GHz grade at 625 ps, on commits 76f6587 to 372b26d with the grade's files as
 ``runs/fast_1.rst`` describes them. Rows 31 to 33 ran the flow's stages from the scan database by hand into folders

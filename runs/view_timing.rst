@@ -12,21 +12,23 @@ every figure to the femtosecond, and the views give the same figures to the femt
 Views of the mended RTL's databases
 -----------------------------------
 
-The views of the five databases laid out again from the mended RTL were held to their sign-off runs 68 and 70 to 73
-through the timing summaries of those runs. ``make check-views`` passed on all five, every figure within 0.05 ps of
-the summary, which rounds to 0.1 ps. ``make check-models`` passed on all five. ``make check-lite-offset`` passed on
-the base, the ECO, the functional ECO and the grade at their new bounds, and failed on the metal-only stepping,
-whose read-data path misses setup with both clock pins together.
+The views of the five databases of the mended RTL are held to their sign-off runs 68, 70, 71, 87 and 86 through
+the timing summaries of those runs. On one build whose five layouts equal the digests of ``released.sha256``,
+``make check-hand-off`` passed: ``make check-views`` found every figure within 0.05 ps of the summary, which
+rounds to 0.1 ps, ``make check-models`` passed on all five, and ``make check-lite-offset`` met every database's
+bound at SS, TT and FF.
 
 ::
 
-   base: the views time as sign-off does
-   eco: the views time as sign-off does
-   eco2: the views time as sign-off does
-   1600: the views time as sign-off does
-   metal: the views time as sign-off does
-   pass lite offset 1600: every crossing meets setup and hold with s_axil_aclk 8 ps late and 30 ps early at SS, TT, FF
-   FAIL lite offset metal: setup of lite_clk->core_clk at SS, offset +8 ps: -42.78 ps, from u_axil.request_address[4]$_DFFE_PP_/QN to u_regs.response_rdata[1]$_DFFE_PP_/D
+   1600: worst slack of the views against runs/timing_1600.rst, in ps, within 0.5 ps
+   mode   corner check  sign-off     views   apart
+   func   SS     setup    +14.60    +14.64   +0.04  pass
+   func   FF     hold      +4.10     +4.11   +0.01  pass
+   metal: worst slack of the views against runs/timing_1600_metal.rst, in ps, within 0.5 ps
+   func   SS     setup    +14.50    +14.46   -0.04  pass
+   func   FF     hold      +4.10     +4.11   +0.01  pass
+   pass lite offset 1600: every crossing meets setup and hold with s_axil_aclk 16 ps late and 23 ps early at SS, TT, FF
+   pass lite offset metal: every crossing meets setup and hold with s_axil_aclk 16 ps late and 14 ps early at SS, TT, FF
 
 The tables below are those of release 1.0's base and ECO, the layouts that the comparison was first made on.
 
