@@ -11,31 +11,35 @@ edge, corrected members leave on another on the east edge, and firmware controls
 
 ![Floorplan of the base layout of the mended RTL: macro rows along the north and south edges, the cells in the band between them and in the pin channels of the macro pairs, coloured by density in 2 um bins](runs/floorplan.png)
 
-The routed view of the same layout is `runs/layout.png`. The 1.6 GHz grade with its 45 spare groups marked:
+The routed view of the same layout is `runs/layout.png`. The 1.6 GHz grade with its 66 spare groups marked:
 
-![The 1.6 GHz grade's cell density with each spare group marked at the mean place of its cells: 24 in the band, 13 in the pin channels and 8 in the south gaps](runs/spares.png)
+![The 1.6 GHz grade's cell density with each spare group marked at the mean place of its cells: 24 in the band, 13 in the pin channels, 4 in the other gaps and 25 on the dense grid of the south-centre gap](runs/spares.png)
 
 ## Status
 
 The current RTL mends three faults that every earlier release carries: a design assertion of the load sweep that
-fired on a legal abort, a discarded read beat missing from `DROPPED` when an abort followed it, and the lite
-reset's asynchronous stage reaching about 90 registers of the AXI4-Lite front end. All five databases were laid
-out again from it with the project's own stages, and the ECO, the functional ECO and the metal-only stepping were
-made again on the new layouts by the same scripts, so no ECO or metal script is left without a use
-([runs/repair_1.rst](runs/repair_1.rst)). Each database was signed off at its own limits with `--record`, one at
-a time, on one build of these scripts, from the base's run at commit bdae8fb to the stepping's at commit 5e3b3e1,
-with no layout input changed between them. The figures below come from those runs:
+fired on a legal abort, a discarded read beat missing from `DROPPED` when an abort followed it, and the lite reset's
+asynchronous stage reaching about 90 registers of the AXI4-Lite front end. All five databases were laid out again
+from it with the project's own stages, and the ECO, the functional ECO and the metal-only stepping were made again
+on the new layouts by the same scripts, so no ECO or metal script is left without a use
+([runs/repair_1.rst](runs/repair_1.rst)). The grade was then laid out once more with the spare stage's choice of
+dense gap mended, its estimator's placement bound moved and room held for metal-only changes, and the stepping made
+again on it ([runs/spares_2.rst](runs/spares_2.rst)). Each database was signed off at its own limits with
+`--record`, one at a time: the three 1.5 GHz databases on one build from commit bdae8fb, the grade and the stepping
+on one build of the layout scripts of commit 40560e9, whose five layouts equal the digests in `runs/released.sha256`
+byte for byte (later commits change records, notes and the pending list only). The figures below come from those
+runs:
 
 - Base: `SIGNOFF PASS sre: 28 passed` (run 68).
 - ECO: `SIGNOFF PASS sre_eco: 29 passed` (run 70).
 - Functional ECO: `SIGNOFF PASS sre_eco2: 29 passed` (run 71).
-- 1.6 GHz grade: `SIGNOFF PASS sre_1600: 29 passed` (run 72).
-- Metal-only stepping: `SIGNOFF FAIL sre_1600_metal: 26 passed; failed: electrical; open: frozen, slack` (run 73),
-  so the stepping is not signed off (below).
+- 1.6 GHz grade: `SIGNOFF PASS sre_1600: 29 passed` (run 87, and run 74 on the first build of the same layout).
+- Metal-only stepping: `SIGNOFF OPEN sre_1600_metal (not signed off): 28 passed; open: frozen` (run 86), open on
+  the `frozen` check's `M1` item alone (below).
 
 No release is declared on the mended RTL: that needs one clean `make signoff` from an empty build folder, which was
 not run. Release 1.3 (commit beb3f9d, [runs/release_4.rst](runs/release_4.rst)) is the last declared release, and
-it carries the three faults. `runs/released.sha256` now holds the DEFs and netlists of the build above, and
+it carries the three faults. `runs/released.sha256` holds the DEFs and netlists of the builds above, and
 `make check-released` and `make check-held` hold a rebuild to them.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
@@ -48,27 +52,27 @@ and transition limits. Its metal-only stepping resets `DEC_CFG.MAX_ITER` to 21 a
 by rewiring 16 spare gates and tie connections on the grade's closed database, and takes its base layers from the
 grade. The integration notes say what differs between the five.
 
-| Target | Limit | Base, run 68 | ECO, run 70 | Functional ECO, run 71 | 1.6 GHz grade, run 72 | Metal stepping, run 73 | Source |
+| Target | Limit | Base, run 68 | ECO, run 70 | Functional ECO, run 71 | 1.6 GHz grade, run 87 | Metal stepping, run 86 | Source |
 |---|---|---|---|---|---|---|---|
-| core clock | 666.65 ps, 625 ps on the grade | setup +25.6 ps at SS, +138.7 ps at TT, +183.1 ps at FF | setup +25.5 ps at SS, +137.9 ps at TT, +183.1 ps at FF | setup +19.7 ps at SS, +138.2 ps at TT, +182.9 ps at FF | setup +12.0 ps at SS, +104.6 ps at TT, +153.2 ps at FF, at 625 ps | setup -34.8 ps at SS (open), +104.8 ps at TT, +153.8 ps at FF, at 625 ps | sign-off `slack`, func |
-| hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +1.3 ps (func FF), +1.6 ps (shift FF) | +1.8 ps (func and shift FF) | +1.8 ps (func and shift FF) | +4.6 ps (func and shift FF) | +4.6 ps (func and shift FF) | sign-off `slack` |
-| max data transition | 120 ps (base), 90 ps (ECOs, grade) | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode, 80.3 ps at worst | failed: 46 pins over 90 ps at SS (132.9 ps at worst) and 2 at TT, on the spare gates' wires (open) | sign-off `electrical` |
-| clock transition | 70 ps | 60.0 ps at SS, 48.4 ps at TT | 60.0 ps at SS, 48.4 ps at TT | 60.6 ps at SS, 48.3 ps at TT | 67.0 ps at SS, 54.5 ps at TT | 67.0 ps at SS, 54.5 ps at TT | `make clock-report` |
-| insertion delay | 380 ps | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.1 ps at SS | core 351.4 ps, lite 335.6 ps at SS | core 351.4 ps, lite 335.6 ps at SS | `make clock-report` |
-| skew | 60 ps | core 25.3 ps, lite 1.3 ps at SS | core 25.3 ps, lite 1.3 ps at SS | core 25.5 ps, lite 1.3 ps at SS | core 47.0 ps, lite 1.2 ps at SS | core 47.0 ps, lite 1.2 ps at SS | `make clock-report` |
-| port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | met, at 625 ps and 1,250 ps, but the read-data path above | sign-off `clocks`, `slack` |
+| core clock | 666.65 ps, 625 ps on the grade | setup +25.6 ps at SS, +138.7 ps at TT, +183.1 ps at FF | setup +25.5 ps at SS, +137.9 ps at TT, +183.1 ps at FF | setup +19.7 ps at SS, +138.2 ps at TT, +182.9 ps at FF | setup +14.6 ps at SS, +103.6 ps at TT, +151.7 ps at FF, at 625 ps | setup +14.5 ps at SS, +104.0 ps at TT, +151.7 ps at FF, at 625 ps | sign-off `slack`, func |
+| hold | 0 ps at 5 ps (base), 10 ps (ECOs, grade) uncertainty | +1.3 ps (func FF), +1.6 ps (shift FF) | +1.8 ps (func and shift FF) | +1.8 ps (func and shift FF) | +4.1 ps (func and shift FF) | +4.1 ps (func and shift FF) | sign-off `slack` |
+| max data transition | 120 ps (base), 90 ps (ECOs, grade) | met at every corner and mode | met at every corner and mode | met at every corner and mode | met at every corner and mode, 84.5 ps at worst | met at every corner and mode, 84.5 ps at worst | sign-off `electrical` |
+| clock transition | 70 ps | 60.0 ps at SS, 48.4 ps at TT | 60.0 ps at SS, 48.4 ps at TT | 60.6 ps at SS, 48.3 ps at TT | 63.6 ps at SS, 57.5 ps at TT | 63.6 ps at SS, 57.5 ps at TT | `make clock-report` |
+| insertion delay | 380 ps | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.0 ps at SS | core 313.0 ps, lite 316.1 ps at SS | core 319.1 ps, lite 297.6 ps at SS | core 319.1 ps, lite 297.6 ps at SS | `make clock-report` |
+| skew | 60 ps | core 25.3 ps, lite 1.3 ps at SS | core 25.3 ps, lite 1.3 ps at SS | core 25.5 ps, lite 1.3 ps at SS | core 31.8 ps, lite 3.6 ps at SS | core 31.8 ps, lite 3.6 ps at SS | `make clock-report` |
+| port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | met, at 625 ps and 1,250 ps | sign-off `clocks`, `slack` |
 | SLVT share | 25% of cells | 14.4% | 14.3% | 14.1% | 19.8% | 19.8% | `make check-cell-mix` |
-| hold buffers | under 7% of cell area after an ECO | 5.07% | 5.06% | 5.11% | 6.04% | 6.04% | `make check-cell-mix` |
-| ECO cells | 3% of the start database's cells | | 1,522 added, 0 removed, 0 resized, 1.15% of 132,404; 0 of 144,999 kept cells and macros moved | 2,402 added, 382 removed, 0 resized, 2.08% of 133,926; 0 of 146,139 kept cells and macros moved | a layout of its own, with 585 spare cells in 45 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 405 spare gates rewired, 36 nets routed again or extended | `make check-eco-changes`, `check-eco2-changes`; sign-off `frozen` |
-| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 382 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 36 changes, each a VIA12 at a new place (`make check-held-m1`) | sign-off `frozen` |
-| static IR drop | 2% per rail | 1.05% (6.63 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.10% (6.94 mV) at SS, an estimate | 1.10% (6.94 mV) at SS, an estimate | sign-off `ir` |
+| hold buffers | under 7% of cell area after an ECO | 5.07% | 5.06% | 5.11% | 6.03% | 6.03% | `make check-cell-mix` |
+| ECO cells | 3% of the start database's cells | | 1,522 added, 0 removed, 0 resized, 1.15% of 132,404; 0 of 144,999 kept cells and macros moved | 2,402 added, 382 removed, 0 resized, 2.08% of 133,926; 0 of 146,139 kept cells and macros moved | a layout of its own, with 585 spare cells in 45 groups | a layout of its own, with 908 spare cells in 66 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 594 spare gates rewired, 46 nets rerouted
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 382 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 36 changes, each a VIA12 at a new place (`make check-held-m1`) | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 42 changes, the five named each a VIA12 at a new place, and no M1 wire changed (`make check-held-m1`)
+| static IR drop | 2% per rail | 1.05% (6.63 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.31% (8.22 mV) at SS, an estimate | 1.31% (8.22 mV) at SS, an estimate | sign-off `ir` |
 | die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the grade's outline | sign-off `goals` |
 | starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | 62.1% on the same outline | the grade's placement | `make check-floorplan` |
 | iteration length at 64 lanes | 2,300 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | 2,092 cycles | sign-off `goals` |
 | router and deck violations | 0 | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | 0 router, no deck marker beyond a stock block's | sign-off `routing`, `drc` |
 | equivalence with the RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the stepping's RTL | sign-off `equiv`, `rtl`; `make eq`, `eq-eco`, `eq-eco2` |
 | reset synchronizers | no register but the synchronizer's own behind an asynchronous stage | met | met | met | met | met | `make check-async-fanout` |
-| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 86 to 1,858 flip-flops, all shift | the grade's 16 chains, all shift | `make check-scan`, against `doc/chains/` |
+| scan | 16 chains, full scan | 16 chains of 85 to 1,851 flip-flops, all shift | the same | 16 chains of 86 to 1,859 flip-flops, all shift | 16 chains of 136 to 1,861 flip-flops, all shift | the grade's 16 chains, all shift | `make check-scan`, against `doc/chains/` |
 | four states after reset | no unknown control output | none, every assertion on | none | none, every assertion on | none, every assertion on | none, every assertion on, `ID` read as 0x5352_4502 | `make check-fourstate` |
 | line and branch coverage | 90% | 99.6% and 99.5% | the same | 99.6% and 99.5% of the patched RTL | 99.6% and 99.5% of the patched RTL | 99.6% and 99.5% of the stepping's RTL | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 28 of 30, 20 of 20, drawn from the changed units | 28 of 30, 20 of 20, drawn from the changed units | 27 of 30, 20 of 20, drawn from `sre_regs` and the logic around it | sign-off `mutants` |
@@ -76,7 +80,7 @@ grade. The integration notes say what differs between the five.
 Other figures of run 68: 89,930 cells after synthesis, 132,404 placed cells with taps, tree, repair and the
 shift-mode hold stage, 20,338 um2 of cell area, 69.2% final utilization and 167.8 mW of workload power at SS. Run
 71: 90,422 cells after synthesis of the patched RTL, 135,946 placed cells, 20,602 um2 and 168.0 mW. Run 72, the
-grade: 90,360 cells after synthesis at high effort, 150,913 placed cells, 22,722 um2 and 186.1 mW. The power figures
+grade: 90,360 cells after synthesis at high effort, 154,406 placed cells, 22,891 um2 and 186.4 mW. The power figures
 are estimates, since most of the power is SRAM power from typical-only views and the 1.2 mW per macro that sign-off
 adds. Every figure on a path through an SRAM rests on the kit's typical-only SRAM views and is an estimate. The
 timing summaries with the worst paths are [runs/timing_base.rst](runs/timing_base.rst),
@@ -91,47 +95,38 @@ database from its views alone against sign-off's setup and hold WNS at SS, TT an
 check-models` holds each Liberty timing model to flat timing of the view netlist at every data port, within 2 ps,
 and `make check-lite-offset` holds the crossings between the two clocks to each database's bound on the offset of
 the AXI4-Lite clock at the pins (25 ps late and 23 ps early on the base, 20 and 18 on the ECO and the functional
-ECO, 8 and 30 on the grade). On the five databases of runs 68 to 73 the views timed within 0.05 ps of sign-off and
-the models within 2 ps of flat timing, and the offset check passed on all but the metal-only stepping, whose
-read-data path misses setup with both clock pins together ([runs/view_timing.rst](runs/view_timing.rst)).
+ECO, 16 and 23 on the grade, 16 and 14 on the stepping). On one build whose five layouts equal the held digests,
+the views timed within 0.05 ps of sign-off, the models within 2 ps of flat timing, and the offset check passed on
+all five ([runs/view_timing.rst](runs/view_timing.rst)).
 
 Open items:
 
 - No release is declared on the mended RTL, because the clean `make signoff` that declares one was not run. Release
-  1.3's took 354 minutes, over the aim of about five and a half hours, with the five sign-offs at 46 to 59 minutes
-  each; this build's sign-offs took 36, 38, 43, 40 and 42 minutes each, one at a time.
-- The grade's spare plan is not met. The spare stage gives the dense 15 um grid, and the lite spare flip-flops, to
-  the south gap that holds the mean place of the register block and the front end. In the grade of the mended RTL
-  that place lies 1 um west of the south-centre gap, so the grade has 45 groups, 585 spare cells, 90 core and no
-  lite spare flip-flops, against the plan's 66, 908, 132 and 50. Taking the nearest gap as the dense one placed the
-  66 groups, but the grade then closed at -11.7 ps of setup at SS, and at -9.8 ps with the estimator's clock gate fed
-  one level nearer the root, where the tree builder had clocked the gated registers 81 ps after those that they
-  feed ([runs/repair_1.rst](runs/repair_1.rst)). A late change in the AXI4-Lite domain has no spare flip-flop.
-- The metal-only stepping is not signed off. Its ID read path takes gates of the 30 um grid, and from the AXI4-Lite
-  request registers, launched 68 ps after the core register that captures it, it misses setup at SS by 34.8 ps in
-  sign-off (run 73), and its spare gates drive wires that leave 46 pins over the 90 ps transition limit at SS (132.9
-  ps at worst) and 2 at TT, which a metal-only change cannot buffer. The same path fails `make check-lite-offset` at
-  the grade's bound. `tb/pending` lists both misses. Sign-off's `frozen` check also counts each VIA12 at a new place
-  as a change of M1, since DEF writes the V1 via on M1, and the stepping has new ones on the spare outputs, which
-  are open in the grade, and where the router entered a spare input or a tie net at another place than the grade's
-  route. On ASAP7 every cell pin is on M1, so the check cannot hold M1 while V1 changes, and that item stands in
-  `tb/pending` as a limit of the check. `make check-held-m1` stands in for it.
+  1.3's took 354 minutes, with the five sign-offs at 46 to 59 minutes each. The sign-offs of the mended RTL took 36
+  to 43 minutes alone (runs 68 to 74) and 63 and 64 minutes with own checks and layouts beside them (runs 86 and
+  87), so the run needs about six hours of the machine.
+- The metal-only stepping is not signed off. Sign-off's `frozen` check counts each VIA12 at a new place as a change
+  of M1, since DEF writes the V1 via on M1, and the stepping has new ones on the spare outputs, which are open in
+  the grade, and where the router entered a spare input or a tie net at another place than the grade's route. On
+  ASAP7 every cell pin is on M1, so the check cannot hold M1 while V1 changes, and that item stands in `tb/pending`
+  as a limit of the check. `make check-held-m1` stands in for it. Every other check of the stepping passes.
 - The three 1.5 GHz databases carry no spare cells, so a change to any of them after its base layers are made
   needs new base layers too, as the repairs above did. The spares of the grade cannot serve a change repeated in
   every lane (a register or a select in each of the 64 lanes).
 - The RTL builds 64 lanes only, since `sre_dec` fixes the lane count and its 384-bit posterior buses as local
   parameters, so the `LANES` parameter of `sre` and `sre_regs` sets only the value that the `LANES` register reads.
-- The hold margin at FF is thin on every database (+1.3, +1.8, +1.8, +4.6 and +4.6 ps). The flow reads port paths
+- The hold margin at FF is thin on every database (+1.3, +1.8, +1.8, +4.1 and +4.1 ps). The flow reads port paths
   some ps better than sign-off does, with both corners loaded, so its closing stages keep 10 ps of setup and 3 ps of
   hold in hand, and its hold stages read the SDC only after the wires are extracted.
 - The crossings between the two clocks bound the offset of `s_axil_aclk` against `clk_core` at the pins, and the
-  chip's tree must keep within it. The grade's bound is 8 ps late, against 18 ps on release 1.3's grade.
+  chip's tree must keep within it. The bounds are 16 ps late and 23 ps early on the grade and 16 and 14 on the
+  stepping, against 18 and 20, and 18 and 10, on release 1.3's.
 - Mutant survivors, each argued in [doc/checks.rst](doc/checks.rst): on the base and the ECO the code-table swap of
   column positions `j` and `j ^ 8` and the member bit of `TUSER` changed in the one cycle after a frame starts,
   while `TVALID` is low; on the functional ECO a reset bit of the extrinsic macros' address register, which is
   unobservable but not proved by sign-off, and the front end's write-accept term stuck at 1, which only a master
-  that breaks AXI4-Lite could see. The grade's draw (run 72) leaves the same two as the functional ECO's, and the
-  stepping's (run 73) those two and a third, the front end's return from the write response to its read-accept state
+  that breaks AXI4-Lite could see. The grade's draw (runs 74 and 87) leaves the same two as the functional ECO's,
+  and the stepping's (run 86) those two and a third, the front end's return from the write response to its read-accept state
   instead of idle, which takes nothing there and costs one `s_axil_aclk` cycle before the next request, a latency
   that the interface leaves open.
 - Decoding weaknesses that the reference model shows (`model/member_b_study.py`, 288 stripes): with 7 reads the
