@@ -234,8 +234,8 @@ logs used memory every 30 s, and fails where any of them fails;
 the stepping's sign-off, runs `make check-views`, which compares their timing with sign-off's, `make check-lite-offset`, which holds the crossings
 between the two clocks to each database's bound on the offset of the AXI4-Lite clock, and `make check-models`,
 which compares the timing models with flat timing of the view netlists.
-`.ci/run` installs what the tests need and calls `make ci`, which took 21 minutes on a clean checkout of commit
-f0fdc46 with an empty home folder, beside the grade's sign-off (run 72).
+`.ci/run` installs what the tests need and calls `make ci`, which took 31 minutes on a clean checkout of commit
+f43dbfe with an empty home folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout, Python 3 with
