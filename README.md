@@ -63,8 +63,8 @@ grade. The integration notes say what differs between the five.
 | port budgets | locked limits | met | met | met | met, at 625 ps and 1,250 ps | met, at 625 ps and 1,250 ps | sign-off `clocks`, `slack` |
 | SLVT share | 25% of cells | 14.4% | 14.3% | 14.1% | 19.8% | 19.8% | `make check-cell-mix` |
 | hold buffers | under 7% of cell area after an ECO | 5.07% | 5.06% | 5.11% | 6.03% | 6.03% | `make check-cell-mix` |
-| ECO cells | 3% of the start database's cells | | 1,522 added, 0 removed, 0 resized, 1.15% of 132,404; 0 of 144,999 kept cells and macros moved | 2,402 added, 382 removed, 0 resized, 2.08% of 133,926; 0 of 146,139 kept cells and macros moved | a layout of its own, with 585 spare cells in 45 groups | a layout of its own, with 908 spare cells in 66 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 594 spare gates rewired, 46 nets rerouted
-| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 382 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 36 changes, each a VIA12 at a new place (`make check-held-m1`) | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 42 changes, the five named each a VIA12 at a new place, and no M1 wire changed (`make check-held-m1`)
+| ECO cells | 3% of the start database's cells | | 1,522 added, 0 removed, 0 resized, 1.15% of 132,404; 0 of 144,999 kept cells and macros moved | 2,402 added, 382 removed, 0 resized, 2.08% of 133,926; 0 of 146,139 kept cells and macros moved | a layout of its own, with 908 spare cells in 66 groups | 0 added, 0 removed, 0 resized, 0 moved; 16 of 594 spare gates rewired, 46 nets rerouted | `make check-eco-changes`, `check-eco2-changes`; sign-off `frozen` |
+| frozen against the start database | ports, pins, pin order, outline, clock tree, logic, placement | | kept | kept, except the limit's 10 flip-flops, the 5 changed endpoints, 3 chain ends and 382 removed cells | ports, pins, pin order, outline kept against the base | base layers, ports, pins, pin order, outline, clock tree and V0 kept against the grade; `layer/M1` open, 42 changes, the five named each a VIA12 at a new place, and no M1 wire changed (`make check-held-m1`) | sign-off `frozen` |
 | static IR drop | 2% per rail | 1.05% (6.63 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.05% (6.64 mV) at SS, an estimate | 1.31% (8.22 mV) at SS, an estimate | 1.31% (8.22 mV) at SS, an estimate | sign-off `ir` |
 | die area, fixed at RTL freeze | 85,703 um2 | 85,703 um2 (369.09 x 232.20 um) | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the base outline | 85,703 um2, the grade's outline | sign-off `goals` |
 | starting utilization | 62% in 1.6:1 | 62.0%, core 364.77 x 227.88 um | the same outline | the same outline | 62.1% on the same outline | the grade's placement | `make check-floorplan` |
