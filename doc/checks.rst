@@ -75,8 +75,8 @@ count of changed cells, and the equivalence proof of its netlist against the RTL
 go to ``build/checks_eco/`` and ``build/eco/``. ``make signoff`` runs each database's own checks beside the next
 database's sign-off, with three clock-report sessions at a time (``CLOCK_JOBS=3``, six by default), and the grade's
 own checks and then the hand-off checks beside the stepping's sign-off. Their output follows the sign-off's in the
-log, and any failure fails ``make signoff``. In release 1.3's run used memory peaked at 29.6 GB of the machine's
-47 GB with checks beside a sign-off, against 25.4 GB for a sign-off alone (``runs/release_4.rst``).
+log, and any failure fails ``make signoff``. In release 1.4's run used memory peaked at 31.5 GB of the machine's
+47 GB with checks beside a sign-off, against 24.8 GB for a sign-off alone (``runs/release_5.rst``).
 
 The 1.6 GHz grade gets them through ``make own-checks-fast``, and its metal-only stepping through ``make
 own-checks-metal``, with the grade's chain table and ``FOURSTATE_ARGS=+id=53524502``, so that the four-state bench

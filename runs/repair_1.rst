@@ -168,4 +168,5 @@ equivalence proofs passed. The first scan runs failed only where the chains diff
 ``runs/view_timing.rst``: the views of all five time within 0.05 ps of sign-off, the timing models pass, and the
 lite clock's offset check passes at the new bounds on all but the stepping.
 
-Not run: the clean ``make signoff`` from an empty build folder that declares a release.
+The clean ``make signoff`` from an empty build folder that declares a release ran later, on the layouts of
+``spares_2.rst``, as release 1.4's run (``release_5.rst``).

@@ -807,6 +807,51 @@ named in the last column give the paths, the diagnosis and the fix.
      - none beyond stock rules, routing check clean
      - 22,891
      - ``spares_2.rst``
+   * - 88
+     - base sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 25.6
+     - 0
+     - 1.3
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,338
+     - ``release_5.rst``
+   * - 89
+     - ECO sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 25.5
+     - 0
+     - 1.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,449
+     - ``release_5.rst``
+   * - 90
+     - functional ECO sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 19.7
+     - 0
+     - 1.8
+     - 0
+     - none beyond stock rules, routing check clean
+     - 20,602
+     - ``release_5.rst``
+   * - 91
+     - grade sign-off in ``make signoff`` with ``--release``: SIGNOFF PASS
+     - 14.6
+     - 0
+     - 4.1
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,891
+     - ``release_5.rst``
+   * - 92
+     - stepping sign-off in ``make signoff``, no flag: SIGNOFF OPEN, ``frozen`` ``layer/M1`` in ``tb/pending``
+     - 14.5
+     - 0
+     - 4.1
+     - 0
+     - none beyond stock rules, routing check clean
+     - 22,891
+     - ``release_5.rst``
 
 Rows 14 to 17 are ECO runs on the base of run 12, and they and rows 19, 21, 29 and 30 give hold at the ECO's 10 ps of
 uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signoff`` on a clean checkout of commit
@@ -814,7 +859,9 @@ uncertainty. Rows 28 to 30 are the release run of release 1.1, one ``make signof
 1.2, one ``make signoff`` on a clean checkout of commit 8715556 whose layouts are byte for byte those of runs 18,
 19, 24 and 40. Rows 59 to 63 are the release run of release 1.3, one ``make signoff`` on a clean checkout of
 commit beb3f9d with an empty build folder, whose held layouts are byte for byte those of runs 18, 19, 24 and 56,
-and whose stepping the metal ECO built again on that grade.
+and whose stepping the metal ECO built again on that grade. Rows 88 to 92 are the release run of release 1.4, one
+``make signoff`` on a clean checkout of commit c4e7340 with an empty build folder, whose held layouts are byte for
+byte those of runs 68, 70, 71 and 87, and whose stepping the metal script built again on that grade.
 
 Rows 25 and 26 ran on commit a2acccc, on the databases of runs 18 and 19 as the cache held them (a clean build
 of the ECO database is byte-identical), after the views' SDCs changed. Those SDCs are not sign-off inputs, so the

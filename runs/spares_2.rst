@@ -135,5 +135,5 @@ crossings between the clocks meet the new bounds, 16 ps late and 23 ps early on 
 stepping. The stepping's early bound is the hold slack of its new read data path from ``u_axil.request_write``
 into ``u_regs.response_rdata[1]`` (14.4 ps at FF).
 
-The release that carries the three RTL repairs still needs one clean ``make signoff`` from an empty build folder,
-which was not run.
+The clean ``make signoff`` from an empty build folder that declares the release with the three RTL repairs ran
+afterwards as release 1.4's run, rows 88 to 92 (``release_5.rst``).

@@ -37,10 +37,12 @@ runs:
 - Metal-only stepping: `SIGNOFF OPEN sre_1600_metal (not signed off): 28 passed; open: frozen` (run 86), open on
   the `frozen` check's `M1` item alone (below).
 
-No release is declared on the mended RTL: that needs one clean `make signoff` from an empty build folder, which was
-not run. Release 1.3 (commit beb3f9d, [runs/release_4.rst](runs/release_4.rst)) is the last declared release, and
-it carries the three faults. `runs/released.sha256` holds the DEFs and netlists of the builds above, and
-`make check-released` and `make check-held` hold a rebuild to them.
+Release 1.4 (commit c4e7340, [runs/release_5.rst](runs/release_5.rst)) is the release of the mended RTL: the base,
+ECO, functional ECO and grade above. One clean `make signoff` from an empty build folder rebuilt all five databases,
+the four held ones byte for byte as the digests in `runs/released.sha256` give them, signed off the four with the
+release bars in runs 88 to 91, each with every main figure equal to its record run above, and the stepping without
+a flag in run 92, open on the same `M1` item alone. `make check-released` and `make check-held` hold any rebuild to
+the digests.
 
 The current controller stepping takes the base database, signed off at 5 ps of hold uncertainty and 120 ps of data
 transition. The next stepping takes the functional ECO database, which `eco2/` makes from the routed ECO database
@@ -101,10 +103,6 @@ all five ([runs/view_timing.rst](runs/view_timing.rst)).
 
 Open items:
 
-- No release is declared on the mended RTL, because the clean `make signoff` that declares one was not run. Release
-  1.3's took 354 minutes, with the five sign-offs at 46 to 59 minutes each. The sign-offs of the mended RTL took 36
-  to 43 minutes alone (runs 68 to 74) and 63 and 64 minutes with own checks and layouts beside them (runs 86 and
-  87), so the run needs about six hours of the machine.
 - The metal-only stepping is not signed off. Sign-off's `frozen` check counts each VIA12 at a new place as a change
   of M1, since DEF writes the V1 via on M1, and the stepping has new ones on the spare outputs, which are open in
   the grade, and where the router entered a spare input or a tie net at another place than the grade's route. On
@@ -178,6 +176,17 @@ METAL_SIGNOFF_FLAGS=` on a clean checkout with the lock beside it and an empty b
 ([runs/release_4.rst](runs/release_4.rst)). The run ended without an error in 354 minutes, and run 63 is SIGNOFF
 OPEN on its `tool:` row alone. Release 1.2's grade, which has no spare cells, is withdrawn, and the stepping's metal
 masks are not released. Releases 1.0 to 1.3 carry the three faults that the current RTL mends.
+
+## Release 1.4
+
+Release 1.4 is the base, ECO, functional ECO and 1.6 GHz grade `sre_1600` of the mended RTL, as the scripts of
+commit c4e7340 build them. One `make signoff SIGNOFF_FLAGS=--release METAL_SIGNOFF_FLAGS=` on a clean checkout
+with the lock beside it and an empty build folder built the five layouts (the four held ones byte for byte those of
+their digests), signed off the four with the release bars in runs 88 to 91, ran every own check and the hand-off
+checks, and signed off the metal-only stepping without a flag in run 92 ([runs/release_5.rst](runs/release_5.rst)).
+The run ended without an error in 416 minutes, and run 92 is SIGNOFF OPEN on its `tool:` row alone, so the
+stepping's metal masks are not released. Release 1.4 replaces release 1.3, whose databases carry the three faults
+that it mends.
 
 ## Documents
 
